@@ -1,0 +1,122 @@
+=========================
+Map Cache Design Review
+=========================
+
+1 Result
+========
+
+The architecture was reviewed before any RTL was written, from the
+requirements and the plan alone. The review worked concrete cases through the
+design and recomputed its budgets, and it reported twelve faults, each with a
+failing case. The architecture was then changed and fixed. Severity is high
+for wrong data, a hang or a missed tape-out requirement, and medium for lost
+visibility, wasted area or a risk to the respin. The findings are given in the
+table below. A finding stays open until its test or run has landed and
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - A lookup one or two slots after an update of its LPN reads the old or
+       undefined PPA, and an update just before an install is lost from the
+       writeback.
+     - high
+     - Stage O takes the two newest PPA writes over the macro data, and the
+       victim read uses the same bypass.
+     - bench run ``forward``, and the pipeline model
+     - open
+   * - DR-2
+     - An install with both PPAs in one bank needs two port 0 cycles in one
+       slot, so an update just after it collides.
+     - high
+     - A line's two PPAs lie in two banks at one row. The install retires its
+       MSHR in stage C and waits for a free writeback entry.
+     - bench run ``install``, with a one-write-per-bank assertion
+     - open
+   * - DR-3
+     - With the valid flops gated by valid, ``pt_out_valid`` never falls
+       after a single beat.
+     - high
+     - Only the 144 data flops of each stage are gated.
+     - bench run ``passthru``
+     - open
+   * - DR-4
+     - A 2-bit tag caps requests in flight at 16, so MSHRs above 16 can
+       never be busy.
+     - medium
+     - A 3-bit tag allows 32 in flight. Trim is an update with 0xFFFF_FFFF.
+     - bench run ``workload`` (MSHR_BUSY reaches ``MSHR_ENTRIES``), and
+       mutants
+     - open
+   * - DR-5
+     - After reset a lookup can hit a random tag, ranks are not a
+       permutation, and a warm reset wraps a counter.
+     - high
+     - Initialization writes every tag and age row, with ``req_ready`` low
+       meanwhile. A reset drops dirty lines.
+     - bench runs ``basic`` (macros at X) and ``reset``
+     - open
+   * - DR-6
+     - A pclk clear seen at two clk edges erases an event set at the first.
+     - medium
+     - The clear is a one-cycle clk pulse, and a set wins.
+     - bench run ``events``
+     - open
+   * - DR-7
+     - Under change 1, a virtual function's miss in a set full of function 0
+       lines parks and blocks its port.
+     - high
+     - The miss waits in its MSHR without a way and retries when the set
+       changes. WAY_WAIT reports it.
+     - A1 testbench: function 0 hits on the port within 7 cycles
+     - open
+   * - DR-8
+     - A read error leaves the dirty victim invalid, so an update is lost and
+       a count drifts.
+     - high
+     - A read error writes nothing and reverses both occupancy steps.
+     - bench run ``errors``
+     - open
+   * - DR-9
+     - An invalidation drops a way with a pending fill and wraps the count,
+       or a late fill installs after it.
+     - high
+     - The function must be disabled, the walk waits for its MSHRs, and held
+       ways are skipped.
+     - bench run ``invalidate``
+     - open
+   * - DR-10
+     - The entry row has about 220 um of openings for about 750 crossing
+       nets.
+     - high
+     - Register storage and writeback buffer moved to the centre band, the
+       entry row north. At most 300 nets cross it.
+     - flow run: global routing of the first floorplan, and the count of nets
+       crossing each macro row
+     - open
+   * - DR-11
+     - With every MSHR busy, three back-to-back misses of one port lose two
+       requests and hang the port.
+     - high
+     - A 3-entry replay queue per port, and later requests of the port park
+       behind in order.
+     - bench run ``replay`` with its watchdog, and the pipeline model at two
+       MSHRs
+     - open
+   * - DR-12
+     - From 2-input spares, change 1 needs about 32 cells and change 2 a
+       16-to-1 select.
+     - medium
+     - Tapped nets are kept in A0, the tile has 4-input and mux4 cells, and
+       both changes are counted.
+     - check: the counts of the Map Cache Specification, section 11, and the
+       kept nets found in the routed A0 netlist
+     - open

@@ -1,0 +1,878 @@
+==========================
+Map Cache Specification
+==========================
+
+1 Overview
+==========
+
+The map cache ``mapcache`` holds logical-to-physical page mappings for the
+sixteen functions of a virtualized NVMe SSD controller. Function 0 is the
+physical function and functions 1 to 15 are virtual functions. A line holds
+the 32-bit physical page addresses (PPAs) of two consecutive logical page
+numbers (LPNs). The cache is 8-way set associative with 128 sets, so it holds
+1,024 lines. It is a write-back cache in front of the map table in controller
+DRAM, which it reaches over an AXI4 master.
+
+Four FTL ports issue lookups and updates, and a lookup searches all eight
+ways. Each function has a line quota, and victim choice reads per-function
+occupancy counters in the same cycle that updates them. Firmware programs
+quotas, table bases and limits over an AXI4-Lite slave. A 144-bit pass-through
+bus of the NVMe front end crosses the block on its own clock and touches
+nothing else. The ports, the request and response words and the register map
+are specified in the Map Cache Interface, which this document does not repeat.
+
+The block is made in sky130hd with nine SRAM macros and about 39,000 placed
+cells (estimate). A metal-only respin, A1, is made from the routed A0 layout
+(section 11). The targets are given in the table below.
+
+=============================  ===============================================
+Target                         Value
+=============================  ===============================================
+Clocks                         clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz (2.1)
+Corner                         ss, 1.60 V, 100 C
+Hit latency                    at most 7 cycles from the request handshake
+Hit throughput                 one lookup per clk cycle
+Misses outstanding             up to ``MSHR_ENTRIES`` (16, legal 8 to 24)
+Pass-through latency           2 dclk cycles
+Scan                           8 chains, shift at 20 MHz
+Static IR drop                 3% per rail, 4 mW counted per SRAM macro
+Spare cells                    at least 2% of standard-cell area
+Outline                        width 1.6 times height, 46% utilization
+=============================  ===============================================
+
+The RTL is divided into the units below, one module per file. ``MSHR_ENTRIES``
+is the only top parameter. It is set once after the first synthesis so that the
+placed cell count lies nearest 39,000.
+
+==================  ================================  ============================
+Unit                Module                            Contents
+==================  ================================  ============================
+FTL ports           ``mc_port`` (4 instances)         handshake, in-flight count,
+                                                      replay and response queues
+Issue arbiter       ``mc_issue``                      grant, internal slots, park
+                                                      order
+Tag lookup          ``mc_lookup``                     macro interfaces, pipeline,
+                                                      forwarding and bypass
+Victim selection    ``mc_victim``                     victim priority, occupancy
+                                                      counters, quota flags
+Miss tracking       ``mc_mshr``                       MSHR entries, merge slots
+Fill and writeback  ``mc_fill``                       AXI4 master, writeback
+                                                      buffer, walkers
+Registers           ``mc_regs``                       AXI4-Lite slave, register
+                                                      file, events, counters
+Pass-through        ``mc_passthru``                   two stages on dclk
+Reset               ``mc_reset``, ``mc_sync_reset``   synchronizers, scan bypass
+Wrappers            ``mc_sram_*``,                    SRAM macros, clock gate cell
+                    ``mc_clock_gate``
+==================  ================================  ============================
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has three clocks, given in the table below. Hold uncertainty is
+50 ps on all clocks.
+
+=======  =========  ==========  ===================  ==========================
+Clock    Frequency  Period      Setup uncertainty    Drives
+=======  =========  ==========  ===================  ==========================
+clk      75 MHz     13.333 ns   0.4 ns               all logic but the two below
+pclk     37.5 MHz   26.666 ns   0.8 ns               AXI4-Lite slave, register
+                                                     file
+dclk     100 MHz    10.000 ns   0.3 ns               the two pass-through stages
+=======  =========  ==========  ===================  ==========================
+
+The SoC divides pclk from the source of clk, and their rising edges are
+aligned. pclk is constrained as a clock generated from the clk port (divide by
+2) on the ``pclk`` port, and paths between clk and pclk are timed as
+synchronous paths with one clk period each way. The register file on pclk is
+therefore read directly by clk logic, and clk status is read directly by pclk
+logic, with no synchronizer. dclk is asynchronous to both, and no signal
+crosses between dclk and the other clocks.
+
+2.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously in all three domains at once. Each domain
+leaves reset through a separate two-flop synchronizer in ``mc_reset``, at the
+second rising edge of its clock after ``rst_n`` rises. A domain whose clock is
+stopped stays in reset until its clock runs. With ``scan_mode`` high the
+synchronizers are bypassed, so that the tester controls reset. While a domain
+is in reset its ports accept nothing, and all its ready and valid outputs are
+low. What a reset does in each domain is given in the table below.
+
+=======  ======================================================================
+Domain   Effect of its reset
+=======  ======================================================================
+clk      Pipeline, MSHRs, writeback buffer, replay and response queues,
+         occupancy counters, event bits and counters are cleared. Cached lines
+         are lost, dirty ones included, and AXI4 transactions in flight are
+         abandoned. Initialization follows (section 2.3).
+pclk     The register file returns to its reset values, so all requests are
+         range errors until firmware programs it. Events, counters and cache
+         contents are held on clk and are kept.
+dclk     Both pass-through valid flops are cleared. The data flops are not
+         reset.
+=======  ======================================================================
+
+A reset of dclk alone does not disturb the clk and pclk domains, and the
+reverse. Because clk and pclk come from one source, they leave reset within
+four clk cycles of each other, which falls inside initialization.
+
+2.3 Initialization
+------------------
+
+In the 256 clk cycles after the clk reset ends, a counter writes all rows of
+the four tag banks with 0 (invalid) and all rows of the age bank with dirty
+bits 0 and the rank of way w equal to w. All ``req_ready`` outputs stay low, no
+internal operation is issued, and STATUS.INIT_DONE reads 0. FLUSH and
+INVALIDATE commands written before INIT_DONE is set are ignored. The entry
+banks are not initialized, because no valid tag points at them.
+
+2.4 Modes
+---------
+
+The block has two sign-off modes, given in the table below.
+
+=======  ==========  ===========  ===========================================
+Mode     scan_en     scan_mode    Clocks
+=======  ==========  ===========  ===========================================
+func     0           0            as section 2.1
+shift    1           1            clk, pclk and dclk each carry the tester's
+                                  20 MHz shift clock, in phase
+=======  ==========  ===========  ===========================================
+
+3 Memories
+==========
+
+All nine macros are sky130 dual-port SRAMs with port 0 read/write and port 1
+read-only. Each sits behind a wrapper (``mc_sram_256x32`` or
+``mc_sram_512x32``) with one instance ``u_macro``, so a macro's path is, for
+example, ``u_tag0.u_macro``. The write mask is tied to 4'hF. The use of each
+macro is given in the table below.
+
+==================  ==================================  ================  ============
+Instances           Macro                               Port 0            Port 1
+==================  ==================================  ================  ============
+u_tag0 to u_tag3    sky130_sram_1kbyte_1rw1r_32x256_8   even-way read,    odd-way read
+                                                        tag write
+u_ent0 to u_ent3    sky130_sram_2kbyte_1rw1r_32x512_8   update and        lookup and
+                                                        install write     victim read
+u_age               sky130_sram_1kbyte_1rw1r_32x256_8   age write         age read
+==================  ==================================  ================  ============
+
+The row layouts are given in the table below. The set index is LPN[7:1].
+
+=========  =============================  =====================================
+Bank       Row                            Word
+=========  =============================  =====================================
+tag k      {way[0], set}, for ways 2k     [31:29] 0, [28] valid, [27:24]
+           and 2k+1                       function, [23:0] LPN[31:8]
+entry b    {way[1:0], set}, for bank      one PPA
+           b = {way[2], LPN[0]}
+age        set (rows 128 to 255 unused)   [31:24] dirty bit of way w at bit
+                                          24+w, [23:0] rank of way w at
+                                          [3w+2:3w]
+=========  =============================  =====================================
+
+A lookup reads both ways of each tag bank at once over the two ports. A
+line's two PPAs lie in two entry banks at the same row, so an install reads
+the victim's two words and writes the new two in one slot, just like an
+update. Rank 0 is the youngest way and rank 7 the oldest, and the ranks of a
+set are always a permutation of 0 to 7. Making way w youngest adds one to each
+rank below w's old rank and gives w rank 0. Dirty bits live in the age word,
+which a hit rewrites anyway, so a tag is written only on install,
+invalidation and initialization. The kit has no smaller dual-port macro, which
+is why half of the age bank is unused.
+
+The macros have typical-corner Liberty only and give read data after the
+falling edge of their clock. Each macro output is captured in flops at the
+next rising edge, with no logic between the macro pin and the flop. A port 1
+read of a row during a port 0 write of the same row gives undefined data,
+which the pipeline avoids or bypasses (section 4.2).
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+The lookup pipeline issues one operation per clk cycle into stage I. The
+operation is a granted FTL request or an internal operation (section 4.3). The
+stages are given in the table below, with cycle 0 as the cycle of the request
+handshake.
+
+=====  =====  ================================================================
+Stage  Cycle  Work
+=====  =====  ================================================================
+I      0      Grant and handshake. The set index goes from the granted port
+              straight to port 0 (row {0, set}) and port 1 (row {1, set}) of
+              the four tag banks and to port 1 of the age bank.
+R      1      Tag and age reads, captured at the end of the cycle. The range
+              check and the MSHR line match are prepared.
+C      2      Tag and age forwarding, eight-way compare, park, range, hit,
+              merge or allocation decision, victim choice and occupancy
+              update, new age and dirty word, merged results of an install.
+              The entry read address goes to port 1 of the entry banks.
+D      3      Entry read. Tag and age writes are presented to port 0 and take
+              effect in cycle 4. The PPA bypass compares are made.
+O      4      Entry words after the bypass, response into the port's queue,
+              victim words into the writeback buffer. Entry writes are
+              presented to port 0 and take effect in cycle 5.
+=====  =====  ================================================================
+
+``rsp_valid`` of a hit rises in cycle 5 when no earlier response of that port
+is waiting, which leaves 2 cycles against the 7-cycle limit. A range error is
+answered at the same stage, with the same latency.
+
+4.2 Forwarding and hazards
+--------------------------
+
+Writes reach the macros after the reads of the operations behind them, so
+each kind of word has a bypass. The hazards and their handling are given in the
+table below.
+
+===================  ========================================================
+Hazard               Handling
+===================  ========================================================
+Age and dirty word   Stage C takes the age word of its set from the newest
+                     of the three operations ahead (in D, O and the cycle
+                     after O) that wrote that set, else from the macro.
+Tag word             Stage C takes each way's tag from the newest of the two
+                     operations ahead (in D and O) that wrote it.
+Tag port 0           A tag write occupies port 0 of its bank in the cycle
+                     that a lookup would read it. The slot whose stage I
+                     meets the write (the third after an install or
+                     invalidation step) is left empty, with no grant.
+PPA                  The entry read of stage D is compared by bank and row
+                     with the writes of the two operations ahead. Stage O
+                     takes the newest match instead of the macro data, which
+                     covers a read before the write and a read that meets
+                     the write in the same cycle.
+Victim read          An install's or flush step's victim read uses the same
+                     PPA bypass, so an update just ahead of it is written
+                     back.
+MSHR allocation      A request directly behind an allocation of its line,
+                     which the registered MSHR match does not yet show,
+                     merges into that entry.
+Park                 A request directly behind a request of its line that
+                     parked parks too.
+Occupancy            The counters and both quota flags update at the end of
+                     stage C, so the next stage C sees the new counts.
+===================  ========================================================
+
+No entry bank ever takes two port 0 operations in one cycle, because all entry
+writes leave from stage O and one operation occupies stage O.
+
+4.3 Internal slots
+------------------
+
+Internal operations take a slot by withholding all ``req_ready`` in the
+cycle before it, so they do not lengthen the latency of a granted request. When
+several want the slot, the priority is the order of the table below.
+
+=====  ====================  ==================================================
+Order  Operation             Taken when
+=====  ====================  ==================================================
+1      Initialization        the 256 cycles after the clk reset (section 2.3)
+2      Install or read-      an MSHR has its fill data (and a way, for an
+       error completion      install), no other install is between I and C,
+                             the fill responses of the last install have left,
+                             and a writeback entry is free for an install
+3      Replay                after an MSHR retires, while parked requests remain
+                             (section 6.3)
+4      Victim retry          a waiting MSHR's set changed (section 5.3)
+5      Walker step           a flush or invalidation is running, not in two
+                             slots in a row while a port has a request waiting
+=====  ====================  ==================================================
+
+5 Victim Choice and Quotas
+==========================
+
+5.1 Victim order
+----------------
+
+A miss that allocates an MSHR chooses its victim in stage C. The chosen way is
+the first of the following:
+
+1. the lowest-numbered eligible invalid way,
+2. the oldest eligible valid line whose owner is over its quota,
+3. the requester's own oldest eligible valid line,
+4. the oldest eligible valid line.
+
+A way is eligible unless an MSHR holds that set and way, or a flush writeback
+of it is outstanding. A line with a pending fill, writeback or merged request
+is therefore not a victim. With no eligible way the MSHR is allocated
+without a way and waits (section 5.3). The old line stays valid, and can hit,
+until the install replaces it.
+
+5.2 Occupancy and quotas
+------------------------
+
+Each function has an 11-bit occupancy counter in ``mc_victim``. At victim
+choice the requester's count gains one and, when the victim is valid, the
+victim owner's count loses one, in the same cycle, so back-to-back misses see
+the new counts. When the requester evicts its own line the count does not
+change. A read error reverses both steps (section 8), and an invalidation
+lowers the count of its function by one for each line it drops. The count
+therefore includes lines whose fill is in flight and excludes victims still
+in the cache. When no MSHR is busy, each function's count equals the number
+of valid tags it owns, and the counts sum to at most 1,024.
+
+A function is over quota when its count exceeds its QUOTA, and at quota when
+its count equals or exceeds it. Both flags are kept in registers next to the
+counters, so the victim loop only selects among precomputed comparisons. A
+quota of 0 puts the function at quota always. The reset value 1024 lets one
+function hold the whole cache.
+
+A quota write changes only the replacement choice. It moves no line and needs
+no flush, and it takes effect at the first victim choice from the second clk
+cycle after the write. This follows the way partitioning of Virtual Local
+Stores, section 3.2 (Data Buffer Partitioning), where a partition is
+reconfigured by a register write that leaves the cache contents unaffected
+and regular accesses still search all ways. Here the partition is a line
+count per function rather than a set of ways, so no function loses
+associativity.
+
+5.3 Waiting for a way
+---------------------
+
+An MSHR without a way retries victim choice through an internal slot whenever
+an install, a read-error completion or an invalidation passes stage C in its
+set, or a write response arrives for a line of its set. Merges into a waiting
+MSHR are allowed, and its fill may return while it waits. Event WAY_WAIT is
+set when an MSHR has waited 1,024 cycles.
+
+6 Miss Handling
+===============
+
+6.1 MSHR entries
+----------------
+
+An MSHR entry holds the function and line (LPN[31:1]), the chosen way or none,
+the fill data, its state (read wanted, read sent, data valid, read error,
+install issued, retry wanted), the writeback entries that its fill must wait
+for, a wait counter, and four merge slots. A merge slot holds the port, tag,
+operation, LPN[0] and PPA of one request. The request that allocates the
+entry takes slot 0, so an entry completes at most four requests. The entry
+index is the ARID of its fill.
+
+6.2 Stage C outcome
+-------------------
+
+Stage C decides the outcome of an FTL request in the order below.
+
+1. Park when the port holds a parked request, or the line (function and
+   LPN[31:1]) equals that of any parked request of any port.
+2. Answer with a range error when CTRL.ENABLE is 0, the function is disabled
+   or the LPN is at or above its LPN_LIMIT.
+3. On a hit, answer from the entry banks. An update also writes the new PPA,
+   sets the dirty bit and returns the previous PPA. The hit way becomes
+   youngest.
+4. On a miss whose line an MSHR holds, merge into a free slot of that entry,
+   or park when its four slots are full.
+5. On any other miss, allocate a free MSHR and choose a victim, or park when
+   no MSHR is free.
+
+6.3 Parking and replay
+----------------------
+
+A parked request waits in its port's 3-entry replay queue. The park decision
+of stage C removes the port from the grant of the next cycle, so at most the
+two requests behind it in the pipeline follow it into the queue, which is why
+three entries suffice. A port is granted again only when its replay queue is
+empty.
+
+Parked requests reissue one at a time through internal slots, in global park
+order, which a 12-entry FIFO of port numbers in ``mc_issue`` records. Reissue
+starts when an MSHR retires and continues until a reissued request parks
+again. A reissued request passes the pipeline like a new one, with the same
+tag and no new handshake, and it is exempt from rule 1 of section 6.2. It
+stays in its replay queue, and still counts for rule 1 against other
+requests, until it has passed stage C without parking. A request that parks
+again keeps its place at the head.
+
+6.4 Ordering rules
+------------------
+
+The pipeline is in order, and a request sees the result of each update
+granted before it, on any port. The rules that keep this are:
+
+* the forwarding and bypasses of section 4.2 for requests in the pipeline,
+* merged requests applied at install in arrival order,
+* rule 1 of section 6.2, so that no request overtakes a parked request of its
+  port or of its line,
+* reissue in global park order.
+
+The outcome for each case in which requests meet is listed in the Map Cache
+Interface, section 3.
+
+7 Fill and Writeback
+====================
+
+7.1 Fill
+--------
+
+A newly allocated MSHR asks for its fill on the AR channel at once, whether or
+not it has a way. When the writeback buffer holds a write of the same line, the
+read waits for that write's B response, because AXI4 does not order a read
+behind a write with another ID. Reads are sent round-robin among the waiting
+entries, one AR per entry, and the R data is stored in the entry.
+
+7.2 Install
+-----------
+
+An install takes an internal slot once its entry has data and a way. In stage
+C it takes the merge list, computes the line with the merged updates applied
+in arrival order, retires the MSHR and makes the way youngest. The new line is
+dirty when any merged request was an update. When the victim is valid and
+dirty, stage C reads its two words into a reserved writeback entry. The tag is
+written in stage D and both entry words in stage O. Each merged lookup returns
+the PPA current at its turn, and each merged update returns the PPA before its
+own write, both with status 1. The responses wait in four lanes and leave at
+one per port and cycle, and the next install waits until the lanes are empty.
+
+An install does not take its slot while a flush writeback of its way is
+outstanding, so that two writes of one line are not outstanding together.
+
+7.3 Writeback
+-------------
+
+The writeback buffer has four entries, each holding a function, line and
+64-bit data word. An install or flush step reserves an entry when it is
+granted its slot, and fills it in stage O. Entries are sent one at a time,
+with AW and W presented in the same cycle and AWID equal to the entry index.
+The entry is freed by its B response. The line address is formed with the
+function's TABLE_BASE at the time the AW is sent, as given in the Map Cache
+Interface, section 4.
+
+8 Errors
+========
+
+A range error is answered with status 3 and PPA 0 at hit latency, with no
+DRAM access and no change to the cache.
+
+A read error (RRESP not OKAY) completes the MSHR through an internal slot.
+Each merged request gets status 2 with PPA 0, and no update is applied.
+Nothing is written, so the victim stays valid and dirty, and both occupancy
+steps are reversed when the entry had a way. Event READ_ERROR is set.
+
+A write error (BRESP not OKAY) sets event WRITE_ERROR and frees the entry. The
+line is no longer in the cache, so its data is lost. An R or B response whose
+ID has no transaction outstanding must not occur (Map Cache Interface, section
+4).
+
+9 Flush and Invalidation
+========================
+
+Two walkers step through all lines (set, way) in order, one line per
+internal slot. They may run together, and flush steps go first.
+
+A flush step writes back a valid dirty line and clears its dirty bit, leaving
+the line valid. The way stays ineligible as a victim until the write's B
+response. A flush step waits for a free writeback entry. FLUSH_BUSY falls once
+the walk has ended and the writeback buffer is empty. With no FTL traffic
+and no busy MSHR during the flush, DRAM then holds all cached PPAs and no line
+is dirty. With
+traffic, each line that was dirty at the start has been written at least once,
+and later updates may leave lines dirty again.
+
+An invalidation of function f is accepted only while f is disabled. It waits
+until no MSHR holds a request of f, and then walks. A step drops a valid line
+of f unless an MSHR holds its way. Its tag is written invalid in stage D and
+its dirty bit cleared, so a dirty line is dropped without writeback, and the
+count of f loses one. Because f is disabled, no new MSHR of f can appear
+during the walk, and its lookups are range errors. INVAL_BUSY falls when the
+walk has ended. Waiting MSHRs of the set retry after each dropped line.
+
+10 Test and Spare Logic
+=======================
+
+10.1 Scan
+---------
+
+All flops are scan flops on 8 chains, whose lengths differ by at most
+1%. A chain changes clock domain at most once, through a lockup latch
+(sky130_fd_sc_hd__dlxtn_1 on the clock of the domain it leaves). The register
+inventory gives about 11,000 flops (estimate), about 1,375 per chain and
+69 us per load at 20 MHz. The pclk flops (about 1,250) head one chain and the
+dclk flops (about 292) head a second, each followed by a lockup latch and clk
+flops. The other six chains hold clk flops only. ``scan_out`` is tied 0 in the
+RTL, and the chains are stitched by the flow after placement, by location.
+
+Clock gates are the wrapper ``mc_clock_gate`` around
+sky130_fd_sc_hd__sdlclkp_1, with SCE driven by ``scan_en``. They gate the
+pass-through data flops, MSHR line, slot and fill registers, response and
+replay queue entries, writeback entries, the per-function register file and
+the four counters, in all about 170 gates (estimate).
+
+10.2 Spare tiles
+----------------
+
+Spare tiles hold at least 2% of the placed standard-cell area. A tile holds
+23 sky130_fd_sc_hd cells of 181.4 um2 in all: two each of inv_2, nand2_1,
+nor2_1, and2_1, nand4_1 and nor4_1, and one each of or2_1, and4_1, or4_1,
+a21oi_1, o21ai_1, a22oi_1, xor2_1, mux2_1, mux4_1, sdfrtp_1 and conb_1.
+
+Spare inputs are tied low to the tile's tie cell, except RESET_B of the flop,
+which is tied high. Spare outputs are left open. The flop's clock is a leaf of
+the clk tree, and its scan pins are on a chain, so the respin needs no change
+to either. At 0.42 mm2 of cells (estimate), 2% is 8,400 um2, or 47 tiles. The
+layout has 48 tiles (8,708 um2, 2.07%). They are placed in four rows of 12 at a
+column pitch of 246.3 um, one row in the south band, two in the centre band
+outside the pass-through corridor and one in the north band (section 12.2), so
+that each band has tiles in proportion to its area. The count is recomputed
+from the measured cell area at RTL freeze.
+
+11 A1 Respin
+============
+
+11.1 Rules
+----------
+
+A1 is a second configuration of the same layout, ``mapcache_a1``. Layers from
+mcon up may change, while diff, poly, licon and li1 must be identical to A0, as
+a KLayout XOR of those layers shows. No cell is added, moved or resized. Only
+spare cells and tie-offs are rewired, and the clock tree is frozen. The RTL
+change is a patch applied to a copy of A0's RTL, and the A1 netlist is proved
+equal to that patched RTL. A1 meets the targets of section 1.
+
+11.2 Kept nets
+--------------
+
+A0 keeps the nets that the changes tap, written with ``(* keep *)`` so that
+synthesis and repair cannot remove them. They are given in the table below.
+
+======================  ==========  ============================================
+Net                     Module      Meaning
+======================  ==========  ============================================
+``eligible_way[7:0]``   mc_victim   eligibility before the victim priority
+``way_valid[7:0]``      mc_victim   valid bit of each way seen by stage C
+``request_function``    mc_victim   function of the operation in stage C
+``way_owner[31:0]``     mc_victim   owner of way w in [4w+3:4w]
+``at_quota[15:0]``      mc_victim   at-quota flag of each function (register)
+``victim_owner[3:0]``   mc_victim   owner of the way stage C replaces or chooses
+``evict_strobe``        mc_victim   an install in stage C replaces a valid line
+``event_clear_pulse``   mc_regs     one-cycle clk pulse of a write to EVENT
+``write_data[3]``       mc_regs     held write data bit 3 (a register)
+``event_reserved``      mc_regs     read path of EVENT bit 3, driven 0 in A0
+======================  ==========  ============================================
+
+``way_valid`` is needed because an invalid way holds owner field 0 after
+initialization, and change 1 must not mask it.
+
+11.3 Change 1
+-------------
+
+A miss from functions 1 to 15 never evicts a valid line owned by function 0,
+which holds the admin and boot namespace maps. The eligibility vector is
+masked before the victim priority:
+
+``eligible_way'[w] = eligible_way[w] & ~(request_function != 0 & way_valid[w] & way_owner[w] == 0)``
+
+A set whose eight lines all belong to function 0 then holds a miss of another
+function in its MSHR without a way until function 0 releases a way there, and
+WAY_WAIT tells firmware. The miss does not park, so its port keeps serving
+hits. The cells are counted in the table below.
+
+============================  =====  =====  =====================================
+Function                      Cell   Count  Inputs
+============================  =====  =====  =====================================
+requester is not function 0   or4    1      request_function[3:0]
+way owner is function 0       nor4   8      way_owner[4w+3:4w]
+protected way (active low)    nand4  8      the two above, way_valid[w], one
+                                            input tied high
+masked eligibility            and2   8      eligible_way[w], the nand4
+Total                                25
+============================  =====  =====  =====================================
+
+The change sits in the victim loop. Only the and2 lies on the late path from
+``eligible_way``, and the others work from stage C registers, so the loop
+grows by one gate and the detour to the nearest spare tiles (section 13.1).
+The change uses four tiles next to ``mc_victim``.
+
+11.4 Change 2
+-------------
+
+EVENT bit 3, QUOTA_EVICT, becomes a write-1-to-clear sticky bit. It is set in
+the cycle of an install's stage C that replaces a valid line of another
+function while the requester's at-quota flag is set. The requester's count
+already includes the line being installed, so the bit reports a function that
+holds at least its quota and still takes another function's line. A read
+error installs nothing and does not set it. The clear is the W1C write of bit
+3, and a set in the cycle of the clear wins. The cells are counted in the
+table below.
+
+============================  ======  =====  ====================================
+Function                      Cell    Count  Inputs
+============================  ======  =====  ====================================
+at-quota select, first level  mux4    4      at_quota, request_function[1:0]
+at-quota select, last         mux4    1      the four above,
+                                             request_function[3:2]
+owner bits differ             xor2    4      victim_owner, request_function
+owner differs                 or4     1      the four xor2
+set term                      and4    1      evict_strobe, owner differs,
+                                             selected flag, tied high
+clear term (active low)       nand2   1      event_clear_pulse, write_data[3]
+next state, inverted          a21oi   1      flop Q, clear term, set term
+next state                    inv     1      the a21oi
+sticky bit                    sdfrtp  1      D from the inv, RESET_B to the clk
+                                             domain reset
+Total                                 15
+============================  ======  =====  ====================================
+
+``event_clear_pulse`` already carries the address select of EVENT. The flop's
+Q drives the net ``event_reserved`` in place of its tie cell, so the read path
+costs no cell. The change uses five tiles, all within the one-cycle budget
+(section 13.1).
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline follows from 46% utilization of cells and macros over the core,
+at a width 1.6 times the height. The figures are given in the table below.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+256x32 macro (LEF)             479.78 x 397.50 um = 190,713 um2, 5 instances
+512x32 macro (LEF)             683.10 x 416.54 um = 284,538 um2, 4 instances
+Macro area                     2.0917 mm2
+Cell area                      0.42 mm2 (estimate, replaced by the measured
+                               figure at RTL freeze)
+Core area needed               (2.0917 + 0.42) / 0.46 = 5.460 mm2
+Core at 1.6:1                  2,955.7 x 1,847.3 um
+Core on the site grid          2,955.96 x 1,846.88 um (6,426 sites of 0.46 um,
+                               679 rows of 2.72 um), utilization 46.0%
+Core offset                    15.64 um east and west, 10.00 um north and
+                               south
+Die                            2,987.24 x 1,866.88 um = 5.577 mm2,
+                               aspect 1.600
+=============================  ===============================================
+
+The outline is fixed at RTL freeze and then joins the sign-off limits.
+
+12.2 Bands
+----------
+
+The plan follows the data flow from the FTL ports on the north edge to DRAM
+on the south edge. The bands, from north to south, are given in the table
+below. Heights are in um and y is measured from the core's lower edge.
+
+============  =======  ==================  ====================================
+Band          Height   y                   Contents
+============  =======  ==================  ====================================
+North         222.84   1,624.04-1,846.88   FTL ports, issue arbiter, response
+                                           queues, capture flops of entry
+                                           port 1, stage O
+Entry row     416.54   1,207.50-1,624.04   ``u_ent0`` to ``u_ent3``
+Centre        530.00   677.50-1,207.50     stage C, MSHRs, victim and
+                                           counters, register storage,
+                                           writeback buffer, capture flops of
+                                           tag port 1, pass-through corridor
+Tag row       397.50   280.00-677.50       ``u_tag0``, ``u_tag1``, ``u_age``,
+                                           ``u_tag2``, ``u_tag3``
+South         280.00   0-280.00            AXI4 and AXI4-Lite interfaces,
+                                           capture flops of tag port 0, tag
+                                           write path
+============  =======  ==================  ====================================
+
+12.3 Macros and channels
+------------------------
+
+All macros are placed unrotated (R0), with origins snapped to the site grid by
+the floorplan script. The positions are given in the table below.
+
+============  ========================  =====================================
+Row           x of macro origins (um)   Channels
+============  ========================  =====================================
+Entry row     21.78, 764.88, 1,507.98,  three of 60 um, edges 21.78 um
+              2,251.08
+Tag row       78.53, 658.31, 1,238.09,  four of 100 um, edges 78.53 um
+              1,817.87, 2,397.65
+============  ========================  =====================================
+
+Port 0 pins lie on the bottom and left faces of each macro and port 1 pins on
+the top and right faces, except two to four port 1 address bits on the bottom
+face. Each macro therefore has logic on both faces. Entry reads leave the top
+face straight into the north band's response path, and odd-way tags leave
+the tag row's top face into stage C. A dout pin may carry at most 27.6 fF, so
+each capture flop is placed within 100 um of its pin. A placement halo of
+10 um surrounds each macro, and the two 21.78 um edge gaps of the entry row
+hold no cells.
+
+The macros block met1 to met4, so signals cross a macro row only through its
+openings, on met2 and met4. The entry row's openings are 223.56 um wide and
+give about 486 met2 and 243 met4 tracks. At most 300 signal nets may cross the
+entry row, about 42% of those tracks, which leaves room for the channel cells
+and pin access. Register storage and the writeback buffer sit in the centre
+band for that reason, so that quotas, occupancies and writeback data do not
+cross it. The tag row's openings are 557.06 um wide (about 1,211 met2 and 605
+met4 tracks) and carry the AXI4 traffic, the even-way tags and the tag write
+path, about 510 nets (estimate).
+
+12.4 Pass-through corridor
+--------------------------
+
+The pass-through enters on the west edge at the height of the centre band,
+takes its first stage there, crosses the die in a horizontal corridor and
+takes its second stage at the east end, next to its output pins. The corridor
+is 200 um high (y 842.5 to 1,042.5), in the middle of the centre band. It
+routes on met3 and met5, where 200 um gives 294 met3 tracks for 145 nets, and
+meets the vertical tag and entry buses on met2 and met4 only where they cross.
+A partial placement blockage of 20% keeps it free of dense logic while
+leaving room for its repeaters, about seven per net over 2.95 mm (estimate).
+
+12.5 Pins
+---------
+
+The pin edges are given in the table below. North and south pins are on met2,
+west and east pins on met3.
+
+=====  ====  ===================================================================
+Edge   Pins  Ports, in order
+=====  ====  ===================================================================
+North  464   ``ftl0_*`` to ``ftl3_*`` from west to east, 116 each at 4.6 um pitch
+South  406   AXI4 write channels, clocks and reset at the middle, AXI4 read
+             channels, AXI4-Lite, scan
+West   145   ``pt_in_valid``, ``pt_in_data``, at 1.36 um pitch in the corridor
+East   145   ``pt_out_valid``, ``pt_out_data``, at 1.36 um pitch in the corridor
+=====  ====  ===================================================================
+
+12.6 Power grid and IR drop
+---------------------------
+
+The supply nets are ``VDD`` and ``VSS``. The grid has met1 rails on all cell
+rows, met4 straps 1.6 um wide at a pitch of 54.4 um in the cell areas, and met5
+straps 1.6 um wide at a pitch of 40.8 um across the full width of the die. The
+met5 straps end in pins on the west and east edges, where the SoC grid joins
+them, and cross the macros, whose met4 supply rings they reach through via4.
+met4 straps stop at the macro rows, since the macros own met4 there.
+
+The static drop is limited to 3% of 1.80 V, 54 mV per rail, counting 4 mW for
+each SRAM macro. The power estimate is 36 mW for the nine macros and 25 mW for
+the cells and clock tree, including the pass-through at random data, or
+33.9 mA per rail (estimate). A met5 strap fed from both ends with a uniform
+load drops I x R / 8 at its middle. Each strap carries 33.9 mA x 40.8 /
+1,846.88 = 0.75 mA over 0.0285 ohm/sq x 2,987 um / 1.6 um = 53.2 ohm, so the
+drop is 5.0 mV. The met1 rails between met4 straps drop about 12 uV at the
+densest logic. The budget is given in the table below, against those
+estimates.
+
+=========================  ==========  ==============
+Part                       Budget mV   Estimate mV
+=========================  ==========  ==============
+met5 straps                15          5.0
+met4 straps and vias       10          2
+met1 rails                 5           0.1
+Macro hook-up              5           1
+Margin                     19
+Total                      54
+=========================  ==========  ==============
+
+The margin covers a power figure up to twice the estimate and uneven density.
+The 3% is this block's share, measured from its pins. The SoC grid's drop
+up to those pins adds to it and is budgeted at the SoC.
+
+13 Timing Budgets
+=================
+
+13.1 Victim loop
+----------------
+
+The victim loop in stage C is the block's critical path. It runs from the
+occupancy counters and their registered flags through the over-quota select of
+each way, the victim priority, the owner of the chosen way and the increment
+and decrement, back to the counters, in one cycle. It must keep at least
+1.5 ns of setup slack at the slow corner in A0, so that change 1 and the
+loads of change 2 fit. The estimate at ss with 5% derate is given in the table
+below.
+
+===================================  ===========
+Step                                 ns
+===================================  ===========
+clk to Q of counters and flags       0.45
+over-quota flag of each way (16:1)   1.10
+class masks, oldest of each class    1.80
+class priority, chosen way           0.60
+owner of the chosen way (8:1)        0.60
+decode of owner and requester        0.40
+11-bit step and select               1.50
+wires                                0.50
+setup                                0.15
+Total                                7.10
+Available (13.333 - 0.4)             12.93
+A1 reserve                           1.50
+Slack left (estimate)                4.33
+===================================  ===========
+
+Change 1 adds one and2 and about 2 x 250 um of wire to the nearest tile,
+about 0.7 ns (estimate), inside the reserve. Change 2 ends at its flop and
+adds only load to ``victim_owner``, ``request_function`` and ``at_quota``.
+
+13.2 SRAM reads
+---------------
+
+Read data appears after the falling edge of the macro clock, so each read has
+half a cycle. From the falling edge at 6.667 ns, the macro's dout delay of
+0.53 ns (0.48 ns typical with the 10% derate for typical-only models), the
+capture flop's setup of 0.15 ns, the 0.4 ns uncertainty and 0.3 ns of clock
+skew leave 5.29 ns for the wire (estimate). The wire itself takes under 0.1 ns
+within 100 um, so the budget also covers the behavioural model, which gives
+data 3 ns after the falling edge. The macros' Liberty sets a 0.04 ns
+transition limit on address, mask and select pins that no kit cell meets.
+Those pins are held to the SDC's transition limit instead, with the reason
+written in the sign-off configuration.
+
+13.3 Ports
+----------
+
+The port budgets are given in the table below. Each input and output delay is
+counted from the mean clock arrival at the port registers.
+
+=================  ======  ========  =======  ====================================
+Interface          Clock   Delay ns  Left ns  Path inside, ns (estimate)
+=================  ======  ========  =======  ====================================
+FTL in             clk     5.3       7.63     to tag and age address, about 4.5
+FTL out            clk     5.3       7.63     register to pin, under 1
+AXI4 in            clk     6.7       6.23     R data to MSHR, about 2.5
+AXI4 out           clk     6.7       6.23     register to pin, about 1
+AXI4-Lite          pclk    12.0      13.87    under 3
+Pass-through in    dclk    5.5       4.20     to stage 1 and its gate, about 1.5
+Pass-through out   dclk    5.5       4.20     stage 2 to pin, about 1
+Between stages     dclk    none      8.6      2.95 mm of buffered wire, about 3.5
+=================  ======  ========  =======  ====================================
+
+"Left" is the period less the setup uncertainty and the external delay. The
+request path is the longest, because the set index goes from a north pin to
+the tag row in cycle 0. Ports use registers at both ends wherever the
+interface allows, and the port registers are balanced within the skew that
+sign-off allows (2% of the period or 300 ps, 3% or 500 ps with macros).
+
+13.4 Crossings
+--------------
+
+``rst_n`` is an asynchronous input and reaches only the three synchronizers.
+pclk and clk are related clocks of fixed phase. No path joins dclk to the other
+two. In shift mode the three clocks are one tester clock, and the chains
+cross domains only through lockup latches.
+
+14 Protocol Model Results
+=========================
+
+The ordering and replay rules of sections 4 to 9 are checked by two Murphi
+models before the miss-tracking and fill RTL is frozen. Their results, the
+sizes at which they ran, what they leave out and the decisions they forced are
+entered here.
+
+15 RTL Freeze
+=============
+
+RTL freeze has not been declared. At freeze the cell area is measured, the
+outline and spare tile count of sections 10.2 and 12.1 are recomputed from it
+and fixed, and the outline joins the sign-off limits.
