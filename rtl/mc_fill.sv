@@ -229,6 +229,24 @@ module mc_fill #(
 
   assign wb_empty = wb_valid == 4'd0;
 
+  // Write order per line
+  // A line can be written back twice while the first write is outstanding (a
+  // flush, then an update and an eviction). AXI4 does not order writes with
+  // different IDs, so each entry waits for the older entries of its line.
+  logic [3:0] wb_line_match;
+  logic [3:0] wb_completing;
+  logic [3:0] wb_older [4];
+
+  always_comb begin
+    wb_completing = 4'd0;
+    if (b_done)
+      wb_completing[b_index] = 1'b1;
+    for (int e = 0; e < 4; e++)
+      wb_line_match[e] = wb_valid[e] && !wb_completing[e]
+                         && wb_entry_function[e] == wb_function
+                         && wb_entry_line[e] == wb_line;
+  end
+
   for (genvar e = 0; e < 4; e++) begin : g_wb
     logic        allocate;
     logic        data_load;
@@ -241,6 +259,15 @@ module mc_fill #(
 
     assign allocate  = wb_allocate && free_index == 2'(e);
     assign data_load = wb_data_valid && wb_data_index == 2'(e);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        wb_older[e] <= 4'd0;
+      else if (allocate)
+        wb_older[e] <= wb_line_match;
+      else
+        wb_older[e] <= wb_older[e] & ~wb_completing;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -325,7 +352,7 @@ module mc_fill #(
     send_pick       = 1'b0;
     send_pick_index = 2'd0;
     for (int e = 3; e >= 0; e--)
-      if (wb_valid[e] && wb_ready[e] && !wb_sent[e]) begin
+      if (wb_valid[e] && wb_ready[e] && !wb_sent[e] && wb_older[e] == 4'd0) begin
         send_pick       = 1'b1;
         send_pick_index = 2'(e);
       end

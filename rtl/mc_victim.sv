@@ -36,6 +36,7 @@ module mc_victim (
   (* keep *) logic [7:0]  eligible_way;
   (* keep *) logic [3:0]  request_function;
   (* keep *) logic [31:0] way_owner;
+  (* keep *) logic [7:0]  way_valid;
   (* keep *) logic [15:0] at_quota;
   (* keep *) logic [3:0]  victim_owner;
   (* keep *) logic        evict_strobe;
@@ -47,6 +48,7 @@ module mc_victim (
   assign eligible_way     = ~c_way_pending;
   assign request_function = c_function;
   assign way_owner        = c_way_owner;
+  assign way_valid        = c_way_valid;
   assign at_quota         = at_q;
 
   // --------------------------------------------------------------------------
@@ -92,8 +94,8 @@ module mc_victim (
   logic [7:0] oldest_own;
   logic [7:0] oldest_valid;
 
-  assign candidate_invalid = eligible_way & ~c_way_valid;
-  assign candidate_valid   = eligible_way & c_way_valid;
+  assign candidate_invalid = eligible_way & ~way_valid;
+  assign candidate_valid   = eligible_way & way_valid;
   assign candidate_over    = candidate_valid & over_way;
   assign candidate_own     = candidate_valid & own_way;
 
@@ -129,7 +131,7 @@ module mc_victim (
 
   logic victim_valid;
 
-  assign victim_valid = |(victim_way & c_way_valid);
+  assign victim_valid = |(victim_way & way_valid);
   assign evict_strobe = c_install & victim_valid;
   assign evict        = evict_strobe;
 
