@@ -229,7 +229,7 @@ module mapcache #(
   logic [3:0]   hit_valid;
   logic [37:0]  hit_response;
   logic [3:0]   fill_response_valid;
-  logic [151:0] fill_response;
+  logic [37:0]  fill_response;
   logic [15:0]  in_flight;
   logic [27:0]  replay_head_set;
 
@@ -260,7 +260,7 @@ module mapcache #(
     .hit_valid     (hit_valid[0]),
     .hit_response  (hit_response),
     .fill_valid    (fill_response_valid[0]),
-    .fill_response (fill_response[37:0]),
+    .fill_response (fill_response),
     .in_flight     (in_flight[3:0])
   );
 
@@ -283,7 +283,7 @@ module mapcache #(
     .hit_valid     (hit_valid[1]),
     .hit_response  (hit_response),
     .fill_valid    (fill_response_valid[1]),
-    .fill_response (fill_response[75:38]),
+    .fill_response (fill_response),
     .in_flight     (in_flight[7:4])
   );
 
@@ -306,7 +306,7 @@ module mapcache #(
     .hit_valid     (hit_valid[2]),
     .hit_response  (hit_response),
     .fill_valid    (fill_response_valid[2]),
-    .fill_response (fill_response[113:76]),
+    .fill_response (fill_response),
     .in_flight     (in_flight[11:8])
   );
 
@@ -329,7 +329,7 @@ module mapcache #(
     .hit_valid     (hit_valid[3]),
     .hit_response  (hit_response),
     .fill_valid    (fill_response_valid[3]),
-    .fill_response (fill_response[151:114]),
+    .fill_response (fill_response),
     .in_flight     (in_flight[15:12])
   );
 

@@ -214,8 +214,27 @@ module mc_fill #(
   logic        send_done;
   logic [1:0]  send_index;
 
-  assign b_done  = m_axi_bvalid && m_axi_bready;
-  assign b_index = m_axi_bid[1:0];
+  // Write responses
+  // The B channel is registered first, because its ID steers wide selects
+  // and arrives late in the cycle.
+  logic       b_valid_q;
+  logic [1:0] b_id_q;
+  logic [1:0] b_resp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      b_valid_q <= 1'b0;
+    else
+      b_valid_q <= m_axi_bvalid && m_axi_bready;
+  end
+
+  always_ff @(posedge clk) begin
+    b_id_q   <= m_axi_bid[1:0];
+    b_resp_q <= m_axi_bresp;
+  end
+
+  assign b_done  = b_valid_q;
+  assign b_index = b_id_q;
 
   always_comb begin
     free_index = 2'd0;
@@ -418,9 +437,9 @@ module mc_fill #(
   end
 
   // only the four buffer indices are ever sent as AWID
-  assert property (@(posedge clk) disable iff (!rst_n) b_done |-> m_axi_bid[4:2] == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) m_axi_bvalid && m_axi_bready |-> m_axi_bid[4:2] == 3'd0);
 
-  assign event_write_error = b_done && m_axi_bresp != 2'b00;
+  assign event_write_error = b_done && b_resp_q != 2'b00;
   assign count_writeback   = b_done;
 
   // ==========================================================================

@@ -112,7 +112,7 @@ module mc_lookup #(
   output logic [3:0]              hit_valid,
   output logic [37:0]             hit_response,
   output logic [3:0]              fill_response_valid,
-  output logic [151:0]            fill_response,
+  output logic [37:0]             fill_response,
 
   // issue
   output logic                    issue_park,
@@ -699,23 +699,28 @@ module mc_lookup #(
   // ==========================================================================
 
   // An install answers up to four merged requests at once. They wait here
-  // and leave at one per port and cycle.
+  // and leave one per cycle on a single bus to the ports, which keeps the
+  // nets across the entry row to one response word.
   logic [3:0]  lane_valid;
   logic [1:0]  lane_port     [4];
   logic [37:0] lane_response [4];
   logic [3:0]  lane_taken;
 
   always_comb begin
-    lane_taken          = 4'd0;
+    lane_taken = 4'd0;
+    for (int j = 3; j >= 0; j--)
+      if (lane_valid[j])
+        lane_taken = 4'd1 << j;
+  end
+
+  always_comb begin
     fill_response_valid = 4'd0;
-    fill_response       = 152'd0;
-    for (int p = 0; p < 4; p++)
-      for (int j = 0; j < 4; j++)
-        if (!fill_response_valid[p] && lane_valid[j] && lane_port[j] == 2'(p)) begin
-          fill_response_valid[p]    = 1'b1;
-          fill_response[38*p +: 38] = lane_response[j];
-          lane_taken[j]             = 1'b1;
-        end
+    fill_response       = 38'd0;
+    for (int j = 0; j < 4; j++)
+      if (lane_taken[j]) begin
+        fill_response_valid[lane_port[j]] = 1'b1;
+        fill_response                     = lane_response[j];
+      end
   end
 
   assign staging_busy = |lane_valid;
