@@ -1,0 +1,51 @@
+# ============================================================================
+# sim.mk                 Testbench runs in the Poppy simulator
+# ============================================================================
+
+POPPY         ?= poppy
+SIM_DIR       ?= $(or $(BUILD),build)/bench
+SIM_SEED      ?= 1
+SIM_THREADS   ?= 1
+SIM_JOBS      ?= 4
+KIT_VERILOG   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# ----------------------------------------------------------------------------
+# Sources and runs, read from design.json
+# ----------------------------------------------------------------------------
+
+SIM_DESIGN_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
+SIM_BENCH_FILES  := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+SIM_BENCH_TOP    := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["bench"]["top"])')
+SIM_PERIOD_NS    := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+SIM_MODELS       := $(wildcard tb/sram/*.v)
+
+SIM_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+             --threads $(SIM_THREADS) --build-threads $(SIM_JOBS) \
+             --top $(SIM_BENCH_TOP) --seed $(SIM_SEED)
+
+$(SIM_DIR)/mapcache.f: design.json $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(SIM_MODELS) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) > $@
+
+# ----------------------------------------------------------------------------
+# Every run of design.json. A run passes when the simulator exits with 0 and
+# BENCH PASS is the last line that the bench printed.
+# ----------------------------------------------------------------------------
+
+.PHONY: bench
+bench: $(SIM_DIR)/mapcache.f
+	@python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	{ failed=0; \
+	  while read -r args; do \
+	    name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+	    log=$(SIM_DIR)/poppy.$$name.log; \
+	    start=$$(date +%s); \
+	    $(POPPY) sim -f $(SIM_DIR)/mapcache.f $(SIM_FLAGS) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    code=$$?; \
+	    last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	    printf '%-5s %-22s %4ss  %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
+	      "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  done; \
+	  exit $$failed; }
