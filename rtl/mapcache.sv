@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mapcache #(
-  parameter int MSHR_ENTRIES = 16
+  parameter int MSHR_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         pclk,
