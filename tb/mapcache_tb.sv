@@ -1145,7 +1145,11 @@ module mapcache_tb;
     int        hot_function [16];
     bit [31:0] hot_lpn      [16];
     int        misses       [4];
+    bit [31:0] miss_lpn     [4][8];
+    int        window_misses;
+    int        kept;
     int        responses;
+    int        waited;
     real       percent;
 
     wait_idle();
@@ -1166,9 +1170,10 @@ module mapcache_tb;
     for (int p = 0; p < 4; p++)
       misses[p] = mshr_count / 4 + (p < mshr_count % 4 ? 1 : 0);
     for (int p = 0; p < 4; p++)
-      for (int i = 0; i < misses[p]; i++)
-        void'(issue(p, random.chance(30), p, make_lpn(32'h10000 + 64 * round_count + i, 64 + random.range(0, 63), 0),
-                    EXPECT_FILLED));
+      for (int i = 0; i < misses[p]; i++) begin
+        miss_lpn[p][i] = make_lpn(32'h10000 + 64 * round_count + i, 64 + random.range(0, 63), 0);
+        void'(issue(p, random.chance(30), p, miss_lpn[p][i], EXPECT_FILLED));
+      end
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
@@ -1185,6 +1190,27 @@ module mapcache_tb;
     end
     if (u_dram.reads_pending() != mshr_count)
       fail($sformatf("%0d reads wait in DRAM, expected one for each of %0d MSHRs", u_dram.reads_pending(), mshr_count));
+
+    // The hit target holds with up to 16 misses outstanding. More held
+    // misses would leave each port fewer than four tags, too few to offer a
+    // hit at each of its turns, so the fills beyond 16 are let go first.
+    window_misses = mshr_count < 16 ? mshr_count : 16;
+    if (window_misses < mshr_count) begin
+      for (int p = 0; p < 4; p++) begin
+        kept = window_misses / 4 + (p < window_misses % 4 ? 1 : 0);
+        for (int i = 0; i < kept; i++)
+          u_dram.held_address[model.line_address(4'(p), miss_lpn[p][i])] = 1'b1;
+      end
+      u_dram.hold_reads = 1'b0;
+      waited = 0;
+      while ((in_flight != window_misses || u_dram.reads_pending() != window_misses) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (in_flight != window_misses || u_dram.reads_pending() != window_misses)
+        fail($sformatf("%0d requests in flight and %0d reads held, expected %0d of each before the window",
+                       in_flight, u_dram.reads_pending(), window_misses));
+    end
 
     // hits on every port, back to back
     set_rsp_ready(100);
@@ -1205,11 +1231,13 @@ module mapcache_tb;
       fail("a held fill was answered inside the throughput window");
     round_count++;
     u_dram.hold_reads = 1'b0;
+    u_dram.held_address.delete();
     wait_idle();
 
     percent = 100.0 * window_handshakes / window_cycles;
     $display("FIGURE hit_throughput_pct %0.2f", percent);
-    $display("CHECK: %0d hits in a window of %0d cycles with %0d MSHRs busy", window_handshakes, window_cycles, mshr_count);
+    $display("CHECK: %0d hits in a window of %0d cycles with %0d of %0d MSHRs busy",
+             window_handshakes, window_cycles, window_misses, mshr_count);
     if (percent < 99.5)
       fail($sformatf("hit throughput %0.2f%% is below 99.5%%", percent));
   endtask
@@ -1699,7 +1727,7 @@ module mapcache_tb;
         void'(issue(set, 1'b0, 1, make_lpn(tag, set, 1), EXPECT_HIT));
     wait_idle();
 
-    // every MSHR busy, port 0 keeps five tags free and port 2 one
+    // every MSHR busy, with at least five tags free on port 0 and one on port 2
     u_dram.hold_reads = 1'b1;
     misses[0] = mshr_count > 21 ? mshr_count - 21 : 0;
     held = mshr_count - misses[0];
@@ -2139,7 +2167,11 @@ module mapcache_tb;
   endtask
 
   task automatic run_events();
-    longint handshake;
+    longint    handshake;
+    longint    writes_released;
+    int        waiting_id;
+    int        waited;
+    bit [31:0] status;
 
     bring_up(16'h0003);
     u_dram.latency_min = 2;
@@ -2168,27 +2200,76 @@ module mapcache_tb;
     reg_write(REG_EVENT, 32'h3);
     reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing both errors");
 
-    // WAY_WAIT: eight held fills take every way of a set, a ninth waits
-    if (mshr_count < 9)
-      fail("WAY_WAIT needs nine MSHRs");
+    // WAY_WAIT
+    // Four ways of set 120 are held by flush writebacks whose write
+    // responses are withheld, and four by misses with held fills. The
+    // writeback buffer has only four entries, so a fifth miss holds an MSHR
+    // with no eligible way while using just five MSHRs.
+    flush_and_compare("before the way wait");
+    fill_set(1, 120, 0, 8);
+    for (int tag = 0; tag < 4; tag++)
+      access(2, 1'b1, 1, make_lpn(tag, 120, tag % 2), EXPECT_HIT);
+
+    // flush writebacks held
+    u_dram.hold_writes = 1'b1;
+    reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_FLUSH));
+    waited = 0;
+    while (u_dram.writes_open.size() < 4 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+    if (u_dram.writes_pending() != 4)
+      fail($sformatf("%0d flush writebacks wait in DRAM, expected 4", u_dram.writes_pending()));
+    for (int i = 0; i < u_dram.writes_open.size(); i++) begin
+      bit dirty_line;
+      dirty_line = 1'b0;
+      for (int tag = 0; tag < 4; tag++)
+        dirty_line |= u_dram.writes_open[i].address == model.line_address(1, make_lpn(tag, 120, 0));
+      if (!dirty_line)
+        fail($sformatf("the flush wrote %h, not a dirty line of set 120", u_dram.writes_open[i].address));
+    end
+
+    // misses on held fills take the other four ways
     serial = 1'b0;
     model.shadow_exact = 1'b0;
     u_dram.hold_reads = 1'b1;
-    for (int i = 0; i < 8; i++)
-      void'(issue(i % 4, 1'b0, 1, make_lpn(i, 120, 0), EXPECT_FILLED));
+    for (int i = 0; i < 4; i++)
+      void'(issue(i, 1'b0, 1, make_lpn(8 + i, 120, 0), EXPECT_FILLED));
     wait_idle_until_offers_done();
-    void'(issue(1, 1'b0, 1, make_lpn(8, 120, 0), EXPECT_FILLED));
-    while (!handshake_cycle.exists(next_id))
+    reg_read(REG_STATUS, status);
+    if (int'(status[12:8]) != 4)
+      fail($sformatf("STATUS.MSHR_BUSY reads %0d with four fills held", status[12:8]));
+
+    // a fifth miss waits with no way
+    waiting_id = issue(1, 1'b1, 1, make_lpn(12, 120, 1), EXPECT_FILLED);
+    while (!handshake_cycle.exists(waiting_id))
       @(posedge clk);
-    handshake = handshake_cycle[next_id];
+    handshake = handshake_cycle[waiting_id];
     while (cycle < handshake + 960)
       @(posedge clk);
     reg_expect(REG_EVENT, 32'h0, '1, "EVENT before 1,024 cycles of waiting");
     while (cycle < handshake + 1060)
       @(posedge clk);
     reg_expect(REG_EVENT, 32'h1 << EVENT_WAY_WAIT, '1, "EVENT after 1,024 cycles of waiting");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_FLUSH_BUSY] || int'(status[12:8]) != 5)
+      fail($sformatf("STATUS reads %h while a miss waits for a way, expected FLUSH_BUSY and 5 MSHRs busy", status));
+    else
+      $display("CHECK: WAY_WAIT with %0d of %0d MSHRs busy and four flush writebacks held", status[12:8], mshr_count);
+
+    // The fills return first. The waiting miss gets its way only once the
+    // flush's write responses have freed one.
     u_dram.hold_reads = 1'b0;
+    wait_cycles(64);
+    u_dram.hold_writes = 1'b0;
+    writes_released = cycle;
     wait_idle();
+    wait_status_clear(STATUS_FLUSH_BUSY, "STATUS.FLUSH_BUSY");
+    if (!response_cycle.exists(waiting_id) || response_cycle[waiting_id] <= writes_released)
+      fail("the miss waiting for a way answered before a flush writeback of its set ended");
+    serial = 1'b1;
+    access(3, 1'b0, 1, make_lpn(12, 120, 1), EXPECT_HIT);
     reg_write(REG_EVENT, 32'h1 << EVENT_WAY_WAIT);
     reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing WAY_WAIT");
 
@@ -2200,6 +2281,7 @@ module mapcache_tb;
     wait_idle();
     reg_expect(REG_EVENT, 32'h0, '1, "EVENT.QUOTA_EVICT");
     end_checks();
+    flush_and_compare("after the events run");
   endtask
 
   // ==========================================================================
