@@ -527,7 +527,10 @@ module mc_lookup #(
 
   assign c_writeback  = (c_install && c_held_valid && c_held_dirty) || c_flush_line;
   assign c_flush_line = c_flush && c_held_valid && c_held_dirty;
-  assign c_inval_line = c_inval && c_held_valid && c_held_tag[27:24] == c_function && !mshr_c_pending[c_way];
+  // A line that a miss holds as its victim is dropped too, or a read error
+  // would leave it valid after the function is enabled again. Its count was
+  // already lowered when the victim was chosen.
+  assign c_inval_line = c_inval && c_held_valid && c_held_tag[27:24] == c_function;
 
   // ==========================================================================
   // Stage C install data
@@ -664,7 +667,7 @@ module mc_lookup #(
   assign victim_install     = c_install;
   assign victim_restore     = c_error && c_way_valid;
   assign victim_held_way    = c_held;
-  assign victim_release     = c_inval_line;
+  assign victim_release     = c_inval_line && !mshr_c_pending[c_way];
 
   assign wb_c_function = c_function;
   assign wb_c_line     = c_line;
