@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------
+# pnr.mk : layout flow on laypnr, checks and pictures
+# ------------------------------------------------------------------
+
+PNR_EXE      ?= /usr/local/bin/laypnr
+PNR_CORES    ?= 6
+PNR_NETLIST  ?= $(BUILD)/synth/mapcache.v
+PNR_SDC      ?= constraints/func.sdc
+LAYOUT       ?= $(BUILD)/layout
+PNR_VARS     ?=
+
+LAYOUT_DIR   := $(abspath $(LAYOUT))
+PNR_RESULTS  := $(LAYOUT_DIR)/results/sky130hd/mapcache/base
+PNR_VIEWS    := $(abspath $(BUILD))/layout/views
+PLACED_DEF   := $(LAYOUT_DIR)/mapcache_placed.def
+SRAM_MACROS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# The netlist comes from synthesis, so the flow's own synthesis
+# targets are marked as made (-o) and never run.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(LAYOUT_DIR) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    NUM_CORES=$(PNR_CORES) \
+    MACRO_VIEWS=$(PNR_VIEWS) \
+    SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+    -o $(PNR_RESULTS)/1_2_yosys.v \
+    -o $(PNR_RESULTS)/1_2_yosys.sdc \
+    $(PNR_VARS)
+
+.PHONY: floorplan place early layout-picture check-floorplan check-floorplan-bad
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+$(PNR_VIEWS)/views.done: flow/macro_views.tcl
+	tclsh flow/macro_views.tcl $(PNR_VIEWS) $(SRAM_MACROS)
+	touch $@
+
+# A changed netlist or SDC restarts the flow from its first database.
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { rm -f $(PNR_RESULTS)/*.odb $(PNR_RESULTS)/*.sdc $(PNR_RESULTS)/*.tcl; \
+	    cp $< $@; cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; }
+	touch $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc) | $(PNR_RESULTS)/1_2_yosys.v
+	rm -f $(PNR_RESULTS)/*.odb
+	cp $< $@
+
+PNR_INPUTS = $(PNR_VIEWS)/views.done $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------
+
+floorplan: $(PNR_INPUTS)
+	$(ORFS) floorplan
+
+place: $(PNR_INPUTS)
+	$(ORFS) place
+	printf 'read_db %s\nwrite_def %s\n' $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) \
+	    > $(LAYOUT_DIR)/write_def.tcl
+	$(PNR_EXE) -exit -no_init $(LAYOUT_DIR)/write_def.tcl > $(LAYOUT_DIR)/write_def.log
+
+# Any stage or clean target of the flow, as pnr-NAME (pnr-clean_place).
+pnr-%: $(PNR_INPUTS)
+	$(ORFS) $*
+
+# ------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------
+
+early:
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
+
+layout-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$(LAYOUT_DIR)/mapcache_placed.png \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log
+
+CHECK_FLOORPLAN = openroad -python -exit -no_init -no_splash scripts/check_floorplan.py
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --config flow/config.mk --pending signoff/pending $(CHECK_ARGS)
+
+# The check must run to its end and fail on a layout that breaks the
+# floorplan targets.
+check-floorplan-bad:
+	mkdir -p $(LAYOUT_DIR)
+	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	    > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(LAYOUT_DIR)/check_floorplan_bad.log; \
+	    test $$status -eq 1 && grep -q '^check_floorplan: .* failed' $(LAYOUT_DIR)/check_floorplan_bad.log
