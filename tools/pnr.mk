@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(PNR_RESULTS)/1_2_yosys.sdc \
     $(PNR_VARS)
 
-.PHONY: floorplan place early layout-picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place check-placed check-placed-bad early layout-picture check-floorplan check-floorplan-bad
 
 # ------------------------------------------------------------------
 # Inputs
@@ -63,6 +63,22 @@ place: $(PNR_INPUTS)
 	printf 'read_db %s\nwrite_def %s\n' $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) \
 	    > $(LAYOUT_DIR)/write_def.tcl
 	$(PNR_EXE) -exit -no_init $(LAYOUT_DIR)/write_def.tcl > $(LAYOUT_DIR)/write_def.log
+	$(MAKE) --no-print-directory check-placed
+
+# The placed layout fails on a constraint that matches nothing, an
+# unconstrained endpoint, an illegal cell or macro, or a loose supply pin.
+CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+             $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
+
+check-placed:
+	PLACED_ODB=$(PNR_RESULTS)/3_place.odb CHECK_SDC=$(PNR_SDC) CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) flow/check_placed.tcl \
+	    > $(LAYOUT_DIR)/check_placed.log 2>&1; \
+	    status=$$?; log=$(LAYOUT_DIR)/check_placed.log; \
+	    grep -E 'not found|unconstrained endpoint|CHECK-FAIL|check_placed:|DPL-' $$log; \
+	    test $$status -eq 0 \
+	    && grep -q '^check_placed: 0 failures, 0 unconnected' $$log \
+	    && ! grep -qE 'STA-[0-9]+\].* not found|unconstrained endpoint|DPL-[0-9]+\].*(overlap|violat|fail)' $$log
 
 # Any stage or clean target of the flow, as pnr-NAME (pnr-clean_place).
 pnr-%: $(PNR_INPUTS)
@@ -83,6 +99,11 @@ CHECK_FLOORPLAN = openroad -python -exit -no_init -no_splash scripts/check_floor
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --config flow/config.mk --pending signoff/pending $(CHECK_ARGS)
+
+# The placed-layout gate must fail on constraints that name a missing port.
+check-placed-bad:
+	! $(MAKE) --no-print-directory check-placed PNR_SDC=tests/cases/unmatched.sdc > /dev/null 2>&1
+	grep -q "STA-[0-9]*\].*ftl9_req_valid.* not found" $(LAYOUT_DIR)/check_placed.log
 
 # The check must run to its end and fail on a layout that breaks the
 # floorplan targets.
