@@ -6,7 +6,7 @@ Map Cache Interface
 =======
 
 The map cache ``mapcache`` has the ports listed in the table below, where n
-runs from 0 to 3. Its only parameter is ``MSHR_ENTRIES`` (default 16, legal 8
+runs from 0 to 3. Its only parameter is ``MSHR_ENTRIES`` (default 8, legal 8
 to 24). All signals are active high except ``rst_n``. A valid and its ready
 share a row.
 
@@ -161,8 +161,8 @@ cycle 5 when no earlier response of the port is waiting. The specification's
 limit is 7 cycles. A port can sustain one hit per cycle with ``rsp_ready``
 held high, and the block serves one request per clk cycle over all ports,
 less the slots that internal operations take. A missed request answers at the
-earliest 5 cycles after its fill data arrives, and the four responses of one
-install leave at one per port and cycle.
+earliest 5 cycles after its fill data arrives, and the responses of one
+install leave one per cycle, in merge-slot order.
 
 3 Ordering
 ==========
@@ -311,11 +311,12 @@ The fields are defined as follows.
   writeback, and lowers its OCCUPANCY to match. It is ignored unless that
   function is disabled (by the value in FUNC_ENABLE when the CTRL write takes
   effect), and while INVAL_BUSY is set or before INIT_DONE. It waits until no
-  MSHR holds a request of the function, and it skips lines whose way an MSHR
-  holds. A flush and an invalidation may run together.
+  MSHR holds a request of the function. A line whose way a miss of another
+  function holds as its victim is dropped too, and its count is not lowered a
+  second time. A flush and an invalidation may run together.
 * STATUS reads INIT_DONE 0 until initialization has ended. MSHR_BUSY is the
   number of busy MSHRs and MSHR_COUNT equals ``MSHR_ENTRIES``, so the reset
-  value is 0x0010_0000 for 16 entries.
+  value is 0x0008_0000 for 8 entries.
 * EVENT bits are held on clk and set by the conditions below. Writing 1 to a
   bit clears it in one clk cycle, and a set in that cycle wins. READ_ERROR and
   WRITE_ERROR follow a response that is not OKAY. WAY_WAIT is set when an MSHR

@@ -32,7 +32,7 @@ Clocks                         clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz (2.1)
 Corner                         ss, 1.60 V, 100 C
 Hit latency                    at most 7 cycles from the request handshake
 Hit throughput                 one lookup per clk cycle
-Misses outstanding             up to ``MSHR_ENTRIES`` (16, legal 8 to 24)
+Misses outstanding             ``MSHR_ENTRIES`` lines (8, legal 8 to 24)
 Pass-through latency           2 dclk cycles
 Scan                           8 chains, shift at 20 MHz
 Static IR drop                 3% per rail, 4 mW counted per SRAM macro
@@ -42,7 +42,10 @@ Outline                        width 1.6 times height, 46% utilization
 
 The RTL is divided into the units below, one module per file. ``MSHR_ENTRIES``
 is the only top parameter. It is set once after the first synthesis so that the
-placed cell count lies nearest 39,000.
+placed cell count lies nearest 39,000. Trial placements with the same flow gave
+45,969 placed cells at 16 entries and 39,395 at 8, so it is set to 8. Each
+entry holds four merged requests, so 32 missed requests can still be
+outstanding, on at most eight lines.
 
 ==================  ================================  ============================
 Unit                Module                            Contents
@@ -431,11 +434,16 @@ dirty when any merged request was an update. When the victim is valid and
 dirty, stage C reads its two words into a reserved writeback entry. The tag is
 written in stage D and both entry words in stage O. Each merged lookup returns
 the PPA current at its turn, and each merged update returns the PPA before its
-own write, both with status 1. The responses wait in four lanes and leave at
-one per port and cycle, and the next install waits until the lanes are empty.
+own write, both with status 1. The responses wait in four lanes and leave one
+per cycle on a single bus to the ports, and the next install waits until the
+lanes are empty. The single bus keeps the nets that cross the entry row to one
+response word.
 
-An install does not take its slot while a flush writeback of its way is
-outstanding, so that two writes of one line are not outstanding together.
+A line can be written back twice with both writes outstanding (a flush write,
+then an update and an eviction of the same line). AXI4 does not order writes
+with different IDs, so each writeback entry records the older entries of its
+line when it is reserved and is not sent until their B responses have
+arrived.
 
 7.3 Writeback
 -------------
@@ -444,7 +452,8 @@ The writeback buffer has four entries, each holding a function, line and
 64-bit data word. An install or flush step reserves an entry when it is
 granted its slot, and fills it in stage O. Entries are sent one at a time,
 with AW and W presented in the same cycle and AWID equal to the entry index.
-The entry is freed by its B response. The line address is formed with the
+The entry is freed by its B response, which is registered before use, so the
+entry and any fill waiting on it are released one cycle after the B handshake. The line address is formed with the
 function's TABLE_BASE at the time the AW is sent, as given in the Map Cache
 Interface, section 4.
 
@@ -480,10 +489,15 @@ traffic, each line that was dirty at the start has been written at least once,
 and later updates may leave lines dirty again.
 
 An invalidation of function f is accepted only while f is disabled. It waits
-until no MSHR holds a request of f, and then walks. A step drops a valid line
-of f unless an MSHR holds its way. Its tag is written invalid in stage D and
-its dirty bit cleared, so a dirty line is dropped without writeback, and the
-count of f loses one. Because f is disabled, no new MSHR of f can appear
+until no MSHR holds a request of f, and then walks. A step drops every valid
+line of f. Its tag is written invalid in stage D and its dirty bit cleared, so
+a dirty line is dropped without writeback, and the count of f loses one. When
+an MSHR of another function holds the way as its victim, the line is dropped
+as well but the count is left alone, because it was lowered when the victim
+was chosen. The later install then finds the way invalid and writes nothing
+back, and a read error restores only the requester's count. Skipping such a
+line would let a read error leave it valid, so that it would hit after f is
+enabled again (section 14). Because f is disabled, no new MSHR of f can appear
 during the walk, and its lookups are range errors. INVAL_BUSY falls when the
 walk has ended. Waiting MSHRs of the set retry after each dropped line.
 
@@ -866,9 +880,56 @@ cross domains only through lockup latches.
 =========================
 
 The ordering and replay rules of sections 4 to 9 are checked by two Murphi
-models before the miss-tracking and fill RTL is frozen. Their results, the
-sizes at which they ran, what they leave out and the decisions they forced are
-entered here.
+models (``make model``, outside continuous integration). The message model
+holds the pipeline, MSHRs, writeback buffer and DRAM as messages, with
+out-of-order AXI responses and read errors, at two ports, two MSHRs with two
+merge slots, one writeback entry and one set of two ways. The pipeline model
+steps stages I to O cycle by cycle with the tag, age, dirty and entry arrays,
+the MSHR table, replay and response queues, and only the stalls and bypasses
+of section 4. Each runs in two configurations, with the results below.
+
+===============  ==========  ===========  =====  ========
+Run              States      Rules fired  Time   Result
+===============  ==========  ===========  =====  ========
+mshr_protocol-0  1,094,585   3,920,010    101 s  no error
+mshr_protocol-1  866,156     4,478,094    62 s   no error
+pipeline-0       1,465,884   13,115,002   98 s   no error
+pipeline-1       1,279,705   10,797,527   62 s   no error
+===============  ==========  ===========  =====  ========
+
+They check ownership (one line a way, no pending way chosen, counts equal to
+valid lines), data (every response carries the newest update granted before
+it, DRAM agrees after writeback, a read error leaves the victim valid and
+dirty), order (park order and the global update rule) and deadlock (every
+request is answered; the pipeline model by a drain of legal cycles within 40
+cycles). Each check was seen to fail on a variant with one rule removed.
+
+The rules as first written had the six faults below. The design carries the
+fix given for each, and the models pass with them.
+
+=====  ==========================================  ==============================================
+Fault  Case                                        Fix
+=====  ==========================================  ==============================================
+6.1    a reissued request parks again without end  a reissued request is exempt from rules 3 and
+                                                   4, keeps its place at the head, and the replay
+                                                   chain stops until the next MSHR retires
+6.2    a reissued request is overtaken by another  it stays in its queue until it has passed
+       port's request of its line                  stage C
+6.3    invalidation skips a held victim, which a   the walk drops that line too (section 9)
+       read error then leaves valid
+6.4    a flush write and an eviction write of one  writebacks of one line leave in order
+       line are outstanding with different IDs     (section 7.3)
+6.5    a read error strands a parked request       an error completion retires its MSHR like an
+                                                   install, restarting replay and retries
+6.6    two installs take one writeback entry       the entry is reserved when the install takes
+                                                   its slot
+=====  ==========================================  ==============================================
+
+The message model leaves out age ranks (stage C is one step), tracks data on
+one line, and answers writes OKAY. Its flush and invalidation configuration
+has one request per port. The pipeline model has no flush, invalidation,
+read errors or quotas, and holds ``rsp_ready`` high. Each counterexample is a
+testbench test in the run named by the design review table.
 
 15 RTL Freeze
 =============

@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------
+# config.mk : layout flow settings of the map cache
+# ------------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = mapcache
+export DESIGN_NICKNAME = mapcache
+export PLATFORM        = sky130hd
+
+# ------------------------------------------------------------------
+# Netlist, constraints and views
+# ------------------------------------------------------------------
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+export MACRO_VIEWS ?= $(PROJECT_DIR)/build/layout/views
+SRAM_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS         = sky130_sram_1kbyte_1rw1r_32x256_8 \
+                      sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS           = $(foreach macro,$(SRAM_MACROS),$(MACRO_VIEWS)/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(MACRO_VIEWS)/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# The SRAMs have a typical view only, which stands in at both corners.
+CELL_LIB_DIR          = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export CORE_UTILIZATION   ?= 46
+export CORE_ASPECT_RATIO   = 0.625
+export CORE_MARGIN         = 10
+
+export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
+# Bands from north to south. The centre band takes what the two macro
+# rows and the outer bands leave of the core height.
+export FLOORPLAN_NORTH_BAND       = 220
+export FLOORPLAN_SOUTH_BAND       = 280
+export FLOORPLAN_ENTRY_CHANNEL    = 60
+export FLOORPLAN_TAG_CHANNEL      = 100
+export FLOORPLAN_CORRIDOR         = 200
+export FLOORPLAN_CORRIDOR_DENSITY = 20
+export FLOORPLAN_STAGE_WIDTH      = 80
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the
+# router reaches their top pins without overflow.
+export FLOORPLAN_MACRO_GRID       = 6.9
+export FLOORPLAN_MACRO_OFFSET     = 0.8
+
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.55
+
+# The timing-driven placer keeps the buffers of its repair passes, which
+# added about 7,000 cells (20% of the area) on wires that the later repair
+# after the clock tree treats anyway; placement leaves the netlist alone.
+export GPL_KEEP_OVERFLOW             = 0
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_first.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_release.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_slack.tcl
+
+export PINS_NORTH_PITCH    = 4.6
+export PINS_SOUTH_PITCH    = 4.6
+export PINS_CORRIDOR_PITCH = 1.36
+
+export SCAN_CHAINS       = 8
+export SCAN_LOCKUP       = sky130_fd_sc_hd__dlxtn_1
+
+# scan_out is budgeted against clk, so no chain may end on a dclk flop.
+# clk, by far the largest domain, sits in the middle, so that each chain
+# changes domain at most once.
+export SCAN_DOMAIN_ORDER = dclk clk pclk
+
+# Spare tiles take 3% of the cell area at the first placement, so that
+# they stay above 2% once repair and the clock tree have added a third.
+export SPARE_AREA_PCT = 3
+export SPARE_CLOCK    = clk
+export SPARE_TIE      = sky130_fd_sc_hd__conb_1 LO
+export SPARE_TILE     = $(addprefix sky130_fd_sc_hd__, \
+                        nand2_1 nand4_1 nor2_1 nor4_1 and2_1 and4_1 \
+                        or2_1 or4_1 a21oi_1 a22oi_1 o21ai_1 o22ai_1 \
+                        xor2_1 mux2_1 inv_1 inv_1 inv_2 sdfxtp_1)
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

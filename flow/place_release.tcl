@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# place_release.tcl : corridor blockage removed after global placement
+# ------------------------------------------------------------------
+
+# The legalizer treats a partial blockage as a full one and rejects the
+# taps and spares under it, so the corridor only steers global placement.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {$density > 0 && $density < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}

@@ -1,0 +1,224 @@
+# ------------------------------------------------------------------
+# spares.tcl : spare tiles on an even grid
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+
+# ------------------------------------------------------------------
+# Tile contents and count
+# ------------------------------------------------------------------
+
+set tile_masters {}
+foreach name $::env(SPARE_TILE) {
+    set master [$db findMaster $name]
+    if {$master == "NULL"} {
+        utl::error FLW 931 "spare cell $name not found"
+    }
+    lappend tile_masters $master
+}
+set tie_master [$db findMaster [lindex $::env(SPARE_TIE) 0]]
+set tie_pin    [lindex $::env(SPARE_TIE) 1]
+
+proc master_area {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] != "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+set tile_area [master_area $tie_master]
+foreach master $tile_masters {
+    set tile_area [expr {$tile_area + [master_area $master]}]
+}
+set tiles_needed [expr {int(ceil($cell_area * $::env(SPARE_AREA_PCT) / 100.0 / $tile_area))}]
+
+# ------------------------------------------------------------------
+# Free sites
+# ------------------------------------------------------------------
+
+# Row segments by their y, and the taps that already sit in them.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys     [lsort -integer [dict keys $rows]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] == "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Soft blockages mark the SRAM channels, which stay free.
+set keep_out {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc row_segment {rows y x1 x2} {
+    if {![dict exists $rows $y]} {
+        return {}
+    }
+    foreach segment [dict get $rows $y] {
+        lassign $segment low high orient
+        if {$x1 >= $low && $x2 <= $high} {
+            return $segment
+        }
+    }
+    return {}
+}
+
+proc overlaps {intervals x1 x2} {
+    foreach interval $intervals {
+        lassign $interval low high
+        if {$x1 < $high && $x2 > $low} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc in_keep_out {keep_out x1 y1 x2 y2} {
+    foreach box $keep_out {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Lay a tile out over two rows from (x, y): cells left to right,
+# stepping over taps, the tie cell with a free site on each side.
+proc plan_tile {x y} {
+    upvar rows rows taken taken keep_out keep_out row_height row_height \
+        site_width site_width tile_masters tile_masters tie_master tie_master
+    set cells [concat [list $tie_master] $tile_masters]
+    set half  [expr {([llength $cells] + 1) / 2}]
+    set plan  {}
+    foreach part [list [lrange $cells 0 [expr {$half - 1}]] [lrange $cells $half end]] \
+            row_y [list $y [expr {$y + $row_height}]] {
+        set cursor $x
+        set used {}
+        if {[dict exists $taken $row_y]} {
+            set used [dict get $taken $row_y]
+        }
+        foreach master $part {
+            set pad [expr {$master eq $tie_master ? $site_width : 0}]
+            set width [expr {[$master getWidth] + 2 * $pad}]
+            set tries 0
+            while {[overlaps $used $cursor [expr {$cursor + $width}]]} {
+                set cursor [expr {$cursor + $site_width}]
+                if {[incr tries] > 200} {
+                    return {}
+                }
+            }
+            set segment [row_segment $rows $row_y $cursor [expr {$cursor + $width}]]
+            if {$segment == {}
+                || [in_keep_out $keep_out $cursor $row_y [expr {$cursor + $width}] [expr {$row_y + $row_height}]]} {
+                return {}
+            }
+            lappend plan [list $master [expr {$cursor + $pad}] $row_y [lindex $segment 2]]
+            set cursor [expr {$cursor + $width}]
+        }
+    }
+    return $plan
+}
+
+# ------------------------------------------------------------------
+# Grid
+# ------------------------------------------------------------------
+
+# Start from a pitch that fits the tiles into the whole core and
+# tighten it until enough grid points land on free rows.
+set pitch [expr {sqrt(double([$core dx]) * [$core dy] / $tiles_needed)}]
+while {1} {
+    set plans {}
+    set columns [expr {int([$core dx] / $pitch)}]
+    set lines   [expr {int([$core dy] / $pitch)}]
+    set x_step  [expr {double([$core dx]) / $columns}]
+    set y_step  [expr {double([$core dy]) / $lines}]
+    for {set j 0} {$j < $lines} {incr j} {
+        set y [expr {[$core yMin] + ($j + 0.5) * $y_step}]
+        set row_index [expr {int(($y - [$core yMin]) / $row_height)}]
+        set y [expr {[$core yMin] + $row_index * $row_height}]
+        for {set i 0} {$i < $columns} {incr i} {
+            set x [expr {[$core xMin] + ($i + 0.5) * $x_step}]
+            set x [expr {[$core xMin] + int(($x - [$core xMin]) / $site_width) * $site_width}]
+            set plan [plan_tile $x $y]
+            if {$plan != {}} {
+                lappend plans [list $i $j $plan]
+            }
+        }
+    }
+    if {[llength $plans] >= $tiles_needed} {
+        break
+    }
+    set pitch [expr {$pitch * 0.98}]
+    if {$pitch < 4 * $row_height} {
+        utl::error FLW 933 "room for [llength $plans] spare tiles only, $tiles_needed needed"
+    }
+}
+
+# ------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------
+
+set clock_net   [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set spare_area 0.0
+foreach tile $plans {
+    lassign $tile i j plan
+    set tile_name spare_${j}_${i}
+    set tie_net [odb::dbNet_create $block ${tile_name}_tie]
+    set index 0
+    foreach placement $plan {
+        lassign $placement master x y orient
+        set inst [odb::dbInst_create $block $master ${tile_name}_[incr index]]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set spare_area [expr {$spare_area + [master_area $master]}]
+        if {$master eq $tie_master} {
+            [$inst findITerm $tie_pin] connect $tie_net
+            $inst setDoNotTouch true
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT"} {
+                continue
+            }
+            switch [$mterm getName] {
+                CLK     { $iterm connect $clock_net }
+                SCE     { $iterm connect $scan_enable }
+                SCD     { }
+                default { $iterm connect $tie_net }
+            }
+        }
+        # The tree builder stops on a flop that it may not touch.
+        if {![$master isSequential]} {
+            $inst setDoNotTouch true
+        }
+    }
+    $tie_net setDoNotTouch true
+}
+global_connect
+
+utl::info FLW 932 [format "%d spare tiles of %.1f um2 on a %.0f um grid, %.2f%% of %.0f um2 of cells" \
+    [llength $plans] $tile_area [ord::dbu_to_microns [expr {int($pitch)}]] \
+    [expr {100.0 * $spare_area / $cell_area}] $cell_area]

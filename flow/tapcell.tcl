@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# tapcell.tcl : row cutting around SRAMs and well taps
+# ------------------------------------------------------------------
+
+# Rows stop at the SRAM halos, so that no cell sits in a keep-out.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell \
+    -distance 14 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $halo_x \
+    -halo_width_y $halo_y

@@ -1,0 +1,26 @@
+run,date,commit,stage,clk_wns_ns,clk_tns_ns,pclk_wns_ns,dclk_wns_ns,hold_wns_ns,overflow,drc,cells,area_um2,notes
+synth-01,2026-12-19,uncommitted,synthesis,0.02,,,,,,,35166,384197,first full RTL; flat; medium effort; slack by the synthesis estimate of the layout; victim loop at 0.02 ns; area without the macros
+synth-02,2026-12-19,uncommitted,synthesis,0.05,,,,,,,35504,386164,10% synthesis derate and 2 ns victim-loop margin; victim loop at 2.05 ns by the estimate
+place-02,2026-12-19,uncommitted,trial placement,-1.62,-49.19,,,,,,35504,,synth-02 after a trial global placement and design repair (no timing repair); victim loop at 0.02 ns
+synth-hier,2026-12-19,uncommitted,synthesis,0.01,,,,,,,37491,400062,units kept as modules; 2.0k cells and 3.6% area more than flat; at_quota names lost at the borders; rejected
+synth-03,2026-12-19,uncommitted,synthesis,0.07,,,,,,,34953,389866,4 ns victim-loop margin and high effort; victim loop at 4.07 ns by the estimate
+place-03,2026-12-19,uncommitted,trial placement,-1.93,-56.04,3.02,3.16,,,,34953,,synth-03 after a trial global placement and design repair (no timing repair); victim loop at 2.25 ns; worst path lookup forwarding to issue slot
+flow-place-02,2026-12-19,uncommitted,placement,0.61,0.00,3.76,2.41,,,,,,synth-02 netlist placed by the layout flow with scan; timed at ss with placement parasitics and ideal clocks under the current constraints; victim loop at 1.68 ns
+place-a1,2026-12-19,d42b226,place,0.028,0.00,4.209,-10.884,0.017,,,53765,572199,first netlist; dclk figure is scan_in[0] to a dclk scan input; 511 nets across the entry row
+place-a2,2026-12-19,d42b226,place,,,,,,,,113421,1053051,band regions act as fences; cells spread over the core and repair tripled buffering; 2838 nets across the entry row; reverted
+place-a5,2026-12-19,d42b226,place,,,,,,,,,579346,port fence 100 um deep (runs a3 to a5); 586 to 666 nets across the entry row; reverted
+place-a6,2026-12-19,d42b226,place,0.100,0.00,4.340,-10.884,0.017,,,53778,571494,no fence; 509 nets across the entry row
+place-a7,2026-12-19,d42b226,place,-0.133,-0.13,4.192,-11.144,0.058,,,54448,576209,pass-through stages fenced at the corridor ends; clk figure is a lockup latch to a scan input; 505 nets across the entry row
+place-b1,2026-12-19,8e02af4,place,-0.044,-0.04,4.263,2.660,0.058,,,53798,573699,second netlist; scan inputs apart (clk -0.144 dclk -11.461); 796 nets across the entry row
+place-b2,2026-12-19,8e02af4,place,-2.114,-41.36,3.543,2.056,0.054,,,55292,592050,port fence with its glue logic; 1686 nets across the entry row; reverted
+place-b3,2026-12-19,8e02af4,place,0.610,0.00,3.757,2.411,0.065,,,53224,573152,pins in order and pitch on each edge; grid at 54.4/40.8 um; spares at 3%; 413 nets across the entry row; early run PARTIAL with 5 of 5 passed
+flow-place-03,2026-12-20,uncommitted,placement,0.36,0.00,4.11,2.66,,,,34961,389444,synth-03 settings at MSHR_ENTRIES 16 placed by the layout flow; victim loop at 1.32 ns; timed as flow-place-02
+flow-place-fig20,2026-12-20,uncommitted,placement,0.71,0.00,3.21,2.70,,,,34176,386556,OpenROAD wire figures and 2 ns margin at MSHR_ENTRIES 16; victim loop at 1.52 ns
+flow-place-fig40,2026-12-20,uncommitted,placement,0.81,0.00,3.93,2.52,,,,36552,411188,OpenROAD wire figures and 4 ns margin at MSHR_ENTRIES 16; victim loop at 2.13 ns
+flow-place-m8fig30,2026-12-20,uncommitted,placement,0.90,0.00,4.92,2.61,,,,29435,319123,OpenROAD wire figures and 3 ns margin at MSHR_ENTRIES 8; victim loop at 1.74 ns
+flow-place-m8fig40,2026-12-20,uncommitted,placement,-0.54,-0.79,4.33,2.15,,,,30831,341497,OpenROAD wire figures and 4 ns margin at MSHR_ENTRIES 8; victim loop at 0.68 ns; clk missed at u_ent3.u_macro/csb1
+synth-04,2026-12-20,uncommitted,synthesis,0.04,,,,,,,29582,319742,adopted: OpenROAD wire figures and 3 ns victim-loop margin at MSHR_ENTRIES 8; 35148 cells and 394093 um2 at MSHR_ENTRIES 16
+flow-place-04,2026-12-20,uncommitted,placement,-0.14,-0.23,4.25,2.75,,,,29582,319742,synth-04 netlist placed by the layout flow (before the tree and timing repair); victim loop at 1.10 ns through the writeback-buffer line match; clk missed at u_fill.m_axi_araddr
+place-k0,2026-12-20,464565a,placement,-0.342,-1.72,4.327,2.796,0.055,,,45969,538296,MSHR_ENTRIES 16 with the placer's repair buffers dropped (GPL_KEEP_OVERFLOW 0); 7724 buffers from design repair; no timing repair
+place-m8,2026-12-20,464565a,placement,-0.719,-7.76,5.546,2.248,0.059,,,39395,439246,as place-k0 at MSHR_ENTRIES 8; worst path m_axi_bid into the retry flags
+place-c1,2026-12-20,ddb6eea,placement,-0.581,-0.58,5.018,2.295,0.050,,,38684,443542,MSHR_ENTRIES 8; B channel registered; fill responses on one bus; one failing endpoint (stage C to u_ent3 csb1); victim loop 1.17 ns; 318 nets across the entry row

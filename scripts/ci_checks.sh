@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci_checks.sh : landing checks, one line of verdict each
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Function: lock, design and bench
+step signoff-bench make signoff-bench
+
+# Layout through global placement, with its own checks
+step place make place
+
+# The placement gate's own failure on a constraint that matches nothing
+step check-placed-bad make check-placed-bad
+
+# Equivalence of the placed netlist with the RTL
+step equiv make equiv
+
+# Constraints and taps on the placed layout
+step early make early
+
+# Floorplan and scan targets, and the check's own failure on a bad input
+step check-floorplan make check-floorplan
+step check-floorplan-bad make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi

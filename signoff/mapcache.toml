@@ -1,0 +1,92 @@
+include = "signoff/mapcache.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Synthesis, modes and constraints
+
+[files]
+synth = "build/synth/mapcache.v"
+def = "build/layout/mapcache_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no cell drives at the slow corner; the SDC's design-wide limit holds them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's reset directly"
+
+[[crossing]]
+scheme = "other"
+from = ["ftl*", "m_axi_*", "s_axil_*", "pt_in_*"]
+modes = ["shift"]
+reason = "the tester holds the functional inputs while the chains shift, and the shift constraints leave them untimed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each of the clk, pclk and dclk domains"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after placement, and the RTL leaves scan_in unread and scan_out tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["ftl*_rsp_data[32]", "ftl*_rsp_data[33]"]
+reason = "bits 33:32 of the response word are zero by definition"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every AXI4 transfer is one full 8-byte INCR beat, so the burst fields and write strobes are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awid[4]"]
+reason = "AWID is the index of the 4-entry writeback buffer, which needs two bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]"]
+reason = "B responses carry the 2-bit writeback buffer index that AWID sent"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is a single beat"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are whole 32-bit words, so byte lanes and the low address bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
