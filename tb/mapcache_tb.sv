@@ -1946,6 +1946,7 @@ module mapcache_tb;
     end
     wait_status_clear(STATUS_INVAL_BUSY, "STATUS.INVAL_BUSY");
     reg_expect(reg_occupancy(1), 32'h0, '1, "OCCUPANCY of an invalidated function with a fill held");
+    model.victim_dropped(1'b0);
     u_dram.held_address.delete(address);
     wait_idle();
     check_occupancy("after the invalidation");

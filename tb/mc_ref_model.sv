@@ -456,6 +456,15 @@ package mc_ref_model_pkg;
           end
     endfunction
 
+    // The shadow evicts at victim choice. An invalidation that drops a line
+    // while a miss holds its way as the victim leaves the later install with
+    // an invalid way, which is no eviction and no writeback.
+    function void victim_dropped(bit dirty);
+      shadow_evictions--;
+      if (dirty)
+        shadow_writebacks--;
+    endfunction
+
     // Dirty lines of the function are dropped, so its map reverts to DRAM.
     function void invalidate(int f);
       bit [35:0] keys [$];
