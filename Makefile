@@ -35,6 +35,16 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml
 
 # ------------------------------------------------------------------
+# Documentation picture, drawn from the placed layout
+# ------------------------------------------------------------------
+
+# Drawn at full width, where the cells still show, then scaled down.
+doc/mapcache_placed.png: $(BUILD)/layout/mapcache_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/layout/doc_picture.png WIDTH=1600 \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/layout/doc_picture.log
+	convert $(BUILD)/layout/doc_picture.png -resize 800x $@
+
+# ------------------------------------------------------------------
 # Protocol models (outside CI)
 # ------------------------------------------------------------------
 

@@ -11,7 +11,8 @@ foreach lef [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky13
 read_def $::env(DEF)
 
 # Cells, macros and pins without the supply grid and the taps
-save_image -width 1600 \
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/*} false} \

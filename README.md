@@ -1,0 +1,112 @@
+# mapcache: multi-tenant map cache of an NVMe SSD controller
+
+`mapcache` is the logical-to-physical map cache of a virtualized NVMe SSD
+controller, for the physical function and 15 virtual functions. It is an
+8-way, 128-set write-back cache of map-table lines (two 32-bit PPAs each) in
+front of controller DRAM, with four FTL request ports, per-function line
+quotas, miss tracking with merging, an AXI4 master to DRAM, an AXI4-Lite
+register port, and a 144-bit pass-through bus on its own clock. It is built
+for sky130hd at 75 MHz with nine SRAM macros. The specification is
+`spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
+
+![Placed layout, run place-c1](doc/mapcache_placed.png)
+
+The design is **not signed off**. The layout has reached placement; clock
+trees, routing, GDS and the full sign-off are the next work.
+
+## Targets and results
+
+The table below gives each target of the specification against its figure.
+Layout figures are from run place-c1 (RTL of commit `ddb6eea`, flow of
+commit `1753fc8`) at the slow corner with placement parasitics and ideal
+clocks, before any timing repair. Bench figures are from the sign-off
+command's bench run on the same RTL.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| clk setup | 75 MHz, 0.4 ns uncertainty | WNS -0.581 ns, 1 endpoint | place-c1, no repair yet |
+| pclk setup | 37.5 MHz, 0.8 ns | WNS +5.018 ns | place-c1 |
+| dclk setup | 100 MHz, 0.3 ns | WNS +2.295 ns | place-c1 |
+| Hold, fast corner | 50 ps uncertainty | +0.050 ns worst | place-c1, ideal clocks |
+| Victim-loop setup slack | at least 1.5 ns | 1.17 ns | place-c1 |
+| Hit latency | at most 7 cycles | 5 cycles | bench, every run |
+| Hit throughput | at least 99.5% | 100% | bench, workload |
+| Pass-through latency | exactly 2 cycles | 2 cycles | bench, every run |
+| Placed cells | about 39,000 | 38,684 | place-c1 |
+| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | place-c1 |
+| Die aspect | 1.59 to 1.61 | 1.593 (2,915.8 x 1,829.9 um) | place-c1 |
+| Starting utilization | 46% | 46% set; 49.4% placed with taps | place-c1 |
+| Scan | 8 chains within 1% | 1,055 to 1,056 flops (0.09%) | place-c1 |
+| Spare cells | at least 2% of cell area | 3.08%, 102 tiles | place-c1 |
+| Nets across the entry row | at most 300 | 318 | place-c1 |
+| Mutants | 85% of 30, 70% of 20 | 77% (23 of 30), 70% (14 of 20) | sign-off mutants run |
+| Coverage | 90% lines and branches | not measured | |
+| Static IR drop | 3% per rail | not run | |
+| Routing, DRC, LVS, antenna | clean | not run | |
+
+## State
+
+Closed:
+
+* Specification, interface document, integration notes and design-review
+  table (`doc/design_review.rst`).
+* Two Murphi models of the miss protocol and the pipeline (`make model`,
+  outside CI); their six findings are fixed in the RTL and listed in the
+  specification, section 14.
+* The full RTL at `MSHR_ENTRIES` = 8, the size whose placed count lies
+  nearest 39,000 (`runs/place-c1.rst`).
+* The self-checking testbench with its reference model: twelve runs, all
+  passing, with the three figures above.
+* Constraints for the func and shift modes; the early sign-off on the
+  placed layout ends SIGNOFF PARTIAL with every judged check passing.
+* The layout flow through placement on the designed floorplan, with scan
+  chains, spare tiles and the power grid; the placed netlist is proved
+  equivalent to the RTL.
+
+Open, each with its row in `signoff/pending` where a check reports it:
+
+* Mutants: 23 of 30 caught over all modules, under the 85% bar.
+* 318 nets cross the entry row against 300 (DR-10).
+* The victim loop has 1.17 ns of slack at placement against 1.5 ns.
+* Clock trees, timing repair, routing, GDS, power, IR drop, DRC and LVS
+  have not been run, and coverage has not been measured. RTL freeze has not
+  been declared, so the outline is not yet fixed.
+* The A1 respin has not been started.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, the
+flow from synthesis through placement with its placement gate, the
+equivalence proof of the placed netlist, the early sign-off on the placed
+layout, and the floorplan check, each gate also on a bad input that it must
+fail. Other targets are `make bench`, `make synth`, `make place`,
+`make equiv`, `make early`, `make check-floorplan` and `make model`.
+`build/` may be a link to a folder elsewhere.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off; only
+SIGNOFF PASS is signed off. Synthesis, place and route, simulation and
+equivalence run on the team's tools, whose versions and steps are listed
+in `tools/README.rst`. The layout flow is OpenROAD-flow-scripts on the
+sky130hd platform and the sky130 SRAM macros of the installed PDK.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench, reference model, SRAM simulation models |
+| `model/murphi/` | protocol models |
+| `constraints/` | SDC for the func and shift modes |
+| `flow/` | layout settings and hooks |
+| `tools/` | everything that names a team tool |
+| `scripts/` | floorplan check and CI steps |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `spec/`, `doc/` | specification and block documents |
+| `runs/` | run table and records |
+| `tests/cases/` | inputs that the checks must fail on |
