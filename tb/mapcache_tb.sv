@@ -307,6 +307,7 @@ module mapcache_tb;
   bit        tag_may_park   [4][8];
 
   longint    handshake_cycle [int];
+  realtime   handshake_time  [int];
   bit [31:0] response_ppa    [int];
   longint    response_cycle  [int];
   int        next_id;
@@ -485,6 +486,7 @@ module mapcache_tb;
     tag_cycle[p][tag]     = cycle;
     tag_presented[p][tag] = -1;
     handshake_cycle[int'(request.id)] = cycle;
+    handshake_time[int'(request.id)]  = $realtime;
     if (trace)
       $display("TRACE: %0t cycle %0d port %0d tag %0d %s f%0d LPN %h PPA %h, expect mask %b PPA %h", $time, cycle, p, tag,
                request.update ? "update" : "lookup", request.function_id, request.lpn, request.ppa,
@@ -779,11 +781,12 @@ module mapcache_tb;
     u_dram.mshr_count = mshr_count;
   endtask
 
-  // table bases 16 GiB apart, so that no two functions share a map line
+  // Table bases are 16 GiB apart, so that no two functions share a map
+  // line, and carry the top bit, so that addresses use all 40 bits.
   task automatic do_configure(bit [15:0] functions, bit [31:0] limit = 32'hF000_0000);
     for (int f = 0; f < 16; f++)
       if (functions[f]) begin
-        reg_write(reg_table_base(f), 32'(f) << 22);
+        reg_write(reg_table_base(f), (32'(f) << 22) | 32'h0800_0000);
         reg_write(reg_lpn_limit(f), limit);
         reg_write(reg_function_enable(f), 32'h1);
       end
@@ -1309,6 +1312,26 @@ module mapcache_tb;
     reg_expect(REG_CTRL, 32'h0000_00F0, '1, "CTRL.INVAL_FUNCTION");
     reg_write(REG_CTRL, 32'h0);
 
+    // every field of every function, set and cleared
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      bit [31:0] value;
+      value = pattern == 0 ? 32'hFFFF_FFFF : 32'h0;
+      for (int f = 0; f < 16; f++) begin
+        reg_write(reg_function_enable(f), value);
+        reg_write(reg_quota(f), value);
+        reg_write(reg_table_base(f), value);
+        reg_write(reg_lpn_limit(f), value);
+      end
+      for (int f = 0; f < 16; f++) begin
+        reg_expect(reg_function_enable(f), value & 32'h1, '1, $sformatf("FUNC_ENABLE %0d", f));
+        reg_expect(reg_quota(f), value & 32'h7FF, '1, $sformatf("QUOTA %0d", f));
+        reg_expect(reg_table_base(f), value & 32'h0FFF_FFFF, '1, $sformatf("TABLE_BASE %0d", f));
+        reg_expect(reg_lpn_limit(f), value, '1, $sformatf("LPN_LIMIT %0d", f));
+      end
+    end
+    for (int f = 0; f < 16; f++)
+      reg_write(reg_quota(f), 32'd1024);
+
     // unmapped addresses and read-only registers
     reg_write(12'h020, 32'hFFFF_FFFF);
     reg_expect(12'h020, 32'h0, '1, "unmapped 0x020");
@@ -1620,6 +1643,69 @@ module mapcache_tb;
       do_access(0, 1'b0, f, make_lpn(tag, set, 0), EXPECT_FILLED);
   endtask
 
+  // One miss brings function f to its quota while AT_QUOTA is read around
+  // it. Returns the clk cycles from the request handshake to the read's
+  // address handshake. The counters and flags change at the end of stage
+  // C, so a read three or more cycles after the handshake sees the new flag
+  // and an earlier one the old. Reads start on pclk edges, so the miss is
+  // delayed by miss_delay clk cycles to reach odd offsets.
+  task automatic quota_flag_race(int f, int tag, int miss_delay, int read_delay, output int offset);
+    bit [31:0] value;
+    bit [15:0] old_flags;
+    bit [15:0] new_flags;
+    bit [15:0] expected;
+    int        id;
+
+    reg_write(reg_quota(f), 32'(model.occupancy[f] + 1));
+    wait_cycles(4);
+    old_flags = model.at_quota_bits();
+    fork
+      begin
+        wait_cycles(miss_delay);
+        id = issue(f % 4, 1'b0, f, make_lpn(tag, 64 + f, 0), EXPECT_FILLED);
+      end
+      begin
+        wait_cycles(read_delay);
+        reg_read(REG_AT_QUOTA, value);
+      end
+    join
+    wait_idle();
+    new_flags = model.at_quota_bits();
+    offset    = int'($floor((u_axil.ar_handshake_time - handshake_time[id]) / clk_period_ns + 0.5));
+    expected  = offset >= 3 ? new_flags : old_flags;
+    if (old_flags[f] || !new_flags[f])
+      fail($sformatf("bench: function %0d does not cross its quota (%b to %b)", f, old_flags[f], new_flags[f]));
+    if (value !== {16'h0, expected})
+      fail($sformatf("AT_QUOTA read %0d cycles after a miss of function %0d reads %h, expected %h",
+                     offset, f, value, expected));
+  endtask
+
+  // Every function's flag against reads around the cycle it changes. Each
+  // function fills the eight ways of its own set.
+  task automatic sweep_quota_flags();
+    int    offset;
+    bit    seen [int];
+    string pattern;
+
+    configure(16'hFFFF);
+    for (int f = 0; f < 16; f++) begin
+      seen.delete();
+      pattern = "";
+      for (int trial = 0; trial < 8; trial++) begin
+        quota_flag_race(f, trial, trial % 2, 1 + trial / 2, offset);
+        seen[offset] = 1'b1;
+        pattern = {pattern, $sformatf(" %0d", offset)};
+      end
+      for (int k = 2; k <= 4; k++)
+        if (!seen.exists(k))
+          fail($sformatf("bench: no AT_QUOTA read %0d cycles after a miss of function %0d:%s", k, f, pattern));
+      check_occupancy($sformatf("function %0d at its quota", f));
+      reg_write(reg_quota(f), 32'd1024);
+      if (f == 0)
+        $display("CHECK: AT_QUOTA of function 0 read at cycles%s after its misses", pattern);
+    end
+  endtask
+
   task automatic run_quota();
     bring_up(16'h003F);
     u_dram.latency_min = 2;
@@ -1681,6 +1767,7 @@ module mapcache_tb;
                     make_lpn(random.range(0, 5), 50 + random.range(0, 2), random.range(0, 1))));
       wait_idle();
     end
+    sweep_quota_flags();
     end_checks();
     flush_and_compare("after the quota run");
     end_checks();
@@ -1781,8 +1868,91 @@ module mapcache_tb;
       u_dram.hold_reads = 1'b0;
       wait_idle();
     end
+    read_round_robin();
     end_checks();
     flush_and_compare("after the replay run");
+  endtask
+
+  // Reads are sent round-robin from the MSHR after the last one sent. Every
+  // MSHR is busy on a held fill, then four are freed and taken again while
+  // ARREADY is low. The first two reads fill the AR register and the one
+  // behind it, so the last two wait for the pick together, one below the
+  // second read's MSHR and one above it.
+  task automatic read_round_robin();
+    bit [39:0] held    [int];
+    int        request [int];
+    int        chosen  [4];
+    int        waited;
+    int        distance [2];
+    int        ids [$];
+    string     pattern;
+
+    for (int i = 0; i < mshr_count; i++) begin
+      bit [31:0] lpn;
+      bit [39:0] address;
+      int        id;
+      lpn     = make_lpn(600 + i, 8 + i, 0);
+      address = model.line_address(1, lpn);
+      u_dram.held_address[address] = 1'b1;
+      id = issue(i % 4, 1'b0, 1, lpn, EXPECT_FILLED);
+      waited = 0;
+      while (!u_dram.read_id_of.exists(address) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!u_dram.read_id_of.exists(address))
+        fail($sformatf("no read of %h for a miss with MSHRs free", address));
+      else begin
+        held[int'(u_dram.read_id_of[address])]    = address;
+        request[int'(u_dram.read_id_of[address])] = id;
+      end
+    end
+    if (held.num() != mshr_count) begin
+      fail($sformatf("%0d of %0d MSHRs took the held misses", held.num(), mshr_count));
+      return;
+    end
+
+    u_dram.hold_read_address = 1'b1;
+    chosen = '{mshr_count - 3, mshr_count - 4, 2, mshr_count - 1};
+    foreach (chosen[k]) begin
+      int id;
+      u_dram.held_address.delete(held[chosen[k]]);
+      waited = 0;
+      while (!response_cycle.exists(request[chosen[k]]) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      id = issue(k, 1'b0, 1, make_lpn(640 + k, 40 + k, 0), EXPECT_FILLED);
+      while (!handshake_cycle.exists(id))
+        @(posedge clk);
+      wait_cycles(8);
+    end
+    u_dram.read_ids.delete();
+    u_dram.hold_read_address = 1'b0;
+    waited = 0;
+    while (u_dram.read_ids.size() < 4 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    ids = u_dram.read_ids;
+    if (ids.size() < 4)
+      fail($sformatf("%0d reads after ARREADY rose, expected 4", ids.size()));
+    else begin
+      pattern = $sformatf("%0d %0d %0d %0d", ids[0], ids[1], ids[2], ids[3]);
+      for (int k = 0; k < 2; k++)
+        distance[k] = (ids[k + 2] - ids[1] - 1 + mshr_count) % mshr_count;
+      if ((ids[2] > ids[1]) == (ids[3] > ids[1]))
+        fail($sformatf("bench: the last two reads do not lie on both sides of ARID %0d (ARIDs %s)", ids[1], pattern));
+      if (distance[0] > distance[1])
+        fail($sformatf("reads left a stalled AR channel in ARID order %s, not round-robin", pattern));
+      else
+        $display("CHECK: reads left a stalled AR channel in ARID order %s", pattern);
+    end
+
+    foreach (held[index])
+      u_dram.held_address.delete(held[index]);
+    wait_idle();
   endtask
 
   // queued requests handed to the ports, without waiting for responses
@@ -1839,6 +2009,124 @@ module mapcache_tb;
     access(0, 1'b0, 0, victim, EXPECT_FILLED);
   endtask
 
+  // A read error on every MSHR, all reads held until every MSHR is busy
+  task automatic read_error_every_mshr();
+    bit [39:0] address [$];
+    bit        seen    [int];
+    int        waited;
+
+    serial = 1'b0;
+    u_dram.hold_reads = 1'b1;
+    for (int i = 0; i < mshr_count; i++) begin
+      bit [31:0] lpn;
+      lpn = make_lpn(40 + i, 40 + i, 0);
+      address.push_back(model.line_address(1, lpn));
+      u_dram.read_error[address[i]] = i % 2 == 0 ? RESP_SLVERR : RESP_DECERR;
+      void'(issue(i % 4, random.chance(50), 1, lpn, EXPECT_BUS_ERROR));
+    end
+    waited = 0;
+    while (u_dram.reads_pending() < mshr_count && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (address[i])
+      if (u_dram.read_id_of.exists(address[i]))
+        seen[int'(u_dram.read_id_of[address[i]])] = 1'b1;
+    u_dram.hold_reads = 1'b0;
+    wait_idle();
+    serial = 1'b1;
+
+    for (int m = 0; m < mshr_count; m++)
+      if (!seen.exists(m))
+        fail($sformatf("no read error reached MSHR %0d", m));
+    reg_expect(REG_EVENT, 32'h1 << EVENT_READ_ERROR, '1, "EVENT after a read error on every MSHR");
+    reg_write(REG_EVENT, 32'h1 << EVENT_READ_ERROR);
+    check_occupancy("after a read error on every MSHR");
+  endtask
+
+  bit hazard_seen [32][4];
+
+  // Four dirty lines are evicted into writeback entries 0 to 3 in turn, each
+  // write response held, and then miss again in rotated order into the MSHRs
+  // from first_index up. No read of a line may start before its write's
+  // response.
+  task automatic writeback_hazard_round(int first_index, int rotation, int round);
+    bit [31:0] dirty   [4];
+    bit [39:0] address [4];
+    bit [39:0] filler  [$];
+    int        set_base;
+    int        tag_base;
+    int        reads_before;
+    int        waited;
+
+    set_base = 88 + 4 * (round % 8);
+    tag_base = 16 * (round / 8);
+    serial   = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      dirty[i]   = make_lpn(tag_base, set_base + i, 0);
+      address[i] = model.line_address(1, dirty[i]);
+      access(i, 1'b1, 1, dirty[i], EXPECT_FILLED);
+      fill_set(1, set_base + i, tag_base + 1, 7);
+    end
+
+    // evictions, write responses held
+    for (int i = 0; i < 4; i++) begin
+      u_dram.held_write[address[i]] = 1'b1;
+      u_dram.write_id_of.delete(address[i]);
+      access(i, 1'b0, 1, make_lpn(tag_base + 8, set_base + i, 0), EXPECT_FILLED);
+      waited = 0;
+      while (!u_dram.write_id_of.exists(address[i]) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!u_dram.write_id_of.exists(address[i]))
+        fail($sformatf("the eviction of a dirty line of set %0d wrote nothing", set_base + i));
+    end
+
+    // MSHRs below first_index busy
+    serial = 1'b0;
+    for (int k = 0; k < first_index; k++) begin
+      bit [31:0] lpn;
+      lpn = make_lpn(900 + round, 120 + k, 0);
+      filler.push_back(model.line_address(1, lpn));
+      u_dram.held_address[filler[k]] = 1'b1;
+      void'(issue(k % 4, 1'b0, 1, lpn, EXPECT_FILLED));
+    end
+    waited = 0;
+    while (u_dram.reads_pending() < first_index && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // the dirty lines again, one MSHR each
+    reads_before = u_dram.reads_accepted;
+    for (int i = 0; i < 4; i++) begin
+      int j;
+      int id;
+      j  = (i + rotation) % 4;
+      id = issue(j, 1'b0, 1, dirty[j], EXPECT_FILLED);
+      while (!handshake_cycle.exists(id))
+        @(posedge clk);
+      wait_cycles(3);
+    end
+    wait_cycles(40);
+    if (u_dram.reads_accepted != reads_before)
+      fail($sformatf("%0d reads of lines whose writebacks had no response", u_dram.reads_accepted - reads_before));
+
+    for (int i = 0; i < 4; i++)
+      u_dram.held_write.delete(address[i]);
+    waited = 0;
+    while (u_dram.reads_accepted < reads_before + 4 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int i = 0; i < 4; i++)
+      hazard_seen[u_dram.read_id_of[address[i]]][u_dram.write_id_of[address[i]]] = 1'b1;
+    foreach (filler[k])
+      u_dram.held_address.delete(filler[k]);
+    wait_idle();
+  endtask
+
   task automatic run_errors();
     bit [31:0] line;
     int        writes_before;
@@ -1892,6 +2180,19 @@ module mapcache_tb;
       reg_write(REG_EVENT, 32'h1 << EVENT_WRITE_ERROR);
       reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing WRITE_ERROR");
     end
+
+    read_error_every_mshr();
+
+    // every pair of MSHR and writeback entry
+    model.shadow_exact = 1'b0;
+    for (int first = 0; first < mshr_count; first += 4)
+      for (int rotation = 0; rotation < 4; rotation++)
+        writeback_hazard_round(first + 4 <= mshr_count ? first : mshr_count - 4, rotation, first + rotation);
+    for (int m = 0; m < mshr_count; m++)
+      for (int w = 0; w < 4; w++)
+        if (!hazard_seen[m][w])
+          fail($sformatf("no miss on MSHR %0d waited for writeback entry %0d", m, w));
+    serial = 1'b1;
 
     end_checks();
     flush_and_compare("after the error run");
@@ -2167,13 +2468,163 @@ module mapcache_tb;
     check_race(name, offsets, late_list, kept_list);
   endtask
 
-  task automatic run_events();
+  // One port offers hits to cached lines back to back. With no internal
+  // operation due, it is granted in every cycle.
+  task automatic check_hit_stream(string when);
+    int first_id;
+    int last_id;
+    int count;
+    int waited;
+
+    count = 48;
+    for (int i = 0; i < count; i++) begin
+      last_id = issue(0, 1'b0, 0, make_lpn(i % 4, 126, 0), EXPECT_HIT);
+      if (i == 0)
+        first_id = last_id;
+    end
+    waited = 0;
+    while (!handshake_cycle.exists(last_id) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!handshake_cycle.exists(last_id))
+      fail($sformatf("%s: %0d hits on one port were not taken", when, count));
+    else if (handshake_cycle[last_id] - handshake_cycle[first_id] != count - 1)
+      fail($sformatf("%s: %0d hits on one port took %0d cycles", when, count,
+                     handshake_cycle[last_id] - handshake_cycle[first_id] + 1));
+  endtask
+
+  // Four ways of the set are held by flush writebacks whose write responses
+  // are withheld, and four by misses with held fills. The writeback buffer
+  // has only four entries, so a fifth miss holds an MSHR with no eligible
+  // way. MSHRs are taken lowest first, so the misses before it are placed to
+  // leave it the MSHR given by index.
+  task automatic way_wait(int index, int set);
     longint    handshake;
     longint    writes_released;
     int        waiting_id;
+    int        spare_id;
     int        waited;
+    int        used;
+    int        holders;
+    bit [39:0] held [$];
+    bit [39:0] waiting_address;
+    bit [31:0] lpn;
     bit [31:0] status;
 
+    flush_and_compare($sformatf("before the way wait on MSHR %0d", index));
+    serial = 1'b1;
+    fill_set(1, set, 0, 8);
+    for (int tag = 0; tag < 4; tag++)
+      access(2, 1'b1, 1, make_lpn(tag, set, tag % 2), EXPECT_HIT);
+
+    // misses on held fills, none on port 0, which offers the hit stream:
+    // four take ways 4 to 7, the others lines of other sets
+    serial = 1'b0;
+    model.shadow_exact = 1'b0;
+    used    = index < 4 ? 5 : index + 1;
+    holders = 0;
+    for (int i = 0; i < used; i++) begin
+      int f;
+      int id;
+      int reads_before;
+      if (i != index && holders < 4) begin
+        f   = 1;
+        lpn = make_lpn(8 + holders, set, 0);
+        holders++;
+      end else begin
+        f   = 0;
+        lpn = make_lpn(200 + index, 88 + i % 16, 0);
+      end
+      held.push_back(model.line_address(4'(f), lpn));
+      u_dram.held_address[held[i]] = 1'b1;
+      reads_before = u_dram.reads_accepted;
+      id = issue(1 + i % 3, 1'b0, f, lpn, EXPECT_FILLED);
+      if (i == index)
+        spare_id = id;
+      waited = 0;
+      while (u_dram.reads_accepted == reads_before && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+
+    // The miss at index completes before the flush takes every writeback
+    // entry, which an install needs.
+    u_dram.held_address.delete(held[index]);
+    waited = 0;
+    while (!response_cycle.exists(spare_id) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // flush writebacks held
+    u_dram.hold_writes = 1'b1;
+    reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_FLUSH));
+    waited = 0;
+    while (u_dram.writes_open.size() < 4 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+    if (u_dram.writes_pending() != 4)
+      fail($sformatf("%0d flush writebacks wait in DRAM, expected 4", u_dram.writes_pending()));
+    for (int i = 0; i < u_dram.writes_open.size(); i++) begin
+      bit dirty_line;
+      dirty_line = 1'b0;
+      for (int tag = 0; tag < 4; tag++)
+        dirty_line |= u_dram.writes_open[i].address == model.line_address(1, make_lpn(tag, set, 0));
+      if (!dirty_line)
+        fail($sformatf("the flush wrote %h, not a dirty line of set %0d", u_dram.writes_open[i].address, set));
+    end
+    reg_read(REG_STATUS, status);
+    if (int'(status[12:8]) != used - 1)
+      fail($sformatf("STATUS.MSHR_BUSY reads %0d with %0d fills held", status[12:8], used - 1));
+
+    // a miss waits with no way
+    lpn             = make_lpn(12, set, 1);
+    waiting_address = model.line_address(1, lpn);
+    u_dram.held_address[waiting_address] = 1'b1;
+    waiting_id = issue(1, 1'b1, 1, lpn, EXPECT_FILLED);
+    while (!handshake_cycle.exists(waiting_id))
+      @(posedge clk);
+    handshake = handshake_cycle[waiting_id];
+    while (cycle < handshake + 960)
+      @(posedge clk);
+    reg_expect(REG_EVENT, 32'h0, '1, "EVENT before 1,024 cycles of waiting");
+    while (cycle < handshake + 1060)
+      @(posedge clk);
+    reg_expect(REG_EVENT, 32'h1 << EVENT_WAY_WAIT, '1, "EVENT after 1,024 cycles of waiting");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_FLUSH_BUSY] || int'(status[12:8]) != used)
+      fail($sformatf("STATUS reads %h while a miss waits for a way, expected FLUSH_BUSY and %0d MSHRs busy",
+                     status, used));
+    if (!u_dram.read_id_of.exists(waiting_address) || u_dram.read_id_of[waiting_address] != 5'(index))
+      fail($sformatf("bench: the miss waiting for a way did not take MSHR %0d", index));
+    else
+      $display("CHECK: WAY_WAIT on MSHR %0d with %0d of %0d MSHRs busy and four flush writebacks held",
+               index, status[12:8], mshr_count);
+    check_hit_stream($sformatf("MSHR %0d waiting for a way", index));
+
+    // The fills return first. The waiting miss gets its way only once the
+    // flush's write responses have freed one.
+    foreach (held[i])
+      u_dram.held_address.delete(held[i]);
+    u_dram.held_address.delete(waiting_address);
+    wait_cycles(64);
+    u_dram.hold_writes = 1'b0;
+    writes_released = cycle;
+    wait_idle(5000);
+    wait_status_clear(STATUS_FLUSH_BUSY, "STATUS.FLUSH_BUSY");
+    if (!response_cycle.exists(waiting_id) || response_cycle[waiting_id] <= writes_released)
+      fail("the miss waiting for a way answered before a flush writeback of its set ended");
+    serial = 1'b1;
+    access(3, 1'b0, 1, make_lpn(12, set, 1), EXPECT_HIT);
+    reg_write(REG_EVENT, 32'h1 << EVENT_WAY_WAIT);
+    reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing WAY_WAIT");
+  endtask
+
+  task automatic run_events();
     bring_up(16'h0003);
     u_dram.latency_min = 2;
     u_dram.latency_max = 4;
@@ -2201,78 +2652,12 @@ module mapcache_tb;
     reg_write(REG_EVENT, 32'h3);
     reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing both errors");
 
-    // WAY_WAIT
-    // Four ways of set 120 are held by flush writebacks whose write
-    // responses are withheld, and four by misses with held fills. The
-    // writeback buffer has only four entries, so a fifth miss holds an MSHR
-    // with no eligible way while using just five MSHRs.
-    flush_and_compare("before the way wait");
-    fill_set(1, 120, 0, 8);
-    for (int tag = 0; tag < 4; tag++)
-      access(2, 1'b1, 1, make_lpn(tag, 120, tag % 2), EXPECT_HIT);
-
-    // flush writebacks held
-    u_dram.hold_writes = 1'b1;
-    reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_FLUSH));
-    waited = 0;
-    while (u_dram.writes_open.size() < 4 && waited < 4000) begin
-      @(posedge clk);
-      waited++;
-    end
-    wait_cycles(8);
-    if (u_dram.writes_pending() != 4)
-      fail($sformatf("%0d flush writebacks wait in DRAM, expected 4", u_dram.writes_pending()));
-    for (int i = 0; i < u_dram.writes_open.size(); i++) begin
-      bit dirty_line;
-      dirty_line = 1'b0;
-      for (int tag = 0; tag < 4; tag++)
-        dirty_line |= u_dram.writes_open[i].address == model.line_address(1, make_lpn(tag, 120, 0));
-      if (!dirty_line)
-        fail($sformatf("the flush wrote %h, not a dirty line of set 120", u_dram.writes_open[i].address));
-    end
-
-    // misses on held fills take the other four ways
-    serial = 1'b0;
-    model.shadow_exact = 1'b0;
-    u_dram.hold_reads = 1'b1;
-    for (int i = 0; i < 4; i++)
-      void'(issue(i, 1'b0, 1, make_lpn(8 + i, 120, 0), EXPECT_FILLED));
-    wait_idle_until_offers_done();
-    reg_read(REG_STATUS, status);
-    if (int'(status[12:8]) != 4)
-      fail($sformatf("STATUS.MSHR_BUSY reads %0d with four fills held", status[12:8]));
-
-    // a fifth miss waits with no way
-    waiting_id = issue(1, 1'b1, 1, make_lpn(12, 120, 1), EXPECT_FILLED);
-    while (!handshake_cycle.exists(waiting_id))
-      @(posedge clk);
-    handshake = handshake_cycle[waiting_id];
-    while (cycle < handshake + 960)
-      @(posedge clk);
-    reg_expect(REG_EVENT, 32'h0, '1, "EVENT before 1,024 cycles of waiting");
-    while (cycle < handshake + 1060)
-      @(posedge clk);
-    reg_expect(REG_EVENT, 32'h1 << EVENT_WAY_WAIT, '1, "EVENT after 1,024 cycles of waiting");
-    reg_read(REG_STATUS, status);
-    if (!status[STATUS_FLUSH_BUSY] || int'(status[12:8]) != 5)
-      fail($sformatf("STATUS reads %h while a miss waits for a way, expected FLUSH_BUSY and 5 MSHRs busy", status));
-    else
-      $display("CHECK: WAY_WAIT with %0d of %0d MSHRs busy and four flush writebacks held", status[12:8], mshr_count);
-
-    // The fills return first. The waiting miss gets its way only once the
-    // flush's write responses have freed one.
-    u_dram.hold_reads = 1'b0;
-    wait_cycles(64);
-    u_dram.hold_writes = 1'b0;
-    writes_released = cycle;
-    wait_idle();
-    wait_status_clear(STATUS_FLUSH_BUSY, "STATUS.FLUSH_BUSY");
-    if (!response_cycle.exists(waiting_id) || response_cycle[waiting_id] <= writes_released)
-      fail("the miss waiting for a way answered before a flush writeback of its set ended");
+    // WAY_WAIT on every MSHR, the last one in set 120
     serial = 1'b1;
-    access(3, 1'b0, 1, make_lpn(12, 120, 1), EXPECT_HIT);
-    reg_write(REG_EVENT, 32'h1 << EVENT_WAY_WAIT);
-    reg_expect(REG_EVENT, 32'h0, '1, "EVENT after clearing WAY_WAIT");
+    for (int tag = 0; tag < 4; tag++)
+      access(0, 1'b0, 0, make_lpn(tag, 126, 0), EXPECT_FILLED);
+    for (int index = 0; index < mshr_count; index++)
+      way_wait(index, 121 - mshr_count + index);
 
     // QUOTA_EVICT stays 0 in this revision, also after quota evictions
     reg_write(reg_quota(1), 32'd1);
@@ -2435,7 +2820,51 @@ module mapcache_tb;
     if (dirty == 0)
       fail("the flush after heavy updates wrote nothing");
     check_dram("after a flush under lookups");
+    flush_under_hits();
     end_checks();
+  endtask
+
+  // A walker step never takes two slots in a row while a port waits, and
+  // takes every other one. With hits offered on every port all the time and
+  // a clean cache, a flush walks its 1,024 lines in about 2,048 cycles.
+  task automatic flush_under_hits();
+    int     first_id;
+    longint started;
+    longint ended;
+    bit     traffic_left;
+
+    set_rsp_ready(100);
+    for (int i = 0; i < 16; i++)
+      void'(issue(i % 4, 1'b0, i % 8, make_lpn(3000 + i, i, 0)));
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 900; i++) begin
+        int k;
+        int id;
+        k  = random.range(0, 3) * 4 + p;
+        id = issue(p, 1'b0, k % 8, make_lpn(3000 + k, k, 0), EXPECT_HIT);
+        if (p == 0 && i == 0)
+          first_id = id;
+      end
+    while (!handshake_cycle.exists(first_id))
+      @(posedge clk);
+    wait_cycles(40);
+
+    started = cycle;
+    reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_FLUSH));
+    wait_status_clear(STATUS_FLUSH_BUSY, "STATUS.FLUSH_BUSY under hits", 8000);
+    ended = cycle;
+    traffic_left = 1'b1;
+    for (int p = 0; p < 4; p++)
+      traffic_left &= port_queue[p].size() > 0;
+    if (!traffic_left)
+      fail($sformatf("the flush under hits on every port ended only after the hits, %0d cycles after it started",
+                     ended - started));
+    else if (ended - started > 2 * 1024 + 256)
+      fail($sformatf("the flush under hits on every port took %0d cycles", ended - started));
+    else
+      $display("CHECK: a flush under hits on every port took %0d cycles", ended - started);
+    wait_idle();
   endtask
 
   // ==========================================================================

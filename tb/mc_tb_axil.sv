@@ -88,6 +88,11 @@ module mc_tb_axil (
   // --------------------------------------------------------------------------
 
   bit checks_armed;
+  int edges_since_reset;
+
+  // a reset pulse can fall between two edges
+  always @(negedge rst_n)
+    edges_since_reset = 0;
 
   always @(posedge pclk) begin
     if (!rst_n) begin
@@ -96,11 +101,20 @@ module mc_tb_axil (
         complain("the register port is not quiet in reset");
       if (arvalid && arready)
         complain("read accepted in reset");
-      checks_armed    = 1'b1;
-      addresses_taken = 0;
-      data_taken      = 0;
-      reads_taken     = 0;
+      checks_armed      = 1'b1;
+      edges_since_reset = 0;
+      addresses_taken   = 0;
+      data_taken        = 0;
+      reads_taken       = 0;
     end else begin
+      // The synchronizer releases the port at the second edge after rst_n
+      // rises, so the readies are low before it and all high just after it.
+      edges_since_reset++;
+      if (checks_armed && edges_since_reset <= 2 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
+        complain($sformatf("the register port is ready at pclk edge %0d after the reset", edges_since_reset));
+      if (checks_armed && edges_since_reset == 3 && (awready !== 1'b1 || wready !== 1'b1 || arready !== 1'b1))
+        complain($sformatf("the register port is not ready at pclk edge 3 after the reset: awready %b wready %b arready %b",
+                           awready, wready, arready));
       if ($isunknown({awready, wready, arready, bvalid, rvalid}))
         complain("a handshake output of the register port is unknown");
       if (bvalid && (addresses_taken == 0 || data_taken == 0))

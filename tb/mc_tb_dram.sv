@@ -50,6 +50,7 @@ module mc_tb_dram (
   int        mshr_count    = 24;
   bit        hold_reads;
   bit        hold_writes;
+  bit        hold_read_address;
   bit        held_address [bit [39:0]];
   bit        held_write   [bit [39:0]];
   bit [1:0]  read_error   [bit [39:0]];
@@ -70,6 +71,11 @@ module mc_tb_dram (
   realtime   read_response_time;
   realtime   write_response_time;
   int        errors;
+
+  // IDs of the last read and write of each line, and ARIDs in bus order
+  bit [4:0]  read_id_of  [bit [39:0]];
+  bit [4:0]  write_id_of [bit [39:0]];
+  int        read_ids    [$];
 
   // --------------------------------------------------------------------------
   // Transactions in progress
@@ -228,6 +234,8 @@ module mc_tb_dram (
         read.data    = read.resp == RESP_OKAY ? dram_read(araddr) : {random.next(), random.next()};
         read.due     = cycle + random.range(latency_min, latency_max);
         read_id_busy[arid] = 1'b1;
+        read_id_of[araddr] = arid;
+        read_ids.push_back(int'(arid));
         reads_open.push_back(read);
         reads_accepted++;
         if (trace)
@@ -256,6 +264,7 @@ module mc_tb_dram (
         if (write_address_busy.exists(awaddr))
           complain($sformatf("second write of %h before the first one's response", awaddr));
         write_id_busy[awid] = 1'b1;
+        write_id_of[awaddr] = awid;
         write_address_busy[awaddr]++;
         aw_waiting.push_back(write);
       end
@@ -340,9 +349,34 @@ module mc_tb_dram (
         end
       end
 
-      arready <= random.chance(ready_percent);
+      arready <= random.chance(ready_percent) && !hold_read_address;
       awready <= random.chance(ready_percent);
       wready  <= random.chance(ready_percent);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset release
+  // --------------------------------------------------------------------------
+
+  // RREADY and BREADY are flops of the clk domain, which leaves reset at the
+  // second edge after rst_n rises. They rise at the third.
+  int  edges_since_reset;
+  bit  release_armed;
+
+  always @(negedge rst_n)
+    edges_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset = 0;
+      release_armed     = 1'b1;
+    end else if (release_armed) begin
+      edges_since_reset++;
+      if (edges_since_reset <= 3 && (rready !== 1'b0 || bready !== 1'b0))
+        complain($sformatf("RREADY %b BREADY %b at clk edge %0d after the reset", rready, bready, edges_since_reset));
+      if (edges_since_reset == 4 && (rready !== 1'b1 || bready !== 1'b1))
+        complain($sformatf("RREADY %b BREADY %b at clk edge 4 after the reset", rready, bready));
     end
   end
 
