@@ -359,8 +359,9 @@ the fill data, its state (read wanted, read sent, data valid, read error,
 install issued, retry wanted), the writeback entries that its fill must wait
 for, a wait counter, and four merge slots. A merge slot holds the port, tag,
 operation, LPN[0] and PPA of one request. The request that allocates the
-entry takes slot 0, so an entry completes at most four requests. The entry
-index is the ARID of its fill.
+entry takes slot 0, so an entry completes at most four requests. A new miss
+takes the free entry with the lowest index, and the entry index is the ARID
+of its fill.
 
 6.2 Stage C outcome
 -------------------

@@ -39,7 +39,7 @@ command's bench run on the same RTL.
 | Scan | 8 chains within 1% | 1,055 to 1,056 flops (0.09%) | place-c1 |
 | Spare cells | at least 2% of cell area | 3.08%, 102 tiles | place-c1 |
 | Nets across the entry row | at most 300 | 318 | place-c1 |
-| Mutants | 85% of 30, 70% of 20 | 77% (23 of 30), 70% (14 of 20) | sign-off mutants run |
+| Mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | sign-off mutants run, `runs/mutants-1.rst` |
 | Coverage | 90% lines and branches | not measured | |
 | Static IR drop | 3% per rail | not run | |
 | Routing, DRC, LVS, antenna | clean | not run | |
@@ -56,7 +56,9 @@ Closed:
 * The full RTL at `MSHR_ENTRIES` = 8, the size whose placed count lies
   nearest 39,000 (`runs/place-c1.rst`).
 * The self-checking testbench with its reference model: twelve runs, all
-  passing, with the three figures above.
+  passing, with the three figures above. Mutants are caught above both
+  bars; two survivors that change nothing at the ports are listed in
+  `runs/mutants-1.rst`.
 * Constraints for the func and shift modes; the early sign-off on the
   placed layout ends SIGNOFF PARTIAL with every judged check passing.
 * The layout flow through placement on the designed floorplan, with scan
@@ -65,7 +67,6 @@ Closed:
 
 Open, each with its row in `signoff/pending` where a check reports it:
 
-* Mutants: 23 of 30 caught over all modules, under the 85% bar.
 * 318 nets cross the entry row against 300 (DR-10).
 * The victim loop has 1.17 ns of slack at placement against 1.5 ns.
 * Clock trees, timing repair, routing, GDS, power, IR drop, DRC and LVS
