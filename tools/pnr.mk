@@ -45,9 +45,17 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	    cp $< $@; cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; }
 	touch $@
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc) | $(PNR_RESULTS)/1_2_yosys.v
+# Likewise a change in the content of any constraint file.
+PNR_SDC_FILES := $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
+
+$(LAYOUT_DIR)/sdc.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(PNR_SDC_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(LAYOUT_DIR)/sdc.sha256 | $(PNR_RESULTS)/1_2_yosys.v
 	rm -f $(PNR_RESULTS)/*.odb
-	cp $< $@
+	cp $(PNR_SDC) $@
 
 PNR_INPUTS = $(PNR_VIEWS)/views.done $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 

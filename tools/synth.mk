@@ -20,7 +20,18 @@ SRAM_LIBS     := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json
+# Synthesis reruns when the content of its inputs changes, not their dates.
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	mkdir -p $(SYNTH_DIR)
+	sha256sum $(SYNTH_INPUTS) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json \
 	    tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log \
