@@ -26,7 +26,7 @@
   "bench": {
     "top": "mapcache_tb",
     "files": ["tb/mc_ref_model.sv", "tb/mc_tb_dram.sv", "tb/mc_tb_axil.sv", "tb/mc_tb_passthru.sv", "tb/mapcache_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1594,6 +1594,7 @@ module mapcache_tb;
       queue_traffic(4'hF, 320, percent, 0, 4, 0, 8, 4, 2);
       wait_idle();
     end
+    protocol_install_tests();
     end_checks();
     flush_and_compare("after the install run");
   endtask
@@ -1869,6 +1870,7 @@ module mapcache_tb;
       wait_idle();
     end
     read_round_robin();
+    protocol_replay_tests();
     end_checks();
     flush_and_compare("after the replay run");
   endtask
@@ -2193,6 +2195,7 @@ module mapcache_tb;
         if (!hazard_seen[m][w])
           fail($sformatf("no miss on MSHR %0d waited for writeback entry %0d", m, w));
     serial = 1'b1;
+    protocol_errors_tests();
 
     end_checks();
     flush_and_compare("after the error run");
@@ -2286,6 +2289,7 @@ module mapcache_tb;
     access(0, 1'b0, 1, line, EXPECT_FILLED);
     end_checks();
     flush_and_compare("after the invalidation run");
+    protocol_invalidate_tests();
   endtask
 
   // ==========================================================================
@@ -2821,6 +2825,7 @@ module mapcache_tb;
       fail("the flush after heavy updates wrote nothing");
     check_dram("after a flush under lookups");
     flush_under_hits();
+    protocol_flush_tests();
     end_checks();
   endtask
 
@@ -2866,6 +2871,8 @@ module mapcache_tb;
       $display("CHECK: a flush under hits on every port took %0d cycles", ended - started);
     wait_idle();
   endtask
+
+  `include "mc_tb_protocol.svh"
 
   // ==========================================================================
   // Run selection and verdict

@@ -69,6 +69,11 @@ Open, each with its row in `signoff/pending` where a check reports it:
 
 * 318 nets cross the entry row against 300 (DR-10).
 * The victim loop has 1.17 ns of slack at placement against 1.5 ns.
+* Global routing of the placed layout stops on congestion where 574 nets
+  must cross the middle of the entry row (`runs/route-r0.rst`).
+* In the four-state simulator (`make bench`) the quota run fails, because
+  its sweep of AT_QUOTA reads does not reach every offset there; the
+  sign-off bench passes it.
 * Clock trees, timing repair, routing, GDS, power, IR drop, DRC and LVS
   have not been run, and coverage has not been measured. RTL freeze has not
   been declared, so the outline is not yet fixed.
