@@ -38,12 +38,33 @@ placement (DR-10), and the router finds fewer free tracks than that
 across the middle of the row, because met1 to met3 are blocked over the
 macros and met4 and met5 carry the grid.
 
-3 Next
+3 Lower density (route-r1)
+==========================
+
+A second run lowered the placement density from 0.55 to 0.35. The table
+below compares the two global routes.
+
+========  =======  =====================  ==================  ================
+Run       Density  Nets across u_ent1/2   Die over capacity   Total congestion
+========  =======  =====================  ==================  ================
+route-r0  0.55     574 (402 tracks)       7%                  9365
+route-r1  0.35     486 (402 tracks)       4%                  6872
+========  =======  =====================  ==================  ================
+
+The logic still stays in the middle third of the die's width in every
+band, under the FTL pins on the north edge and the AXI pins on the south
+edge, which span only the middle of their edges. The west and east parts
+of the centre band stay empty, so the crossings crowd the two middle
+channels of the entry row. Density alone does not cure it.
+
+4 Next
 ======
 
-* Spread the logic over the whole centre band and the north band with
-  routability-driven placement and a lower target density, so that the
-  crossings use all three channels and the row's edges.
+* Spread the FTL and AXI pins over the whole width of their edges, so that
+  the ports pull their logic apart.
+
+* Spread the logic over the whole centre band and the north band, so that
+  the crossings use all three channels, and give the entry row edge gaps.
 * Cut the nets that cross the entry row (DR-10): the victim read data and
   the AXI write path, and the request bus from the north ports.
 * Judge each change at global routing before any detailed routing.
