@@ -28,7 +28,7 @@ include tools/pnr.mk
 # ------------------------------------------------------------------
 
 signoff-bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
 	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench
 
 signoff:

@@ -40,7 +40,7 @@ command's bench run on the same RTL.
 | Spare cells | at least 2% of cell area | 3.08%, 102 tiles | place-c1 |
 | Nets across the entry row | at most 300 | 318 | place-c1 |
 | Mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | sign-off mutants run, `runs/mutants-1.rst` |
-| Coverage | 90% lines and branches | not measured | |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off coverage run |
 | Static IR drop | 3% per rail | not run | |
 | Routing, DRC, LVS, antenna | clean | not run | |
 
@@ -74,9 +74,9 @@ Open, each with its row in `signoff/pending` where a check reports it:
 * In the four-state simulator (`make bench`) the quota run fails, because
   its sweep of AT_QUOTA reads does not reach every offset there; the
   sign-off bench passes it.
-* Clock trees, timing repair, routing, GDS, power, IR drop, DRC and LVS
-  have not been run, and coverage has not been measured. RTL freeze has not
-  been declared, so the outline is not yet fixed.
+* Clock trees, timing repair, detailed routing, GDS, power, IR drop, DRC
+  and LVS have not been run. RTL freeze has not been declared, so the
+  outline is not yet fixed.
 * The A1 respin has not been started.
 
 ## Building and testing
@@ -85,11 +85,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow from synthesis through placement with its placement gate, the
-equivalence proof of the placed netlist, the early sign-off on the placed
-layout, and the floorplan check, each gate also on a bad input that it must
-fail. Other targets are `make bench`, `make synth`, `make place`,
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the flow from synthesis through placement with its placement gate,
+the equivalence proof of the placed netlist, the early sign-off on the
+placed layout, and the floorplan check, each gate also on a bad input that
+it must fail. Other targets are `make bench`, `make synth`, `make place`,
 `make equiv`, `make early`, `make check-floorplan` and `make model`.
 `build/` may be a link to a folder elsewhere.
 
