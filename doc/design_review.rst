@@ -104,7 +104,7 @@ last changed this file.
        entry row north. At most 300 nets cross it.
      - flow run: global routing of the first floorplan, and the count of nets
        crossing each macro row
-     - open: 318 nets cross the entry row at placement (run place-c1), against 300
+     - open: 350 nets cross the entry row at placement (run place-c2), against 300
    * - DR-11
      - With every MSHR busy, three back-to-back misses of one port lose two
        requests and hang the port.

@@ -93,10 +93,12 @@ export SCAN_DOMAIN_ORDER = dclk clk pclk
 export SPARE_AREA_PCT = 3
 export SPARE_CLOCK    = clk
 export SPARE_TIE      = sky130_fd_sc_hd__conb_1 LO
+export SPARE_TIE_HIGH = HI
 export SPARE_TILE     = $(addprefix sky130_fd_sc_hd__, \
-                        nand2_1 nand4_1 nor2_1 nor4_1 and2_1 and4_1 \
-                        or2_1 or4_1 a21oi_1 a22oi_1 o21ai_1 o22ai_1 \
-                        xor2_1 mux2_1 inv_1 inv_1 inv_2 sdfxtp_1)
+                        inv_2 inv_2 nand2_1 nand2_1 nor2_1 nor2_1 \
+                        and2_1 and2_1 nand4_1 nand4_1 nor4_1 nor4_1 \
+                        or2_1 and4_1 or4_1 a21oi_1 o21ai_1 a22oi_1 \
+                        xor2_1 mux2_1 mux4_1 sdfrtp_1)
 
 # ------------------------------------------------------------------
 # Routing

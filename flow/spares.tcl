@@ -184,7 +184,8 @@ set spare_area 0.0
 foreach tile $plans {
     lassign $tile i j plan
     set tile_name spare_${j}_${i}
-    set tie_net [odb::dbNet_create $block ${tile_name}_tie]
+    set tie_net  [odb::dbNet_create $block ${tile_name}_tie]
+    set high_net [odb::dbNet_create $block ${tile_name}_tie_high]
     set index 0
     foreach placement $plan {
         lassign $placement master x y orient
@@ -195,6 +196,7 @@ foreach tile $plans {
         set spare_area [expr {$spare_area + [master_area $master]}]
         if {$master eq $tie_master} {
             [$inst findITerm $tie_pin] connect $tie_net
+            [$inst findITerm $::env(SPARE_TIE_HIGH)] connect $high_net
             $inst setDoNotTouch true
             continue
         }
@@ -203,10 +205,13 @@ foreach tile $plans {
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT"} {
                 continue
             }
+            # Active-low resets and sets are held inactive.
             switch [$mterm getName] {
                 CLK     { $iterm connect $clock_net }
                 SCE     { $iterm connect $scan_enable }
                 SCD     { }
+                RESET_B -
+                SET_B   { $iterm connect $high_net }
                 default { $iterm connect $tie_net }
             }
         }
@@ -216,6 +221,7 @@ foreach tile $plans {
         }
     }
     $tie_net setDoNotTouch true
+    $high_net setDoNotTouch true
 }
 global_connect
 

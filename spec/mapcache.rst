@@ -532,14 +532,14 @@ nor2_1, and2_1, nand4_1 and nor4_1, and one each of or2_1, and4_1, or4_1,
 a21oi_1, o21ai_1, a22oi_1, xor2_1, mux2_1, mux4_1, sdfrtp_1 and conb_1.
 
 Spare inputs are tied low to the tile's tie cell, except RESET_B of the flop,
-which is tied high. Spare outputs are left open. The flop's clock is a leaf of
-the clk tree, and its scan pins are on a chain, so the respin needs no change
-to either. At 0.42 mm2 of cells (estimate), 2% is 8,400 um2, or 47 tiles. The
-layout has 48 tiles (8,708 um2, 2.07%). They are placed in four rows of 12 at a
-column pitch of 246.3 um, one row in the south band, two in the centre band
-outside the pass-through corridor and one in the north band (section 12.2), so
-that each band has tiles in proportion to its area. The count is recomputed
-from the measured cell area at RTL freeze.
+which is tied high to the same cell. Spare outputs are left open. The flop's
+clock is a leaf of the clk tree, and its scan pins are on a chain, so the
+respin needs no change to either. Tiles are placed after the first global
+placement on an even grid over the whole core, outside the SRAM channels,
+with 3% of the cell area at that point, so that at least 2% remains after
+repair and the clock tree. Run place-c2 placed 70 tiles on a 198 um grid,
+2.90% of the placed cell area. The count is recomputed from the measured
+cell area at RTL freeze.
 
 11 A1 Respin
 ============

@@ -9,7 +9,7 @@ register port, and a 144-bit pass-through bus on its own clock. It is built
 for sky130hd at 75 MHz with nine SRAM macros. The specification is
 `spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
 
-![Placed layout, run place-c1](doc/mapcache_placed.png)
+![Placed layout, run place-c2](doc/mapcache_placed.png)
 
 The design is **not signed off**. The layout has reached placement; clock
 trees, routing, GDS and the full sign-off are the next work.
@@ -17,28 +17,30 @@ trees, routing, GDS and the full sign-off are the next work.
 ## Targets and results
 
 The table below gives each target of the specification against its figure.
-Layout figures are from run place-c1 (RTL of commit `ddb6eea`, flow of
-commit `1753fc8`) at the slow corner with placement parasitics and ideal
-clocks, before any timing repair. Bench figures are from the sign-off
-command's bench run on the same RTL.
+Layout figures are from run place-c2 (RTL of commit `ddb6eea`, flow as
+committed with this README) at the slow corner with placement parasitics
+and ideal clocks, before any timing repair. Bench figures are from the
+sign-off command's bench run on the same RTL. Two placements of one netlist
+moved the clk and victim-loop slacks by about 1 ns (`runs/place-c2.rst`),
+so these figures are not settled until timing repair.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| clk setup | 75 MHz, 0.4 ns uncertainty | WNS -0.581 ns, 1 endpoint | place-c1, no repair yet |
-| pclk setup | 37.5 MHz, 0.8 ns | WNS +5.018 ns | place-c1 |
-| dclk setup | 100 MHz, 0.3 ns | WNS +2.295 ns | place-c1 |
-| Hold, fast corner | 50 ps uncertainty | +0.050 ns worst | place-c1, ideal clocks |
-| Victim-loop setup slack | at least 1.5 ns | 1.17 ns | place-c1 |
+| clk setup | 75 MHz, 0.4 ns uncertainty | WNS +0.481 ns | place-c2, no repair yet |
+| pclk setup | 37.5 MHz, 0.8 ns | WNS +4.255 ns | place-c2 |
+| dclk setup | 100 MHz, 0.3 ns | WNS +2.633 ns | place-c2 |
+| Hold, fast corner | 50 ps uncertainty | +0.048 ns worst | place-c2, ideal clocks |
+| Victim-loop setup slack | at least 1.5 ns | 2.04 ns (1.17 ns in place-c1) | place-c2 |
 | Hit latency | at most 7 cycles | 5 cycles | bench, every run |
 | Hit throughput | at least 99.5% | 100% | bench, workload |
 | Pass-through latency | exactly 2 cycles | 2 cycles | bench, every run |
-| Placed cells | about 39,000 | 38,684 | place-c1 |
-| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | place-c1 |
-| Die aspect | 1.59 to 1.61 | 1.593 (2,915.8 x 1,829.9 um) | place-c1 |
-| Starting utilization | 46% | 46% set; 49.4% placed with taps | place-c1 |
-| Scan | 8 chains within 1% | 1,055 to 1,056 flops (0.09%) | place-c1 |
-| Spare cells | at least 2% of cell area | 3.08%, 102 tiles | place-c1 |
-| Nets across the entry row | at most 300 | 318 | place-c1 |
+| Placed cells | about 39,000 | 37,919 | place-c2 |
+| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | place-c2 |
+| Die aspect | 1.59 to 1.61 | 1.593 (2,915.8 x 1,829.9 um) | place-c2 |
+| Starting utilization | 46% | 46% set; 49.3% placed with taps | place-c2 |
+| Scan | 8 chains within 1% | 1,051 to 1,052 flops (0.10%) | place-c2 |
+| Spare cells | at least 2% of cell area | 2.90%, 70 tiles | place-c2 |
+| Nets across the entry row | at most 300 | 350 | place-c2 |
 | Mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | sign-off mutants run, `runs/mutants-1.rst` |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off coverage run |
 | Static IR drop | 3% per rail | not run | |
@@ -67,8 +69,9 @@ Closed:
 
 Open, each with its row in `signoff/pending` where a check reports it:
 
-* 318 nets cross the entry row against 300 (DR-10).
-* The victim loop has 1.17 ns of slack at placement against 1.5 ns.
+* 350 nets cross the entry row against 300 (DR-10).
+* The victim loop's 1.5 ns margin is met at placement in place-c2 (2.04 ns)
+  but was not in place-c1 (1.17 ns), so it must be held through repair.
 * Global routing of the placed layout stops on congestion where 574 nets
   must cross the middle of the entry row (`runs/route-r0.rst`).
 * In the four-state simulator (`make bench`) the quota run fails, because
