@@ -26,4 +26,4 @@ place-m8,2026-12-20,464565a,placement,-0.719,-7.76,5.546,2.248,0.059,,,39395,439
 place-c1,2026-12-20,ddb6eea,placement,-0.581,-0.58,5.018,2.295,0.050,,,38684,443542,MSHR_ENTRIES 8; B channel registered; fill responses on one bus; one failing endpoint (stage C to u_ent3 csb1); victim loop 1.17 ns; 318 nets across the entry row
 route-r0,2026-12-20,52d3213,global route (failed),,,,,,9365,,,,place-c1 netlist with the stock clock tree; GRT-0232 congestion; 574 nets must cross the entry row over u_ent1 and u_ent2 where 402 tracks are free; 7% of the die over capacity
 route-r1,2026-12-20,056b8b7,global route (failed),,,,,,6872,,,,as route-r0 with PLACE_DENSITY 0.35; 486 nets must cross the entry row over u_ent1 and u_ent2; 4% of the die over capacity
-place-c2,2026-12-20,6424679,placement,0.481,0.00,4.255,2.633,0.048,,,37919,438523,spare tile of the specification (23 cells with mux4 and sdfrtp); 70 tiles 2.90%; victim loop 2.04 ns; 350 nets across the entry row
+place-c2,2026-12-20,c0b1518,placement,0.481,0.00,4.255,2.633,0.048,,,37919,438523,spare tile of the specification (23 cells with mux4 and sdfrtp); 70 tiles 2.90%; victim loop 2.04 ns; 350 nets across the entry row
