@@ -74,6 +74,10 @@ Open, each with its row in `signoff/pending` where a check reports it:
   but was not in place-c1 (1.17 ns), so it must be held through repair.
 * Global routing of the placed layout stops on congestion where 574 nets
   must cross the middle of the entry row (`runs/route-r0.rst`).
+* The bench test of protocol fault 6.2 (a reissued request overtaken by
+  another port) does not fail on a design broken for that fault, because
+  the first reissue after an install never meets a granted port; a replay
+  chain two deep is needed.
 * In the four-state simulator (`make bench`) the quota run fails, because
   its sweep of AT_QUOTA reads does not reach every offset there; the
   sign-off bench passes it.
