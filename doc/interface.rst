@@ -157,8 +157,9 @@ an install reach one queue in the same cycle, the hit is placed first.
 --------------------------
 
 A hit or range error whose request transfers in cycle 0 raises ``rsp_valid`` in
-cycle 5 when no earlier response of the port is waiting. The specification's
-limit is 7 cycles. A port can sustain one hit per cycle with ``rsp_ready``
+cycle 5 when no earlier response of the port is waiting. This holds also when
+an earlier request of the port has parked, unless the hit is for the parked
+request's line. The specification's limit is 7 cycles. A port can sustain one hit per cycle with ``rsp_ready``
 held high, and the block serves one request per clk cycle over all ports,
 less the slots that internal operations take. A missed request answers at the
 earliest 5 cycles after its fill data arrives, and the responses of one
@@ -190,8 +191,18 @@ Lookup during a fill               It merges and returns the PPA after the
 Two misses to one line             The second merges, and one read is sent.
 Fifth request to a missing line    It parks and is reissued after an MSHR
                                    retires. It then hits, and requests of its
-                                   port or line granted after it are answered
-                                   after it.
+                                   line granted after it, on any port, are
+                                   answered after it.
+Miss with every MSHR busy          It parks and is reissued after an MSHR
+                                   retires. A later request of its line, on
+                                   any port, parks behind it and sees its
+                                   update. Requests of its line are reissued
+                                   in grant order.
+Request behind a parked request    A request of another line is not held. A
+of its port                        hit answers at hit latency, and a miss may
+                                   take an MSHR before the parked request.
+                                   The port gets no grant until its replay
+                                   queue is empty.
 Request to a victim awaiting       It hits the old line. An update is carried
                                    into the writeback.
 Miss to a line being written back  Its read is sent after the B response of
@@ -219,7 +230,15 @@ EVENT write against an event       An event set in the cycle of the clear, or
                                    cycle.
 TABLE_BASE change                  A read or write uses the value at the time
                                    its address is sent. Change it only while
-                                   the function is disabled and holds no lines.
+                                   the function is disabled and holds no lines,
+                                   such as after an invalidation of it, once
+                                   INVAL_BUSY has fallen.
+Eviction during traffic            A request granted before the step that
+                                   drops its line hits the line. A later one
+                                   misses, and its fill waits for the
+                                   writeback, so it returns the newest PPA
+                                   with status 1. Misses waiting in the set
+                                   retry after each dropped line.
 Counter read against counting      The value at the pclk edge of the read. The
                                    order is free.
 Responses of one port              The order is free.
@@ -275,10 +294,13 @@ Address         Name              Access  Reset        Fields
 ==============  ================  ======  ===========  ============================
 0x000           CTRL              RW      0x0000_0000  [0] ENABLE, [1] FLUSH,
                                                        [2] INVALIDATE,
-                                                       [7:4] INVAL_FUNCTION
+                                                       [3] EVICT,
+                                                       [7:4] INVAL_FUNCTION,
+                                                       [14:8] EVICT_SET
 0x004           STATUS            RO      see below    [0] INIT_DONE,
                                                        [1] FLUSH_BUSY,
                                                        [2] INVAL_BUSY,
+                                                       [3] EVICT_BUSY,
                                                        [12:8] MSHR_BUSY,
                                                        [20:16] MSHR_COUNT
 0x008           EVENT             W1C     0x0000_0000  [0] READ_ERROR,
@@ -301,9 +323,10 @@ Address         Name              Access  Reset        Fields
 
 The fields are defined as follows.
 
-* CTRL.ENABLE gates all requests (section 2.1). FLUSH and INVALIDATE start a
-  command when written with 1 and read 0. INVAL_FUNCTION reads back the last
-  value written.
+* CTRL.ENABLE gates all requests (section 2.1). FLUSH, INVALIDATE and EVICT
+  start a command when written with 1 and read 0. INVAL_FUNCTION and
+  EVICT_SET read back the last value written. INVAL_FUNCTION names the
+  function of both INVALIDATE and EVICT.
 * FLUSH writes back all dirty lines and leaves them valid and clean. It is
   ignored while FLUSH_BUSY is set or before INIT_DONE. FLUSH_BUSY stays set
   until the walk has ended and all write responses have arrived.
@@ -313,7 +336,18 @@ The fields are defined as follows.
   effect), and while INVAL_BUSY is set or before INIT_DONE. It waits until no
   MSHR holds a request of the function. A line whose way a miss of another
   function holds as its victim is dropped too, and its count is not lowered a
-  second time. A flush and an invalidation may run together.
+  second time. INVAL_BUSY stays set until the walk has ended and every
+  writeback of the function's lines has had its write response. No line of
+  the function is then cached or on its way to DRAM.
+* EVICT writes back the dirty lines of function INVAL_FUNCTION in set
+  EVICT_SET, drops every line of the function in that set, and lowers its
+  OCCUPANCY to match. The function may be enabled. A line whose way a miss
+  holds as its victim is left to that miss. It is ignored while EVICT_BUSY is
+  set or before INIT_DONE. EVICT_BUSY falls once its eight steps have left
+  the pipeline, and the write responses may come later. Firmware
+  uses it when WAY_WAIT shows a miss waiting on a set that function 0 fills,
+  which can only happen in A1 (Map Cache Specification, section 11.3). Flush,
+  invalidation and eviction may run together.
 * STATUS reads INIT_DONE 0 until initialization has ended. MSHR_BUSY is the
   number of busy MSHRs and MSHR_COUNT equals ``MSHR_ENTRIES``, so the reset
   value is 0x0008_0000 for 8 entries.
@@ -322,12 +356,14 @@ The fields are defined as follows.
   WRITE_ERROR follow a response that is not OKAY. WAY_WAIT is set when an MSHR
   has waited 1,024 clk cycles for a way. QUOTA_EVICT exists in A1 only and
   reads 0 in A0. In A1 it is set when an install replaces a valid line of
-  another function while the requester's AT_QUOTA bit is set.
+  another function and the requester's AT_QUOTA bit was set at its victim
+  choice, before its own count rose. A read error does not set it.
 * AT_QUOTA bit f is set when OCCUPANCY of f is at or above its QUOTA. It may lag
   a QUOTA write by one clk cycle.
 * HIT_COUNT counts requests answered with status 0, MISS_COUNT requests that
   missed and allocated or merged, EVICT_COUNT installs that replaced a valid
-  line, and WRITEBACK_COUNT write responses of any kind. A parked request is
+  line, and WRITEBACK_COUNT write responses of any kind. Lines dropped by
+  EVICT or INVALIDATE are not counted in EVICT_COUNT. A parked request is
   counted once, when its reissue hits or misses. Range errors are not counted.
   The counters wrap at 32 bits.
 * OCCUPANCY counts lines that are valid or being filled, less victims chosen

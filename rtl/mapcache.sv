@@ -147,9 +147,13 @@ module mapcache #(
   logic         flush_start;
   logic         inval_start;
   logic [3:0]   inval_function;
+  logic         evict_start;
+  logic [3:0]   evict_function;
+  logic [6:0]   evict_set;
   logic         init_done;
   logic         flush_busy;
   logic         inval_busy;
+  logic         evict_busy;
   logic [4:0]   mshr_busy;
   logic [175:0] occupancy;
   logic [15:0]  at_quota;
@@ -194,9 +198,13 @@ module mapcache #(
     .flush_start       (flush_start),
     .inval_start       (inval_start),
     .inval_function    (inval_function),
+    .evict_start       (evict_start),
+    .evict_function    (evict_function),
+    .evict_set         (evict_set),
     .init_done         (init_done),
     .flush_busy        (flush_busy),
     .inval_busy        (inval_busy),
+    .evict_busy        (evict_busy),
     .mshr_busy         (mshr_busy),
     .occupancy         (occupancy),
     .at_quota          (at_quota),
@@ -366,13 +374,14 @@ module mapcache #(
   logic        retry_grant;
   logic        step_request;
   logic        step_flush;
+  logic        step_evict;
   logic [6:0]  step_set;
   logic [2:0]  step_way;
   logic [3:0]  step_function;
   logic        step_grant;
   logic [2:0]  wb_free_count;
   logic        slot_valid;
-  logic [5:0]  slot_kind;
+  logic [6:0]  slot_kind;
   logic [1:0]  slot_port;
   logic [4:0]  slot_index;
   logic [6:0]  slot_set;
@@ -413,6 +422,7 @@ module mapcache #(
     .retry_grant       (retry_grant),
     .step_request      (step_request),
     .step_flush        (step_flush),
+    .step_evict        (step_evict),
     .step_set          (step_set),
     .step_way          (step_way),
     .step_function     (step_function),
@@ -608,6 +618,8 @@ module mapcache #(
   logic [7:0]   victim_held_way;
   logic         victim_release;
   logic [7:0]   victim_chosen_way;
+  logic         victim_quota_evict;
+  logic         mshr_c_quota_evict;
   logic [3:0]   wb_c_function;
   logic [30:0]  wb_c_line;
   logic [3:0]   wb_c_match;
@@ -704,7 +716,6 @@ module mapcache #(
     .victim_held_way     (victim_held_way),
     .victim_release      (victim_release),
     .victim_chosen_way   (victim_chosen_way),
-    .port_parked         (port_parked),
     .parked_valid        (parked_valid),
     .parked_line         (parked_line),
     .park_push           (park_push),
@@ -756,8 +767,10 @@ module mapcache #(
     .c_restore      (victim_restore),
     .c_held_way     (victim_held_way),
     .c_release      (victim_release),
+    .c_quota_evict  (mshr_c_quota_evict),
     .func_quota     (func_quota),
     .chosen_way     (victim_chosen_way),
+    .quota_evict    (victim_quota_evict),
     .evict          (count_evict),
     .occupancy      (occupancy),
     .at_quota_flags (at_quota)
@@ -808,6 +821,8 @@ module mapcache #(
     .c_alloc_line      (mshr_alloc_line),
     .c_alloc_way       (mshr_alloc_way),
     .c_alloc_wb_wait   (mshr_alloc_wb_wait),
+    .c_quota_evict_in  (victim_quota_evict),
+    .c_quota_evict     (mshr_c_quota_evict),
     .c_merge           (mshr_merge),
     .c_merge_index     (mshr_merge_index),
     .c_slot_in         (mshr_slot_in),
@@ -863,13 +878,18 @@ module mapcache #(
     .flush_start       (flush_start),
     .inval_start       (inval_start),
     .inval_function    (inval_function),
+    .evict_start       (evict_start),
+    .evict_function    (evict_function),
+    .evict_set         (evict_set),
     .init_busy         (init_busy),
     .init_row          (init_row),
     .init_done         (init_done),
     .flush_busy        (flush_busy),
     .inval_busy        (inval_busy),
+    .evict_busy        (evict_busy),
     .step_request      (step_request),
     .step_flush        (step_flush),
+    .step_evict        (step_evict),
     .step_set          (step_set),
     .step_way          (step_way),
     .step_function     (step_function),

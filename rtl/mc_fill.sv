@@ -16,6 +16,9 @@ module mc_fill #(
   input  logic                    flush_start,
   input  logic                    inval_start,
   input  logic [3:0]              inval_function,
+  input  logic                    evict_start,
+  input  logic [3:0]              evict_function,
+  input  logic [6:0]              evict_set,
 
   // status
   output logic                    init_busy,
@@ -23,10 +26,12 @@ module mc_fill #(
   output logic                    init_done,
   output logic                    flush_busy,
   output logic                    inval_busy,
+  output logic                    evict_busy,
 
   // walker steps
   output logic                    step_request,
   output logic                    step_flush,
+  output logic                    step_evict,
   output logic [6:0]              step_set,
   output logic [2:0]              step_way,
   output logic [3:0]              step_function,
@@ -151,12 +156,16 @@ module mc_fill #(
   // ==========================================================================
 
   // The walk starts once no miss entry holds the function, and it is
-  // disabled, so no new entry of it can appear.
+  // disabled, so no new entry of it can appear. Busy is held until the
+  // writebacks of its lines have been answered, so that firmware can then
+  // move its table.
   logic       inval_waiting;
   logic       inval_walking;
   logic [9:0] inval_position;
   logic [3:0] inval_in_pipe;
   logic [3:0] inval_held;
+  logic       inval_step;
+  logic       inval_writing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,7 +176,7 @@ module mc_fill #(
       inval_in_pipe  <= 4'd0;
       inval_held     <= 4'd0;
     end else begin
-      inval_in_pipe <= {inval_in_pipe[2:0], step_grant && !step_flush};
+      inval_in_pipe <= {inval_in_pipe[2:0], inval_step};
       if (inval_start && !inval_busy && init_done && !func_enable[inval_function]) begin
         inval_busy     <= 1'b1;
         inval_waiting  <= 1'b1;
@@ -178,23 +187,73 @@ module mc_fill #(
           inval_waiting <= 1'b0;
           inval_walking <= 1'b1;
         end
-      end else if (step_grant && !step_flush) begin
+      end else if (inval_step) begin
         inval_position <= inval_position + 10'd1;
         if (inval_position == 10'd1023)
           inval_walking <= 1'b0;
-      end else if (!inval_walking && inval_in_pipe == 4'd0)
+      end else if (!inval_walking && inval_in_pipe == 4'd0 && !inval_writing)
         inval_busy <= 1'b0;
     end
   end
 
   assign held_function = inval_held;
+  assign inval_step    = step_grant && !step_flush && !step_evict;
 
-  // flush steps go first
-  assign step_request  = flush_walking || inval_walking;
-  assign step_flush    = flush_walking;
-  assign step_set      = flush_walking ? flush_position[9:3] : inval_position[9:3];
-  assign step_way      = flush_walking ? flush_position[2:0] : inval_position[2:0];
-  assign step_function = inval_held;
+  // ==========================================================================
+  // Eviction walker
+  // ==========================================================================
+
+  // Eight steps over the ways of one set write back and drop the lines of
+  // the function while it stays enabled.
+  logic       evict_walking;
+  logic [2:0] evict_position;
+  logic [3:0] evict_in_pipe;
+  logic       evict_step;
+
+  assign evict_step = step_grant && step_evict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_busy     <= 1'b0;
+      evict_walking  <= 1'b0;
+      evict_position <= 3'd0;
+      evict_in_pipe  <= 4'd0;
+    end else begin
+      evict_in_pipe <= {evict_in_pipe[2:0], evict_step};
+      if (evict_start && !evict_busy && init_done) begin
+        evict_busy     <= 1'b1;
+        evict_walking  <= 1'b1;
+        evict_position <= 3'd0;
+      end else if (evict_step) begin
+        evict_position <= evict_position + 3'd1;
+        if (evict_position == 3'd7)
+          evict_walking <= 1'b0;
+      end else if (!evict_walking && evict_in_pipe == 4'd0)
+        evict_busy <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Walker steps
+  // ==========================================================================
+
+  // flush steps go first, then eviction steps
+  always_comb begin
+    step_request  = flush_walking || evict_walking || inval_walking;
+    step_flush    = flush_walking;
+    step_evict    = !flush_walking && evict_walking;
+    step_set      = inval_position[9:3];
+    step_way      = inval_position[2:0];
+    step_function = inval_held;
+    if (flush_walking) begin
+      step_set = flush_position[9:3];
+      step_way = flush_position[2:0];
+    end else if (evict_walking) begin
+      step_set      = evict_set;
+      step_way      = evict_position;
+      step_function = evict_function;
+    end
+  end
 
   // ==========================================================================
   // Writeback buffer
@@ -247,6 +306,12 @@ module mc_fill #(
   end
 
   assign wb_empty = wb_valid == 4'd0;
+
+  always_comb begin
+    inval_writing = 1'b0;
+    for (int e = 0; e < 4; e++)
+      inval_writing |= wb_valid[e] && wb_entry_function[e] == inval_held;
+  end
 
   // Write order per line
   // A line can be written back twice while the first write is outstanding (a

@@ -43,6 +43,7 @@ module mc_issue (
   // maintenance walkers
   input  logic        step_request,
   input  logic        step_flush,
+  input  logic        step_evict,
   input  logic [6:0]  step_set,
   input  logic [2:0]  step_way,
   input  logic [3:0]  step_function,
@@ -53,7 +54,7 @@ module mc_issue (
 
   // slot of the next cycle
   output logic        slot_valid,
-  output logic [5:0]  slot_kind,
+  output logic [6:0]  slot_kind,
   output logic [1:0]  slot_port,
   output logic [4:0]  slot_index,
   output logic [6:0]  slot_set,
@@ -69,6 +70,7 @@ module mc_issue (
   localparam int KIND_RETRY   = 3;
   localparam int KIND_FLUSH   = 4;
   localparam int KIND_INVAL   = 5;
+  localparam int KIND_EVICT   = 6;
 
   // --------------------------------------------------------------------------
   // Park order
@@ -166,11 +168,14 @@ module mc_issue (
 
   assign ports_waiting = |port_ok;
 
+  logic step_writes;
   logic install_choice;
   logic retry_choice;
   logic step_choice;
   logic internal_choice;
   logic tag_write_choice;
+
+  assign step_writes = step_flush || step_evict;
 
   always_comb begin
     install_choice = 1'b0;
@@ -184,14 +189,14 @@ module mc_issue (
         replay_choice = 1'b1;
       else if (retry_request)
         retry_choice = 1'b1;
-      else if (step_request && (!step_flush || wb_available) && !(ports_waiting && last_step))
+      else if (step_request && (!step_writes || wb_available) && !(ports_waiting && last_step))
         step_choice = 1'b1;
     end
   end
 
   assign internal_choice  = install_choice || replay_choice || retry_choice || step_choice;
   assign tag_write_choice = (install_choice && !install_error) || (step_choice && !step_flush);
-  assign reserve          = (install_choice && !install_error) || (step_choice && step_flush);
+  assign reserve          = (install_choice && !install_error) || (step_choice && step_writes);
   assign install_grant    = install_choice;
   assign retry_grant      = retry_choice;
   assign step_grant       = step_choice;
@@ -239,7 +244,7 @@ module mc_issue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
-      slot_kind  <= 6'd0;
+      slot_kind  <= 7'd0;
     end else begin
       slot_valid                <= internal_choice;
       slot_kind[KIND_REPLAY]    <= replay_choice;
@@ -247,7 +252,8 @@ module mc_issue (
       slot_kind[KIND_ERROR]     <= install_choice && install_error;
       slot_kind[KIND_RETRY]     <= retry_choice;
       slot_kind[KIND_FLUSH]     <= step_choice && step_flush;
-      slot_kind[KIND_INVAL]     <= step_choice && !step_flush;
+      slot_kind[KIND_INVAL]     <= step_choice && !step_writes;
+      slot_kind[KIND_EVICT]     <= step_choice && step_evict;
     end
   end
 

@@ -20,7 +20,7 @@ module mc_lookup #(
   input  logic [287:0]            port_request,
   input  logic [287:0]            replay_head,
   input  logic                    slot_valid,
-  input  logic [5:0]              slot_kind,
+  input  logic [6:0]              slot_kind,
   input  logic [1:0]              slot_port,
   input  logic [4:0]              slot_index,
   input  logic [6:0]              slot_set,
@@ -103,7 +103,6 @@ module mc_lookup #(
   input  logic [7:0]              victim_chosen_way,
 
   // ports
-  input  logic [3:0]              port_parked,
   input  logic [11:0]             parked_valid,
   input  logic [419:0]            parked_line,
   output logic [3:0]              park_push,
@@ -153,6 +152,7 @@ module mc_lookup #(
   localparam int KIND_RETRY   = 3;
   localparam int KIND_FLUSH   = 4;
   localparam int KIND_INVAL   = 5;
+  localparam int KIND_EVICT   = 6;
 
   localparam logic [2:0] STATUS_HIT    = 3'd0;
   localparam logic [2:0] STATUS_FILLED = 3'd1;
@@ -212,6 +212,7 @@ module mc_lookup #(
   logic        r_retry;
   logic        r_flush;
   logic        r_inval;
+  logic        r_evict;
   logic [1:0]  r_port;
   logic        r_update;
   logic [2:0]  r_tag;
@@ -232,6 +233,7 @@ module mc_lookup #(
       r_retry   <= 1'b0;
       r_flush   <= 1'b0;
       r_inval   <= 1'b0;
+      r_evict   <= 1'b0;
     end else begin
       r_valid   <= i_valid;
       r_request <= i_accept || (slot_valid && slot_kind[KIND_REPLAY]);
@@ -241,6 +243,7 @@ module mc_lookup #(
       r_retry   <= !i_accept && slot_valid && slot_kind[KIND_RETRY];
       r_flush   <= !i_accept && slot_valid && slot_kind[KIND_FLUSH];
       r_inval   <= !i_accept && slot_valid && slot_kind[KIND_INVAL];
+      r_evict   <= !i_accept && slot_valid && slot_kind[KIND_EVICT];
     end
   end
 
@@ -306,6 +309,7 @@ module mc_lookup #(
   logic        c_retry;
   logic        c_flush;
   logic        c_inval;
+  logic        c_evict;
   logic [1:0]  c_port;
   logic        c_update;
   logic [2:0]  c_tag;
@@ -341,6 +345,7 @@ module mc_lookup #(
       c_retry   <= 1'b0;
       c_flush   <= 1'b0;
       c_inval   <= 1'b0;
+      c_evict   <= 1'b0;
     end else begin
       c_valid   <= r_valid;
       c_request <= r_valid && r_request;
@@ -350,6 +355,7 @@ module mc_lookup #(
       c_retry   <= r_valid && r_retry;
       c_flush   <= r_valid && r_flush;
       c_inval   <= r_valid && r_inval;
+      c_evict   <= r_valid && r_evict;
     end
   end
 
@@ -478,11 +484,12 @@ module mc_lookup #(
   assign c_match_any  = |c_match;
   assign c_match_full = |(c_match & mshr_entry_full);
 
-  // park behind an older parked request of the port or the line
+  // Park behind an older parked request of the same line, on any port. A
+  // request of another line passes, so that a hit keeps its latency while a
+  // request of its port waits for a miss entry.
   logic c_park_order;
 
-  assign c_park_order = !c_replay && (port_parked[c_port] || |(c_parked_match & parked_valid)
-                                      || (c_prev_same_line && d_parked));
+  assign c_park_order = !c_replay && (|(c_parked_match & parked_valid) || (c_prev_same_line && d_parked));
 
   logic c_respond_range;
   logic c_lookup_hit;
@@ -524,13 +531,17 @@ module mc_lookup #(
   logic c_writeback;
   logic c_flush_line;
   logic c_inval_line;
+  logic c_evict_line;
 
-  assign c_writeback  = (c_install && c_held_valid && c_held_dirty) || c_flush_line;
+  assign c_writeback  = (c_install && c_held_valid && c_held_dirty) || c_flush_line
+                      || (c_evict_line && c_held_dirty);
   assign c_flush_line = c_flush && c_held_valid && c_held_dirty;
   // A line that a miss holds as its victim is dropped too, or a read error
   // would leave it valid after the function is enabled again. Its count was
   // already lowered when the victim was chosen.
   assign c_inval_line = c_inval && c_held_valid && c_held_tag[27:24] == c_function;
+  // An eviction step leaves a way that a miss holds to its install.
+  assign c_evict_line = c_evict && c_held_valid && c_held_tag[27:24] == c_function && !mshr_c_pending[c_way];
 
   // ==========================================================================
   // Stage C install data
@@ -600,11 +611,11 @@ module mc_lookup #(
       c_new_dirty = c_dirty | c_hit_way;
     else if (c_install)
       c_new_dirty = (c_dirty & ~c_held) | (c_held & {8{|c_slot_update}});
-    else if (c_flush_line || c_inval_line)
+    else if (c_flush_line || c_inval_line || c_evict_line)
       c_new_dirty = c_dirty & ~c_held;
   end
 
-  assign c_age_write = c_lookup_hit || c_install || c_flush_line || c_inval_line;
+  assign c_age_write = c_lookup_hit || c_install || c_flush_line || c_inval_line || c_evict_line;
   assign c_age_word  = {c_new_dirty, (c_lookup_hit || c_install) ? c_young_ranks : c_age[23:0]};
 
   // ==========================================================================
@@ -655,7 +666,7 @@ module mc_lookup #(
   assign mshr_retry_done     = c_retry_live;
   assign mshr_retry_way      = victim_chosen_way;
   assign mshr_retire         = c_install || c_error;
-  assign mshr_set_event      = c_install || c_error || c_inval_line;
+  assign mshr_set_event      = c_install || c_error || c_inval_line || c_evict_line;
   assign mshr_event_set      = c_set;
 
   assign victim_way_valid   = c_tag_valid;
@@ -667,7 +678,7 @@ module mc_lookup #(
   assign victim_install     = c_install;
   assign victim_restore     = c_error && c_way_valid;
   assign victim_held_way    = c_held;
-  assign victim_release     = c_inval_line && !mshr_c_pending[c_way];
+  assign victim_release     = (c_inval_line && !mshr_c_pending[c_way]) || c_evict_line;
 
   assign wb_c_function = c_function;
   assign wb_c_line     = c_line;
@@ -691,7 +702,7 @@ module mc_lookup #(
   assign issue_replay_done     = c_replay && !c_park;
   assign issue_replay_repark   = c_replay && c_park;
   assign issue_retire          = c_install || c_error;
-  assign issue_reserve_release = c_install || c_flush;
+  assign issue_reserve_release = c_install || c_flush || c_evict;
   assign issue_install_pass    = c_install || c_error;
 
   assign count_hit  = c_lookup_hit;
@@ -785,7 +796,7 @@ module mc_lookup #(
       d_write     <= (c_lookup_hit && c_update) || c_install;
       d_wb        <= c_writeback;
       d_age_write <= c_age_write;
-      d_tag_write <= (c_install || c_inval_line) ? c_held : 8'd0;
+      d_tag_write <= (c_install || c_inval_line || c_evict_line) ? c_held : 8'd0;
       d_allocated <= c_alloc;
       d_parked    <= c_park && !c_replay;
     end

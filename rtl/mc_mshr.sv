@@ -34,6 +34,8 @@ module mc_mshr #(
   input  logic [30:0]             c_alloc_line,
   input  logic [7:0]              c_alloc_way,
   input  logic [3:0]              c_alloc_wb_wait,
+  input  logic                    c_quota_evict_in,
+  output logic                    c_quota_evict,
   input  logic                    c_merge,
   input  logic [4:0]              c_merge_index,
   input  logic [38:0]             c_slot_in,
@@ -93,6 +95,7 @@ module mc_mshr #(
   logic [N-1:0] error_q;
   logic [N-1:0] issued_q;
   logic [N-1:0] retry_q;
+  logic [N-1:0] quota_evict_q;
   logic [3:0]   wb_wait_q    [N];
   logic [10:0]  wait_count_q [N];
   logic [3:0]   function_q   [N];
@@ -162,35 +165,38 @@ module mc_mshr #(
     // control state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid_q[m]      <= 1'b0;
-        way_valid_q[m]  <= 1'b0;
-        way_q[m]        <= 3'd0;
-        slot_count_q[m] <= 3'd0;
-        need_read_q[m]  <= 1'b0;
-        data_valid_q[m] <= 1'b0;
-        error_q[m]      <= 1'b0;
-        issued_q[m]     <= 1'b0;
-        retry_q[m]      <= 1'b0;
-        wb_wait_q[m]    <= 4'd0;
-        wait_count_q[m] <= 11'd0;
+        valid_q[m]       <= 1'b0;
+        way_valid_q[m]   <= 1'b0;
+        way_q[m]         <= 3'd0;
+        slot_count_q[m]  <= 3'd0;
+        need_read_q[m]   <= 1'b0;
+        data_valid_q[m]  <= 1'b0;
+        error_q[m]       <= 1'b0;
+        issued_q[m]      <= 1'b0;
+        retry_q[m]       <= 1'b0;
+        wb_wait_q[m]     <= 4'd0;
+        wait_count_q[m]  <= 11'd0;
+        quota_evict_q[m] <= 1'b0;
       end else if (allocate) begin
-        valid_q[m]      <= 1'b1;
-        way_valid_q[m]  <= |c_alloc_way;
-        way_q[m]        <= alloc_way;
-        slot_count_q[m] <= 3'd1;
-        need_read_q[m]  <= 1'b1;
-        data_valid_q[m] <= 1'b0;
-        error_q[m]      <= 1'b0;
-        issued_q[m]     <= 1'b0;
-        retry_q[m]      <= ~|c_alloc_way && wb_done && wb_done_set == c_alloc_line[6:0];
-        wb_wait_q[m]    <= c_alloc_wb_wait & ~wb_done_mask;
-        wait_count_q[m] <= 11'd0;
+        valid_q[m]       <= 1'b1;
+        way_valid_q[m]   <= |c_alloc_way;
+        way_q[m]         <= alloc_way;
+        slot_count_q[m]  <= 3'd1;
+        need_read_q[m]   <= 1'b1;
+        data_valid_q[m]  <= 1'b0;
+        error_q[m]       <= 1'b0;
+        issued_q[m]      <= 1'b0;
+        retry_q[m]       <= ~|c_alloc_way && wb_done && wb_done_set == c_alloc_line[6:0];
+        wb_wait_q[m]     <= c_alloc_wb_wait & ~wb_done_mask;
+        wait_count_q[m]  <= 11'd0;
+        quota_evict_q[m] <= c_quota_evict_in;
       end else begin
         if (retire)
           valid_q[m] <= 1'b0;
         if (retry_done && |c_retry_way) begin
-          way_valid_q[m] <= 1'b1;
-          way_q[m]       <= retry_way;
+          way_valid_q[m]   <= 1'b1;
+          way_q[m]         <= retry_way;
+          quota_evict_q[m] <= c_quota_evict_in;
         end
         if (merge)
           slot_count_q[m] <= slot_count_q[m] + 3'd1;
@@ -298,16 +304,18 @@ module mc_mshr #(
   logic [2:0] c_count;
 
   always_comb begin
-    c_slot_data = 156'd0;
-    c_fill_data = 64'd0;
-    c_count     = 3'd0;
-    c_waiting   = 1'b0;
+    c_slot_data   = 156'd0;
+    c_fill_data   = 64'd0;
+    c_count       = 3'd0;
+    c_waiting     = 1'b0;
+    c_quota_evict = 1'b0;
     for (int m = 0; m < N; m++)
       if (c_index == 5'(m)) begin
-        c_slot_data = slots_q[m];
-        c_fill_data = fill_q[m];
-        c_count     = slot_count_q[m];
-        c_waiting   = valid_q[m] && !way_valid_q[m];
+        c_slot_data   = slots_q[m];
+        c_fill_data   = fill_q[m];
+        c_count       = slot_count_q[m];
+        c_waiting     = valid_q[m] && !way_valid_q[m];
+        c_quota_evict = quota_evict_q[m];
       end
   end
 

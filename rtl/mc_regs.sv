@@ -46,10 +46,14 @@ module mc_regs #(
   output logic         flush_start,
   output logic         inval_start,
   output logic [3:0]   inval_function,
+  output logic         evict_start,
+  output logic [3:0]   evict_function,
+  output logic [6:0]   evict_set,
 
   input  logic         init_done,
   input  logic         flush_busy,
   input  logic         inval_busy,
+  input  logic         evict_busy,
   input  logic [4:0]   mshr_busy,
   input  logic [175:0] occupancy,
   input  logic [15:0]  at_quota,
@@ -148,14 +152,17 @@ module mc_regs #(
   // --------------------------------------------------------------------------
 
   logic [3:0] control_inval_function;
+  logic [6:0] control_evict_set;
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       cache_enable           <= 1'b0;
       control_inval_function <= 4'd0;
+      control_evict_set      <= 7'd0;
     end else if (write_enable && write_address == ADDR_CTRL) begin
       cache_enable           <= write_data[0];
       control_inval_function <= write_data[7:4];
+      control_evict_set      <= write_data[14:8];
     end
   end
 
@@ -235,25 +242,35 @@ module mc_regs #(
   // Commands (clk)
   // --------------------------------------------------------------------------
 
-  // The invalidated function is held on clk for the whole walk, so that a
-  // later CTRL write cannot change it
+  // The invalidated function and the evicted set are held on clk for the
+  // whole walk, so that a later CTRL write cannot change them
   logic flush_accept;
   logic inval_accept;
+  logic evict_accept;
 
   assign flush_accept = control_write_first & write_data[1] & ~flush_busy;
   assign inval_accept = control_write_first & write_data[2] & ~inval_busy
                       & ~func_enable[write_data[7:4]];
+  assign evict_accept = control_write_first & write_data[3] & ~evict_busy;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       flush_start    <= 1'b0;
       inval_start    <= 1'b0;
       inval_function <= 4'd0;
+      evict_start    <= 1'b0;
+      evict_function <= 4'd0;
+      evict_set      <= 7'd0;
     end else begin
       flush_start <= flush_accept;
       inval_start <= inval_accept;
+      evict_start <= evict_accept;
       if (inval_accept)
         inval_function <= write_data[7:4];
+      if (evict_accept) begin
+        evict_function <= write_data[7:4];
+        evict_set      <= write_data[14:8];
+      end
     end
   end
 
@@ -346,9 +363,9 @@ module mc_regs #(
       read_value[10:0] = occupancy[11*read_address[3:0] +: 11];
     end else begin
       case (read_address)
-        ADDR_CTRL:      read_value = {24'd0, control_inval_function, 3'd0, cache_enable};
+        ADDR_CTRL:      read_value = {17'd0, control_evict_set, control_inval_function, 3'd0, cache_enable};
         ADDR_STATUS:    read_value = {11'd0, 5'(MSHR_ENTRIES), 3'd0, mshr_busy,
-                                      5'd0, inval_busy, flush_busy, init_done};
+                                      4'd0, evict_busy, inval_busy, flush_busy, init_done};
         ADDR_EVENT:     read_value = {28'd0, event_reserved, event_bits};
         ADDR_AT_QUOTA:  read_value = {16'd0, at_quota};
         ADDR_HIT:       read_value = count_value[0];

@@ -20,10 +20,12 @@ module mc_victim (
   input  logic         c_restore,
   input  logic [7:0]   c_held_way,
   input  logic         c_release,
+  input  logic         c_quota_evict,
 
   input  logic [175:0] func_quota,
 
   output logic [7:0]   chosen_way,
+  output logic         quota_evict,
   output logic         evict,
   output logic [175:0] occupancy,
   output logic [15:0]  at_quota_flags
@@ -40,16 +42,21 @@ module mc_victim (
   (* keep *) logic [15:0] at_quota;
   (* keep *) logic [3:0]  victim_owner;
   (* keep *) logic        evict_strobe;
+  // read only by the respin's event flop
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic        install_quota_evict;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [10:0] count    [16];
   logic [15:0] over_q;
   logic [15:0] at_q;
 
-  assign eligible_way     = ~c_way_pending;
-  assign request_function = c_function;
-  assign way_owner        = c_way_owner;
-  assign way_valid        = c_way_valid;
-  assign at_quota         = at_q;
+  assign eligible_way        = ~c_way_pending;
+  assign request_function    = c_function;
+  assign way_owner           = c_way_owner;
+  assign way_valid           = c_way_valid;
+  assign at_quota            = at_q;
+  assign install_quota_evict = c_quota_evict;
 
   // --------------------------------------------------------------------------
   // Per-way terms
@@ -134,6 +141,23 @@ module mc_victim (
   assign victim_valid = |(victim_way & way_valid);
   assign evict_strobe = c_install & victim_valid;
   assign evict        = evict_strobe;
+
+  // --------------------------------------------------------------------------
+  // Quota state at victim choice
+  // --------------------------------------------------------------------------
+
+  // The miss entry keeps this flag to its install. The requester's flag is
+  // taken before its count gains the new line.
+  logic request_at_quota;
+
+  always_comb begin
+    request_at_quota = 1'b0;
+    for (int f = 0; f < 16; f++)
+      if (request_function == 4'(f))
+        request_at_quota = at_quota[f];
+  end
+
+  assign quota_evict = request_at_quota & victim_valid & (victim_owner != request_function);
 
   // --------------------------------------------------------------------------
   // Counter steps

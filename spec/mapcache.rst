@@ -287,8 +287,9 @@ Order  Operation             Taken when
 3      Replay                after an MSHR retires, while parked requests remain
                              (section 6.3)
 4      Victim retry          a waiting MSHR's set changed (section 5.3)
-5      Walker step           a flush or invalidation is running, not in two
-                             slots in a row while a port has a request waiting
+5      Walker step           a flush, eviction or invalidation is running, not
+                             in two slots in a row while a port has a request
+                             waiting
 =====  ====================  ==================================================
 
 5 Victim Choice and Quotas
@@ -343,10 +344,18 @@ associativity.
 ---------------------
 
 An MSHR without a way retries victim choice through an internal slot whenever
-an install, a read-error completion or an invalidation passes stage C in its
-set, or a write response arrives for a line of its set. Merges into a waiting
+an install, a read-error completion, or an eviction or invalidation step that
+drops a line passes stage C in its set, or a write response arrives for a line
+of its set. These are all the events that make a way of the set eligible or
+invalid. A read error releases the way of its own MSHR, so its completion
+retries the waiting MSHRs of the set like an install. Merges into a waiting
 MSHR are allowed, and its fill may return while it waits. Event WAY_WAIT is
 set when an MSHR has waited 1,024 cycles.
+
+At victim choice the MSHR also stores one bit, set when the requester was at
+quota before its count gained the new line, and the chosen line was valid and
+owned by another function. The bit is kept until the install and is used by
+the A1 event of section 11.4.
 
 6 Miss Handling
 ===============
@@ -356,20 +365,21 @@ set when an MSHR has waited 1,024 cycles.
 
 An MSHR entry holds the function and line (LPN[31:1]), the chosen way or none,
 the fill data, its state (read wanted, read sent, data valid, read error,
-install issued, retry wanted), the writeback entries that its fill must wait
-for, a wait counter, and four merge slots. A merge slot holds the port, tag,
-operation, LPN[0] and PPA of one request. The request that allocates the
-entry takes slot 0, so an entry completes at most four requests. A new miss
-takes the free entry with the lowest index, and the entry index is the ARID
-of its fill.
+install issued, retry wanted), the quota bit of section 5.3, the writeback
+entries that its fill must wait for, a wait counter, and four merge slots. A
+merge slot holds the port, tag, operation, LPN[0] and PPA of one request. The
+request that allocates the entry takes slot 0, so an entry completes at most
+four requests. A new miss takes the free entry with the lowest index, and the
+entry index is the ARID of its fill.
 
 6.2 Stage C outcome
 -------------------
 
 Stage C decides the outcome of an FTL request in the order below.
 
-1. Park when the port holds a parked request, or the line (function and
-   LPN[31:1]) equals that of any parked request of any port.
+1. Park when the line (function and LPN[31:1]) equals that of a parked
+   request of any port, or of the request directly ahead that parked in the
+   previous cycle.
 2. Answer with a range error when CTRL.ENABLE is 0, the function is disabled
    or the LPN is at or above its LPN_LIMIT.
 3. On a hit, answer from the entry banks. An update also writes the new PPA,
@@ -383,11 +393,18 @@ Stage C decides the outcome of an FTL request in the order below.
 6.3 Parking and replay
 ----------------------
 
-A parked request waits in its port's 3-entry replay queue. The park decision
-of stage C removes the port from the grant of the next cycle, so at most the
-two requests behind it in the pipeline follow it into the queue, which is why
-three entries suffice. A port is granted again only when its replay queue is
-empty.
+A parked request waits in its port's 3-entry replay queue. A port is granted
+only while its replay queue is empty, and the park decision of stage C in
+cycle t already removes the port from the grant for cycle t+1. When a request
+parks, only the requests of its port granted in cycles t-1 and t, in stages R
+and I, can still reach stage C. So at most two more requests of the port can
+park before the queue drains, and three entries suffice. A reissued request
+that parks again keeps its entry, so reissue adds none.
+
+Requests of the port behind a parked request are not held for it. A request
+of another line completes as usual, so a hit keeps the latency of section 4.1
+while the parked request waits for an MSHR. A request of the same line parks
+under rule 1, because it must see the parked request's update.
 
 Parked requests reissue one at a time through internal slots, in global park
 order, which a 12-entry FIFO of port numbers in ``mc_issue`` records. Reissue
@@ -396,7 +413,9 @@ again. A reissued request passes the pipeline like a new one, with the same
 tag and no new handshake, and it is exempt from rule 1 of section 6.2. It
 stays in its replay queue, and still counts for rule 1 against other
 requests, until it has passed stage C without parking. A request that parks
-again keeps its place at the head.
+again keeps its place at the head. Park order follows grant order for the
+requests of one line, because they park in pipeline order, so requests of one
+line reissue in grant order.
 
 6.4 Ordering rules
 ------------------
@@ -407,7 +426,7 @@ granted before it, on any port. The rules that keep this are:
 * the forwarding and bypasses of section 4.2 for requests in the pipeline,
 * merged requests applied at install in arrival order,
 * rule 1 of section 6.2, so that no request overtakes a parked request of its
-  port or of its line,
+  line, from any port,
 * reissue in global park order.
 
 The outcome for each case in which requests meet is listed in the Map Cache
@@ -477,8 +496,10 @@ ID has no transaction outstanding must not occur (Map Cache Interface, section
 9 Flush and Invalidation
 ========================
 
-Two walkers step through all lines (set, way) in order, one line per
-internal slot. They may run together, and flush steps go first.
+Three walkers issue steps of one line (set, way) per internal slot. The
+flush and invalidation walkers step through all lines in order, and the
+eviction walker through the eight ways of one set. They may run together.
+Flush steps go first, then eviction steps.
 
 A flush step writes back a valid dirty line and clears its dirty bit, leaving
 the line valid. The way stays ineligible as a victim until the write's B
@@ -499,8 +520,22 @@ was chosen. The later install then finds the way invalid and writes nothing
 back, and a read error restores only the requester's count. Skipping such a
 line would let a read error leave it valid, so that it would hit after f is
 enabled again (section 14). Because f is disabled, no new MSHR of f can appear
-during the walk, and its lookups are range errors. INVAL_BUSY falls when the
-walk has ended. Waiting MSHRs of the set retry after each dropped line.
+during the walk, and its lookups are range errors. Waiting MSHRs of the set
+retry after each dropped line. INVAL_BUSY falls when the walk has ended and no
+writeback entry holds a line of f. After that no line of f is cached or on
+its way to DRAM, so firmware may give f a new table base.
+
+An eviction (CTRL.EVICT) writes back and drops the lines of function
+INVAL_FUNCTION in set EVICT_SET, while the function stays enabled. Each of
+its eight steps takes a valid line of the function that no MSHR holds as its
+victim. A dirty line is read into a writeback entry, as by an install, and
+the tag is written invalid in stage D, with the dirty bit cleared and the
+count of the function lowered by one. A line held as a victim is left to its
+install. Waiting MSHRs of the set retry after each dropped line. A request of
+a dropped line that follows misses, and its fill waits for the writeback's B
+response (section 7.1). EVICT_BUSY falls when the eighth step has left the
+pipeline, and the writebacks may still be outstanding. The command exists for
+the A1 rule of section 11.3.
 
 10 Test and Spare Logic
 =======================
@@ -560,20 +595,22 @@ equal to that patched RTL. A1 meets the targets of section 1.
 A0 keeps the nets that the changes tap, written with ``(* keep *)`` so that
 synthesis and repair cannot remove them. They are given in the table below.
 
-======================  ==========  ============================================
-Net                     Module      Meaning
-======================  ==========  ============================================
-``eligible_way[7:0]``   mc_victim   eligibility before the victim priority
-``way_valid[7:0]``      mc_victim   valid bit of each way seen by stage C
-``request_function``    mc_victim   function of the operation in stage C
-``way_owner[31:0]``     mc_victim   owner of way w in [4w+3:4w]
-``at_quota[15:0]``      mc_victim   at-quota flag of each function (register)
-``victim_owner[3:0]``   mc_victim   owner of the way stage C replaces or chooses
-``evict_strobe``        mc_victim   an install in stage C replaces a valid line
-``event_clear_pulse``   mc_regs     one-cycle clk pulse of a write to EVENT
-``write_data[3]``       mc_regs     held write data bit 3 (a register)
-``event_reserved``      mc_regs     read path of EVENT bit 3, driven 0 in A0
-======================  ==========  ============================================
+=========================  ==========  ============================================
+Net                        Module      Meaning
+=========================  ==========  ============================================
+``eligible_way[7:0]``      mc_victim   eligibility before the victim priority
+``way_valid[7:0]``         mc_victim   valid bit of each way seen by stage C
+``request_function``       mc_victim   function of the operation in stage C
+``way_owner[31:0]``        mc_victim   owner of way w in [4w+3:4w]
+``at_quota[15:0]``         mc_victim   at-quota flag of each function (register)
+``victim_owner[3:0]``      mc_victim   owner of the way stage C replaces or chooses
+``evict_strobe``           mc_victim   an install in stage C replaces a valid line
+``install_quota_evict``    mc_victim   quota bit (section 5.3) of the MSHR that
+                                       stage C installs
+``event_clear_pulse``      mc_regs     one-cycle clk pulse of a write to EVENT
+``write_data[3]``          mc_regs     held write data bit 3 (a register)
+``event_reserved``         mc_regs     read path of EVENT bit 3, driven 0 in A0
+=========================  ==========  ============================================
 
 ``way_valid`` is needed because an invalid way holds owner field 0 after
 initialization, and change 1 must not mask it.
@@ -590,7 +627,18 @@ masked before the victim priority:
 A set whose eight lines all belong to function 0 then holds a miss of another
 function in its MSHR without a way until function 0 releases a way there, and
 WAY_WAIT tells firmware. The miss does not park, so its port keeps serving
-hits. The cells are counted in the table below.
+hits. Function 0 alone releases no way there, because its own misses replace
+its own lines and a flush leaves lines valid. Without help, misses to such a
+set would take every MSHR, and then every miss of all ports would park.
+
+A0 therefore carries the eviction command of section 9, which is the firmware
+rule for A1. On WAY_WAIT, firmware finds the set of the waiting miss from its
+own request log, and writes CTRL with EVICT, INVAL_FUNCTION 0 and that set.
+The lines of function 0 in the set are written back and dropped, the waiting
+MSHRs retry and take the invalid ways, and function 0 stays enabled. Its
+dropped lines miss on the next access and are read back from DRAM. The
+command evicts by firmware order, so the rule that a miss never evicts a line
+of function 0 still holds. The cells are counted in the table below.
 
 ============================  =====  =====  =====================================
 Function                      Cell   Count  Inputs
@@ -612,36 +660,62 @@ The change uses four tiles next to ``mc_victim``.
 -------------
 
 EVENT bit 3, QUOTA_EVICT, becomes a write-1-to-clear sticky bit. It is set in
-the cycle of an install's stage C that replaces a valid line of another
-function while the requester's at-quota flag is set. The requester's count
-already includes the line being installed, so the bit reports a function that
-holds at least its quota and still takes another function's line. A read
-error installs nothing and does not set it. The clear is the W1C write of bit
-3, and a set in the cycle of the clear wins. The cells are counted in the
-table below.
+the cycle of an install's stage C that replaces a valid line, when the quota
+bit of the installing MSHR is set. That bit was taken at victim choice
+(section 5.3), before the requester's count gained the new line, so the event
+reports a function that already held at least its quota and took another
+function's line. A miss that brings its function to its quota does not set
+the event. A read error installs nothing and does not set it, nor does an
+install whose victim was dropped by an invalidation in the meantime. The
+clear is the W1C write of bit 3, and a set in the cycle of the clear wins.
+The cells are counted in the table below.
 
 ============================  ======  =====  ====================================
 Function                      Cell    Count  Inputs
 ============================  ======  =====  ====================================
-at-quota select, first level  mux4    4      at_quota, request_function[1:0]
-at-quota select, last         mux4    1      the four above,
-                                             request_function[3:2]
-owner bits differ             xor2    4      victim_owner, request_function
-owner differs                 or4     1      the four xor2
-set term                      and4    1      evict_strobe, owner differs,
-                                             selected flag, tied high
+set term                      and2    1      evict_strobe, install_quota_evict
 clear term (active low)       nand2   1      event_clear_pulse, write_data[3]
 next state, inverted          a21oi   1      flop Q, clear term, set term
 next state                    inv     1      the a21oi
 sticky bit                    sdfrtp  1      D from the inv, RESET_B to the clk
                                              domain reset
-Total                                 15
+Total                                 5
 ============================  ======  =====  ====================================
 
 ``event_clear_pulse`` already carries the address select of EVENT. The flop's
 Q drives the net ``event_reserved`` in place of its tie cell, so the read path
-costs no cell. The change uses five tiles, all within the one-cycle budget
-(section 13.1).
+costs no cell. Both set-term inputs come from stage C registers through short
+logic, so the change lies outside the victim loop. It uses one tile next to
+``mc_victim``.
+
+11.5 Tests
+----------
+
+The A1 testbench adds the cases below to the A0 runs. Each also runs on A0,
+where change 1 is absent and QUOTA_EVICT reads 0.
+
+==================================  ============================================
+Case                                Expected in A1
+==================================  ============================================
+Miss of function 3 to a set whose   The miss waits without a way, its port
+eight lines belong to function 0    keeps serving hits, and WAY_WAIT is set
+                                    after 1,024 cycles.
+Misses to that set on every MSHR    Every other miss parks. An EVICT of
+                                    function 0 in the set lets every waiting
+                                    MSHR install, parked requests then
+                                    complete, and dirty lines of function 0
+                                    reach DRAM.
+Function 0 misses in such a set     It replaces its own oldest line.
+Requester below quota, one line     Its install of another function's line
+short                               does not set QUOTA_EVICT.
+Requester at quota                  Its install of another function's line
+                                    sets QUOTA_EVICT. Its install over its own
+                                    line does not.
+Requester at quota, read error      QUOTA_EVICT stays 0.
+Victim dropped by an invalidation   QUOTA_EVICT stays 0.
+before the install
+Clear against set                   As the events run, for bit 3.
+==================================  ============================================
 
 12 Floorplan
 ============
@@ -827,8 +901,10 @@ Slack left (estimate)                4.33
 ===================================  ===========
 
 Change 1 adds one and2 and about 2 x 250 um of wire to the nearest tile,
-about 0.7 ns (estimate), inside the reserve. Change 2 ends at its flop and
-adds only load to ``victim_owner``, ``request_function`` and ``at_quota``.
+about 0.7 ns (estimate), inside the reserve. Change 2 taps no net of the
+loop. The quota bit that it reads is formed in A0 from ``victim_owner`` and
+the requester's at-quota flag and ends at the MSHR flops, a shorter path than
+the counter step.
 
 13.2 SRAM reads
 ---------------

@@ -63,10 +63,12 @@ package mc_ref_model_pkg;
   localparam int CTRL_ENABLE     = 0;
   localparam int CTRL_FLUSH      = 1;
   localparam int CTRL_INVALIDATE = 2;
+  localparam int CTRL_EVICT      = 3;
 
   localparam int STATUS_INIT_DONE  = 0;
   localparam int STATUS_FLUSH_BUSY = 1;
   localparam int STATUS_INVAL_BUSY = 2;
+  localparam int STATUS_EVICT_BUSY = 3;
 
   localparam int EVENT_READ_ERROR  = 0;
   localparam int EVENT_WRITE_ERROR = 1;
@@ -251,6 +253,8 @@ package mc_ref_model_pkg;
           flush();
         if (data[CTRL_INVALIDATE] && !function_enable[data[7:4]])
           invalidate(int'(data[7:4]));
+        if (data[CTRL_EVICT])
+          evict(int'(data[7:4]), int'(data[14:8]));
       end else if (address >= 12'h100 && address < 12'h200) begin
         f = int'(address[7:4]);
         case (address[3:0])
@@ -480,6 +484,20 @@ package mc_ref_model_pkg;
             way_dirty[s][w] = 1'b0;
           end
       occupancy[f]      = 0;
+      valid_count_known = 1'b0;
+    endfunction
+
+    // Lines of the function in one set are written back and dropped, so its
+    // map is kept. The shadow holds no pending ways, so every line goes.
+    function void evict(int f, int s);
+      for (int w = 0; w < WAYS; w++)
+        if (way_valid[s][w] && way_owner[s][w] == 4'(f)) begin
+          if (way_dirty[s][w])
+            shadow_writebacks++;
+          way_valid[s][w] = 1'b0;
+          way_dirty[s][w] = 1'b0;
+          occupancy[f]--;
+        end
       valid_count_known = 1'b0;
     endfunction
 
