@@ -39,7 +39,7 @@
       "+test=replay",
       "+test=errors",
       "+test=invalidate",
-      "+test=events",
+      "+test=events,review2",
       "+test=reset",
       "+test=flush"
     ]

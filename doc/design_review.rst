@@ -8,7 +8,9 @@ Map Cache Design Review
 The architecture was reviewed before any RTL was written, from the
 requirements and the plan alone. The review worked concrete cases through the
 design and recomputed its budgets, and it reported twelve faults, each with a
-failing case. The architecture was then changed and fixed. Severity is high
+failing case. The architecture was then changed and fixed. A second review of
+the same documents reported six more cases (DR-13 to DR-18), each of which
+has a directed test against the RTL. Severity is high
 for wrong data, a hang or a missed tape-out requirement, and medium for lost
 visibility, wasted area or a risk to the respin. The findings are given in the
 table below. A finding stays open until its test or run has landed and
@@ -123,3 +125,78 @@ last changed this file.
      - check: the counts of the Map Cache Specification, section 11, and the
        kept nets found in the routed A0 netlist
      - open: the cell counts stand in the specification, section 11; the script that finds the kept nets in the routed netlist is not written
+   * - DR-13
+     - An update that parks for want of an MSHR keeps its order against
+       requests of its line from other ports, but a hit of another line
+       granted behind it on its own port parks too and waits for an MSHR to
+       retire, past the 7-cycle hit limit.
+     - high
+     - A request now parks only on a parked request of its line, on any
+       port, or on its own lack of an MSHR or merge slot. The port's grant
+       stops while its replay queue holds a request, so three entries still
+       suffice. Before the fix the test found a port 0 hit one slot behind
+       the parked update unanswered after 150 cycles; it now answers in 5.
+     - bench run ``review2``, case 1; bench run ``replay``
+     - closed: case 1 passes
+   * - DR-14
+     - A request one to three slots behind an install could read the old
+       tag, so that a lookup of the evicted line returns the new line's PPA,
+       or a lookup of the new line allocates a second copy of it.
+     - high
+     - None needed. Stage C takes tags from the writes in stages D and O,
+       and the slot that meets the tag write is left empty. The test finds
+       every response right and one read of the new line.
+     - bench run ``review2``, case 2
+     - closed: case 2 passes
+   * - DR-15
+     - An invalidation that skips a way held as another function's victim
+       leaves a line of the invalidated function, which hits or is written
+       back to the function's new table after a read error.
+     - high
+     - The walk drops a held victim too (DR-9). INVAL_BUSY now also stays
+       set until no writeback entry holds a line of the function, so that
+       no write reaches a table base set after the invalidation. The test
+       finds the line missing after the new table is set, with no write to
+       either table.
+     - bench run ``review2``, case 3
+     - closed: case 3 passes
+   * - DR-16
+     - Under change 1, misses of a virtual function on a set full of
+       function 0 lines hold every MSHR and then park on every port, so that
+       all ports stop until firmware disables function 0.
+     - high
+     - A1 only, not built. The A0 test checks the waiting and parking
+       around it: hits keep the limit beside misses waiting for ways,
+       WAY_WAIT rises, and every request is answered once a way is freed.
+       The A1 test fills set 5 with function 0, misses on 16 lines of it
+       from function 3, four per port, and checks that function 0 hits on
+       every port within 7 cycles and that the firmware remedy frees a way
+       while function 0 stays enabled. A0 gains that remedy: CTRL.EVICT
+       writes back and drops one function's lines in one set while the
+       function stays enabled, and retries the misses waiting there.
+     - bench run ``review2``, case 4 (A0 part), and the A1 testbench
+     - open: A0 part passes, the A1 testbench is not written
+   * - DR-17
+     - A miss waiting for a way is retried only when an install, write
+       response or invalidation passes its set, so read errors that free
+       every other way of the set leave it waiting.
+     - high
+     - None needed. A read-error completion also retries the waiting
+       misses of its set. The test finds the waiting miss answered 43
+       cycles after seven read errors, with the eighth way held by a flush.
+     - bench run ``review2``, case 5
+     - closed: case 5 passes
+   * - DR-18
+     - Change 2 samples the at-quota flag at the install, where the new line
+       is already counted, so a requester that only reaches its quota with
+       that line sets the event, and a flag taken at victim choice is not
+       kept to the install.
+     - medium
+     - Each MSHR now stores, at victim choice, whether the requester was at
+       quota before its count rose and the victim was valid with another
+       owner. The installing MSHR's flag is the kept net
+       ``install_quota_evict``. Before the fix the probe found no such state,
+       and the install-time flag wrong for a requester at 3 of 4.
+     - bench run ``review2``, case 6, and ``make bench-kept`` with the
+       kept-net probe
+     - closed: case 6 passes, the probe matches at 3 installs

@@ -270,6 +270,7 @@ module mapcache_tb;
   localparam int INIT_CYCLES       = 256;
 
   string        test_name;
+  string        test_names [$];
   int           seed;
   mc_ref_model  model;
   mc_random     random;
@@ -279,8 +280,12 @@ module mapcache_tb;
   bit           trace;
   longint       cycle;
 
+  string        first_error;
+
   function automatic void fail(string text);
     errors++;
+    if (first_error == "")
+      first_error = text;
     if (errors <= 40)
       $display("ERROR: %0t cycle %0d: %s", $time, cycle, text);
   endfunction
@@ -314,6 +319,8 @@ module mapcache_tb;
   int        in_flight;
   bit        serial;
   longint    quiet_until;
+  bit        grant_log_on;
+  bit        granted_in [longint];
   int        response_timeout = 20000;
 
   // reset and initialization
@@ -534,6 +541,8 @@ module mapcache_tb;
       ready_count += int'(req_ready[p] === 1'b1);
     if (ready_count > 1 && cycle > 1)
       fail($sformatf("%0d ports granted in one cycle", ready_count));
+    if (grant_log_on && ready_count > 0)
+      granted_in[cycle] = 1'b1;
 
     if (!rst_n && cycle > 1) begin
       forget_requests();
@@ -1660,13 +1669,20 @@ module mapcache_tb;
     reg_write(reg_quota(f), 32'(model.occupancy[f] + 1));
     wait_cycles(4);
     old_flags = model.at_quota_bits();
+
+    // Both requests are posted a quarter period after their clk edge. Posted
+    // at the edge itself, they would race the port driver and the register
+    // master, which sample their queues at that edge, and each simulator
+    // orders those processes its own way.
     fork
       begin
         wait_cycles(miss_delay);
+        #(clk_period_ns / 4.0);
         id = issue(f % 4, 1'b0, f, make_lpn(tag, 64 + f, 0), EXPECT_FILLED);
       end
       begin
         wait_cycles(read_delay);
+        #(clk_period_ns / 4.0);
         reg_read(REG_AT_QUOTA, value);
       end
     join
@@ -1828,10 +1844,10 @@ module mapcache_tb;
     wait_idle_until_offers_done();
     wait_mshrs_full("all MSHRs busy");
 
-    // Port 0: a miss parks, and the two hits right behind it park after it.
-    // No parked request can reissue before a fill retires an MSHR, so they
-    // cannot answer while the fills are held. Two more misses follow. Port 2
-    // must not overtake the parked update of a cached line.
+    // Port 0: a miss parks, and the two hits right behind it answer at hit
+    // latency while every fill is held, because a request parks only on its
+    // own line or its own lack of an MSHR. Two more misses follow. Port 2
+    // must see the update of the cached line.
     cached    = make_lpn(1, 1, 0);
     parked_id = issue(0, random.chance(50), 3, make_lpn(100, 80, 0));
     first_id  = issue(0, 1'b1, 1, cached);
@@ -1846,8 +1862,11 @@ module mapcache_tb;
     wait_idle();
     if (handshake_cycle[second_id] - handshake_cycle[parked_id] != 2)
       fail("the requests behind the parked miss were not back to back");
-    if (response_cycle[first_id] <= released || response_cycle[second_id] <= released)
-      fail("a request behind a parked request of its port answered while every fill was held");
+    if (response_cycle[first_id] > released || response_cycle[second_id] > released)
+      fail("a hit behind a parked request of its port waited for a fill");
+    else if (response_cycle[first_id] - handshake_cycle[first_id] > 7
+             || response_cycle[second_id] - handshake_cycle[second_id] > 7)
+      fail("a hit behind a parked request of its port took more than 7 cycles");
 
     // a line with more requests than merge slots
     for (int round = 0; round < 4; round++) begin
@@ -2873,6 +2892,7 @@ module mapcache_tb;
   endtask
 
   `include "mc_tb_protocol.svh"
+  `include "mc_tb_review2.svh"
 
   // ==========================================================================
   // Run selection and verdict
@@ -2917,22 +2937,37 @@ module mapcache_tb;
     u_axil.random     = new(64'(seed) ^ 64'hA1C3);
     u_passthru.random = new(64'(seed) ^ 64'h9A55);
     $display("RUN: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
-    case (test_name)
-      "workload":   run_workload();
-      "basic":      run_basic();
-      "forward":    run_forward();
-      "install":    run_install();
-      "passthru":   run_passthru();
-      "quota":      run_quota();
-      "replay":     run_replay();
-      "errors":     run_errors();
-      "invalidate": run_invalidate();
-      "events":     run_events();
-      "reset":      run_reset();
-      "flush":      run_flush();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may hold several tests, separated by commas, one after another.
+    foreach (test_names[i]) begin
+      string name;
+      name = test_names[i];
+      case (name)
+        "workload":   run_workload();
+        "basic":      run_basic();
+        "forward":    run_forward();
+        "install":    run_install();
+        "passthru":   run_passthru();
+        "quota":      run_quota();
+        "replay":     run_replay();
+        "errors":     run_errors();
+        "invalidate": run_invalidate();
+        "events":     run_events();
+        "reset":      run_reset();
+        "flush":      run_flush();
+        "review2":    run_review2();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish();
   end
 

@@ -247,6 +247,50 @@
     wait_idle();
   endtask
 
+  // Every MSHR is busy. Port 0 parks an update of line A, port 1 an update
+  // of line B, and port 3 a lookup of B behind them. The first retirement
+  // lets A take the free MSHR, so B's reissue parks again and must keep its
+  // place ahead of the lookup. Port 2 also looks B up from offset cycles
+  // after the release, around B's reissue. Every lookup of B must see B's
+  // update.
+  task automatic replay_chain(int offset);
+    bit [31:0] held [$];
+    bit [31:0] first_line;
+    bit [31:0] second_line;
+    int        ids [3];
+
+    for (int i = 0; i < mshr_count; i++) begin
+      bit [31:0] lpn;
+      lpn = make_lpn(160 + 8 * offset + i, 112 + i % 16, 0);
+      held.push_back(lpn);
+      u_dram.held_address[model.line_address(1, lpn)] = 1'b1;
+      void'(issue(2 + i % 2, 1'b0, 1, lpn, EXPECT_FILLED));
+    end
+    wait_idle_until_offers_done();
+    wait_mshrs_full("replay_chain");
+
+    first_line  = make_lpn(300 + offset, 50, 0);
+    second_line = make_lpn(300 + offset, 51, 0);
+    ids[0] = issue(0, 1'b1, 1, first_line);
+    await_handshake(ids[0]);
+    wait_cycles(4);
+    ids[1] = issue(1, 1'b1, 1, second_line | 32'(offset % 2));
+    await_handshake(ids[1]);
+    wait_cycles(4);
+    ids[2] = issue(3, 1'b0, 1, second_line | 32'(offset % 2));
+    await_handshake(ids[2]);
+    wait_cycles(8);
+
+    release_fill(1, held[0]);
+    wait_cycles(offset);
+    for (int i = 0; i < 3; i++)
+      void'(issue(2, 1'b0, 1, second_line | 32'(i % 2)));
+    wait_cycles(100);
+    foreach (held[i])
+      release_fill(1, held[i]);
+    wait_idle();
+  endtask
+
   // A lookup parks behind full merge slots on port 1, and port 0 updates the
   // line from offset cycles after the fill data. The lookup must not see the
   // later update.
@@ -297,6 +341,8 @@
       replay_overtake(offset);
     for (int offset = 0; offset < 16; offset++)
       parked_line(offset);
+    for (int offset = 0; offset < 12; offset++)
+      replay_chain(offset);
     replay_depth();
   endtask
 
