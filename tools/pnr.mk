@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(PNR_RESULTS)/1_2_yosys.sdc \
     $(PNR_VARS)
 
-.PHONY: floorplan place check-placed check-placed-bad early layout-picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place final check-placed check-placed-bad early layout-picture check-floorplan check-floorplan-bad
 
 # ------------------------------------------------------------------
 # Inputs
@@ -107,6 +107,20 @@ CHECK_FLOORPLAN = openroad -python -exit -no_init -no_splash scripts/check_floor
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --config flow/config.mk --pending signoff/pending $(CHECK_ARGS)
+
+# ------------------------------------------------------------------
+# Routed layout, netlist and GDS
+# ------------------------------------------------------------------
+
+FINAL_DEF := $(LAYOUT_DIR)/mapcache_final.def
+FINAL_V   := $(LAYOUT_DIR)/mapcache_final.v
+FINAL_GDS := $(LAYOUT_DIR)/mapcache.gds
+
+final: $(PNR_INPUTS)
+	$(ORFS) finish
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_V)
+	$(PYTHON_EXE) flow/gds_pins.py $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
 
 # The placed-layout gate must fail on constraints that name a missing port.
 check-placed-bad:

@@ -49,3 +49,17 @@ bench: $(SIM_DIR)/mapcache.f
 	      "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	  done; \
 	  exit $$failed; }
+
+# ----------------------------------------------------------------------------
+# The review run with the probe of the kept A1 quota flag, a second top that
+# reaches inside the design and so stays out of the sign-off bench.
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-kept
+bench-kept: $(SIM_DIR)/mapcache.f
+	@log=$(SIM_DIR)/poppy.kept.log; \
+	$(POPPY) sim -f $(SIM_DIR)/mapcache.f tb/mc_tb_kept.sv $(SIM_FLAGS) --top mc_tb_kept \
+	    +test=review2 +cases=6 +kept_required +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	code=$$?; grep -E '^(CASE|CHECK: case 6)' $$log; \
+	last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
+	test $$code -eq 0 && test "$$last" = "BENCH PASS"
