@@ -7,11 +7,12 @@ BUILD        ?= build
 SIGNOFF      ?= signoff
 TOP          := mapcache
 NUM_CORES    ?= 8
+PYTHON_EXE   ?= python3
 
 export BUILD NUM_CORES
 
 .PHONY: all lint bench synth floorplan place early equiv check-floorplan \
-        model signoff ci clean
+        model signoff power-sources ci clean
 
 all: place
 
@@ -22,6 +23,7 @@ all: place
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -31,8 +33,20 @@ signoff-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
 	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench
 
-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml
+# The full sign-off rebuilds the routed layout first, and feeds the supply
+# where the SoC grid joins the straps of that layout.
+signoff: final power-sources
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	for check in scan-shift reset-x spare-map measure clock-report; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+power-sources: $(FINAL_DEF)
+	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(FINAL_DEF) \
+	    --out signoff/power_sources.toml | grep -v '^\[INFO'
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout

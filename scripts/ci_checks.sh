@@ -29,6 +29,9 @@ step() {
 # Function: lock, design and bench
 step signoff-bench make signoff-bench
 
+# The review run with the probe of the kept A1 quota flag
+step bench-kept make bench-kept
+
 # Layout through global placement, with its own checks
 step place make place
 
@@ -44,6 +47,15 @@ step early make early
 # Floorplan and scan targets, and the check's own failure on a bad input
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
+
+# Scan shift, four-state reset and spare cells on the placed netlist,
+# and each check's own failure on a bad input
+step scan-shift make scan-shift
+step scan-shift-bad make scan-shift-bad
+step reset-x make reset-x
+step reset-x-bad make reset-x-bad
+step spare-map make spare-map
+step spare-map-bad make spare-map-bad
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
