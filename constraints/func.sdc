@@ -62,8 +62,9 @@ if {[llength $scan_flops]} {
     set_max_delay 10.0 -ignore_clock_latency -to $scan_ends
     set_false_path -hold -to $scan_ends
 
-    # The scan inputs get the tester's budget of shift mode, so that the
-    # first flop of each chain has a clocked start and is not left unconstrained.
-    set_input_delay {*}$clk_edge -max 10.0 [get_ports scan_in[*]]
-    set_input_delay {*}$clk_edge -min 0.0  [get_ports scan_in[*]]
+    # The scan inputs start at the clock edge, so that the first flop of
+    # each chain has a clocked start. The 10 ns bound above then holds the
+    # wire from the pin alone; the tester's own budget is a shift-mode figure.
+    set_input_delay {*}$clk_edge -max 0.0 [get_ports scan_in[*]]
+    set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_in[*]]
 }

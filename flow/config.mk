@@ -47,8 +47,13 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 # rows and the outer bands leave of the core height.
 export FLOORPLAN_NORTH_BAND       = 220
 export FLOORPLAN_SOUTH_BAND       = 280
-export FLOORPLAN_ENTRY_CHANNEL    = 60
-export FLOORPLAN_TAG_CHANNEL      = 100
+# The entry row spans the core. Its two outer openings serve the side
+# pins, and the middle one, under the issue and stage C logic, takes
+# the nets that cross the row (route-r0, route-r1).
+export FLOORPLAN_ENTRY_CHANNELS   = 20 * 20
+# The tag row likewise: its nets cross beside u_age, where route-r2
+# overflowed the 100 um openings.
+export FLOORPLAN_TAG_CHANNELS     = 20 * * 20
 export FLOORPLAN_CORRIDOR         = 200
 export FLOORPLAN_CORRIDOR_DENSITY = 20
 export FLOORPLAN_STAGE_WIDTH      = 80
@@ -65,7 +70,7 @@ export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.55
+export PLACE_DENSITY                 = 0.50
 
 # The timing-driven placer keeps the buffers of its repair passes, which
 # added about 7,000 cells (20% of the area) on wires that the later repair
@@ -74,6 +79,7 @@ export GPL_KEEP_OVERFLOW             = 0
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_first.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_release.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_slack.tcl
 
 export PINS_NORTH_PITCH    = 4.6
@@ -101,8 +107,37 @@ export SPARE_TILE     = $(addprefix sky130_fd_sc_hd__, \
                         xor2_1 mux2_1 mux4_1 sdfrtp_1)
 
 # ------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------
+
+# The tree step repairs nothing itself: its hook reads the constraints
+# again with the tree built, then repairs setup and hold at both corners.
+# The tree builder otherwise spends skew on data paths: the first tree
+# (route-r2) clocked the SRAMs 1.9 ns before the flops that capture
+# their half-cycle reads, with 1.67 ns of skew on clk.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export MODE_SDC_FILE          = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+
+# Share of each layer's tracks that global routing leaves free for
+# detailed routing. Set at global routing only, so that placement keeps
+# the platform's figures.
+export ROUTE_ADJUST_MET1 = 0.45
+export ROUTE_ADJUST_MET2 = 0.20
+export ROUTE_ADJUST_MET3 = 0.20
+export ROUTE_ADJUST_MET4 = 0.15
+export ROUTE_ADJUST_MET5 = 0.15
 
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

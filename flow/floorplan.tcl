@@ -23,36 +23,46 @@ proc find_macro {block wrapper} {
 }
 
 # Place one row of macros, west to east, and return their boxes.
-# Where the row leaves less than a tapped row beside it, it is pushed
-# flush with both core edges and the channels take the remainder.
-proc place_row {block names y_top channel} {
+# Channels lists the openings from west to east in um. The openings
+# marked "*" share what the macros and the other openings leave of the
+# core width, and the row is then flush with both core edges. Without a
+# "*" the row is centred.
+proc place_row {block names y_top channels} {
     set core   [$block getCoreArea]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set grid   [[ord::get_db_tech] getManufacturingGrid]
     set macros [lmap name $names {find_macro $block $name}]
     set widths [lmap inst $macros {[$inst getMaster] getWidth}]
     set total  [tcl::mathop::+ {*}$widths]
-    set gaps   [expr {[llength $macros] - 1}]
-    set spare  [expr {[$core dx] - $total - $gaps * [um $channel]}]
-    set halo   [um [lindex $::env(MACRO_PLACE_HALO) 0]]
-    if {$spare / 2 < $halo + [um 14]} {
-        set channel_dbu [expr {([$core dx] - $total) / double($gaps)}]
+    if {[llength $channels] == 1} {
+        set channels [lrepeat [expr {[llength $macros] - 1}] $channels]
+    }
+    set fixed  [tcl::mathop::+ 0 {*}[lmap width $channels {expr {$width eq "*" ? 0 : [um $width]}}]]
+    set spare  [expr {[$core dx] - $total - $fixed}]
+    set stars  [llength [lsearch -all -exact $channels "*"]]
+    if {$stars > 0} {
+        set share [expr {$spare / $stars}]
+        set channels_dbu [lmap width $channels {expr {$width eq "*" ? $share : [um $width]}}]
         set x [$core xMin]
     } else {
-        set channel_dbu [um $channel]
+        set channels_dbu [lmap width $channels {um $width}]
         set x [expr {[$core xMin] + $spare / 2}]
     }
+    if {$spare < 0} {
+        utl::error FLW 904 "macros and openings of [lindex $names 0] exceed the core width"
+    }
     set boxes {}
-    foreach inst $macros width $widths {
+    foreach inst $macros width $widths channel [concat $channels_dbu 0] {
         set height [[$inst getMaster] getHeight]
         set x_site [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}]
+        set x_site [expr {min($x_site, [$core xMax] - $width)}]
         set y [expr {$y_top - $height}]
         set y [expr {round($y / double($grid)) * $grid}]
         $inst setOrient R0
         $inst setLocation $x_site $y
         $inst setPlacementStatus FIRM
         lappend boxes [list $x_site $y [expr {$x_site + $width}] [expr {$y + $height}]]
-        set x [expr {$x + $width + $channel_dbu}]
+        set x [expr {$x + $width + $channel}]
     }
     return $boxes
 }
@@ -70,13 +80,13 @@ proc macro_top {y} {
 
 set entry_top [macro_top [expr {[$core yMax] - [um $::env(FLOORPLAN_NORTH_BAND)]}]]
 set entry_boxes [place_row $block {u_ent0 u_ent1 u_ent2 u_ent3} \
-    $entry_top $::env(FLOORPLAN_ENTRY_CHANNEL)]
+    $entry_top $::env(FLOORPLAN_ENTRY_CHANNELS)]
 
 set tag_height [[[find_macro $block u_tag0] getMaster] getHeight]
 set tag_top [expr {[$core yMin] + [um $::env(FLOORPLAN_SOUTH_BAND)] + $tag_height}]
 set tag_top [macro_top [expr {$tag_top + [um $::env(FLOORPLAN_MACRO_GRID)]}]]
 set tag_boxes [place_row $block {u_tag0 u_tag1 u_age u_tag2 u_tag3} \
-    $tag_top $::env(FLOORPLAN_TAG_CHANNEL)]
+    $tag_top $::env(FLOORPLAN_TAG_CHANNELS)]
 
 foreach box [concat $entry_boxes $tag_boxes] {
     lassign $box x1 y1 x2 y2

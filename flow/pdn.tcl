@@ -35,13 +35,15 @@ add_pdn_connect -grid core -layers {met4 met5}
 # ------------------------------------------------------------------
 
 # Each SRAM has its vccd1 and vssd1 rings on met3 and met4. The met5
-# straps cross the met4 sides, and vias join them there.
+# straps cross the met4 sides, and vias join them there. The grid picks
+# the macros by master, since instance names would also match the tie
+# cells that hold their unused address bits.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend srams [$inst getName]
+        lappend srams [[$inst getMaster] getName]
     }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -instances $srams \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
     -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

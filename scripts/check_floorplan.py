@@ -11,6 +11,8 @@ import sys
 
 from openroad import Design, Tech
 
+from layout_db import ENTRY_ROW, TAG_ROW, crossing_counts, find_macros
+
 # Targets
 UTILIZATION_PCT        = 46.0
 UTILIZATION_GROWTH_PCT = 14.0
@@ -23,8 +25,6 @@ ENTRY_ROW_CROSSINGS    = 300
 TAP_ROW_UM             = 14.0
 BAND_TOLERANCE_UM      = 10.0
 SPARE_AREA_PCT         = 2.0
-ENTRY_ROW              = ["u_ent0", "u_ent1", "u_ent2", "u_ent3"]
-TAG_ROW                = ["u_tag0", "u_tag1", "u_age", "u_tag2", "u_tag3"]
 PIN_SIDES = [
     (r"^pt_in_", "west"),
     (r"^pt_out_", "east"),
@@ -92,15 +92,6 @@ def input_iterms(inst):
     return [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
 
 
-def find_macros(block):
-    macros = {}
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            wrapper = re.split(r"[./]", inst.getName().replace("\\", ""))[0]
-            macros[wrapper] = inst
-    return macros
-
-
 # ------------------------------------------------------------------
 # Settings of the flow
 # ------------------------------------------------------------------
@@ -161,8 +152,8 @@ def check_macros(block, settings):
     core = box_um(block, block.getCoreArea())
     halo = float(settings["MACRO_PLACE_HALO"].split()[0])
     rows = {}
-    for row_name, names, channel in (("entry", ENTRY_ROW, "FLOORPLAN_ENTRY_CHANNEL"),
-                                     ("tag", TAG_ROW, "FLOORPLAN_TAG_CHANNEL")):
+    for row_name, names, channel in (("entry", ENTRY_ROW, "FLOORPLAN_ENTRY_CHANNELS"),
+                                     ("tag", TAG_ROW, "FLOORPLAN_TAG_CHANNELS")):
         missing = [name for name in names if name not in macros]
         if missing:
             report(False, f"macros/{row_name}", f"missing: {' '.join(missing)}")
@@ -180,9 +171,14 @@ def check_macros(block, settings):
                f"{' '.join(names)} west to east with one top edge" if west_to_east and len(tops) == 1
                else f"top edges {sorted(tops)}, order west to east {west_to_east}")
         channels = [boxes[k + 1][0] - boxes[k][2] for k in range(len(boxes) - 1)]
-        nominal = float(settings[channel])
-        report(min(channels) >= 0.9 * nominal, f"macros/{row_name}/channels",
-               f"{min(channels):.1f} to {max(channels):.1f} um, nominal {nominal:g}")
+        nominal = settings[channel].split()
+        if len(nominal) == 1:
+            nominal = nominal * len(channels)
+        fixed_widths = [float(width) for width in nominal if width != "*"]
+        floor = [max(fixed_widths) if width == "*" else float(width) for width in nominal]
+        report(len(floor) == len(channels) and all(c >= 0.9 * f for c, f in zip(channels, floor)),
+               f"macros/{row_name}/channels",
+               f"{' '.join(f'{c:.1f}' for c in channels)} um, nominal {' '.join(nominal)}")
         sides = [boxes[0][0] - core[0], core[2] - boxes[-1][2]]
         sides_ok = all(-0.01 < side < 0.01 or side >= halo + TAP_ROW_UM for side in sides)
         report(sides_ok, f"macros/{row_name}/edges",
@@ -507,23 +503,7 @@ def check_chains(block, cell_area):
 def check_crossings(block, rows):
     if len(rows) < 2:
         return
-    counts = {name: 0 for name in rows}
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        ys = []
-        for iterm in net.getITerms():
-            box = iterm.getBBox()
-            ys.append(um(block, (box.yMin() + box.yMax()) / 2))
-        for bterm in net.getBTerms():
-            for pin in bterm.getBPins():
-                box = pin.getBBox()
-                ys.append(um(block, (box.yMin() + box.yMax()) / 2))
-        if len(ys) < 2:
-            continue
-        for name, (low, high, _, _) in rows.items():
-            if min(ys) <= low + 1e-3 and max(ys) >= high - 1e-3:
-                counts[name] += 1
+    counts = crossing_counts(block, rows)
     report(counts["entry"] <= ENTRY_ROW_CROSSINGS, "crossings/entry",
            f"{counts['entry']} signal nets cross the entry row, limit {ENTRY_ROW_CROSSINGS}")
     print(f"INFO  crossings/tag          {counts['tag']} signal nets cross the tag row")

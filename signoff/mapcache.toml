@@ -1,19 +1,26 @@
-include = "signoff/mapcache.limits.toml"
+include = ["signoff/mapcache.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# The layout is made with run-time copies of the SRAM LEFs that carry an
+# antenna gate area on every input (flow/macro_views.tcl), so that the
+# antenna check sees the nets into the macros.
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # Synthesis, modes and constraints
 
 [files]
 synth = "build/synth/mapcache.v"
-def = "build/layout/mapcache_placed.def"
+def = "build/layout/mapcache_final.def"
+gds = "build/layout/mapcache.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------
+# route_antennas.tcl : antenna diodes after global routing
+# ------------------------------------------------------------------
+
+# The SRAM run-time views carry an antenna gate area on every input, so
+# the long nets into the macros are repaired here as well.
+repair_antennas -iterations 5 -ratio_margin 30
+source [file join [file dirname [info script]] padding.tcl]
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
