@@ -174,7 +174,8 @@ last changed this file.
        while function 0 stays enabled. A0 gains that remedy: CTRL.EVICT
        writes back and drops one function's lines in one set while the
        function stays enabled, and retries the misses waiting there.
-     - bench run ``review2``, case 4 (A0 part), and the A1 testbench
+     - bench run ``review2``, case 4 (A0 part) and case 7 (EVICT), and the
+       A1 testbench
      - open: A0 part passes, the A1 testbench is not written
    * - DR-17
      - A miss waiting for a way is retried only when an install, write

@@ -399,8 +399,8 @@ clk     All ``req_ready`` and           Initialization runs for 256 cycles with
 pclk    AWREADY, WREADY, ARREADY,       A transfer offered in the first cycle
         BVALID and RVALID are low.      is accepted in the first or second
                                         cycle. Registers read their reset
-                                        values. A FLUSH or INVALIDATE written
-                                        before INIT_DONE is ignored.
+                                        values. A FLUSH, INVALIDATE or EVICT
+                                        written before INIT_DONE is ignored.
 dclk    ``pt_out_valid`` is low and     A beat offered in the first cycle
         ``pt_in_valid`` is ignored.     appears at the outputs two cycles
                                         later.

@@ -469,8 +469,10 @@ arrived.
 -------------
 
 The writeback buffer has four entries, each holding a function, line and
-64-bit data word. An install or flush step reserves an entry when it is
-granted its slot, and fills it in stage O. Entries are sent one at a time,
+64-bit data word. An install, flush step or eviction step reserves an entry
+when it is granted its slot, and fills it in stage O. A flush or eviction
+step needs a free entry to be granted even where its line turns out clean or
+absent, so the walks stop while all four entries wait for write responses. Entries are sent one at a time,
 with AW and W presented in the same cycle and AWID equal to the entry index.
 The entry is freed by its B response, which is registered before use, so the
 entry and any fill waiting on it are released one cycle after the B handshake. The line address is formed with the
@@ -545,12 +547,15 @@ the A1 rule of section 11.3.
 
 All flops are scan flops on 8 chains, whose lengths differ by at most
 1%. A chain changes clock domain at most once, through a lockup latch
-(sky130_fd_sc_hd__dlxtn_1 on the clock of the domain it leaves). The register
-inventory gives about 11,000 flops (estimate), about 1,375 per chain and
-69 us per load at 20 MHz. The pclk flops (about 1,250) head one chain and the
-dclk flops (about 292) head a second, each followed by a lockup latch and clk
-flops. The other six chains hold clk flops only. ``scan_out`` is tied 0 in the
-RTL, and the chains are stitched by the flow after placement, by location.
+(sky130_fd_sc_hd__dlxtn_1 on the clock of the domain it leaves). The placed
+design has about 8,400 scan flops, spares included, so each chain holds about
+1,050 and a load takes 53 us at 20 MHz. The chains are stitched by location
+after placement, taking the domains in the order dclk, clk, pclk: the dclk
+flops (about 290) head one chain, followed by a lockup latch and clk flops,
+and the pclk flops (about 1,240) end two chains, behind a lockup latch on clk.
+No chain ends on dclk, since ``scan_out`` is budgeted against clk, and no chain
+ends on the first stage of a reset synchronizer. ``scan_out`` is tied 0 in
+the RTL.
 
 Clock gates are the wrapper ``mc_clock_gate`` around
 sky130_fd_sc_hd__sdlclkp_1, with SCE driven by ``scan_en``. They gate the
@@ -723,28 +728,32 @@ Clear against set                   As the events run, for bit 3.
 12.1 Outline
 ------------
 
-The outline follows from 46% utilization of cells and macros over the core,
-at a width 1.6 times the height. The figures are given in the table below.
+The outline follows from 46% utilization of the synthesized cells and the
+macros over the core, at a core width 1.6 times the height. It was fixed
+at RTL freeze (section 15) from the synthesis of the frozen RTL. The
+figures are given in the table below.
 
 =============================  ===============================================
 Item                           Value
 =============================  ===============================================
 256x32 macro (LEF)             479.78 x 397.50 um = 190,713 um2, 5 instances
 512x32 macro (LEF)             683.10 x 416.54 um = 284,538 um2, 4 instances
-Macro area                     2.0917 mm2
-Cell area                      0.42 mm2 (estimate, replaced by the measured
-                               figure at RTL freeze)
-Core area needed               (2.0917 + 0.42) / 0.46 = 5.460 mm2
-Core at 1.6:1                  2,955.7 x 1,847.3 um
-Core on the site grid          2,955.96 x 1,846.88 um (6,426 sites of 0.46 um,
-                               679 rows of 2.72 um), utilization 46.0%
-Core offset                    15.64 um east and west, 10.00 um north and
-                               south
-Die                            2,987.24 x 1,866.88 um = 5.577 mm2,
-                               aspect 1.600
+Macro area                     2,091,717 um2
+Cell area (synthesis)          321,334 um2, 29,776 cells
+Core area needed               2,413,051 / 0.46 = 5,245,763 um2
+Core at 1.6:1                  2,897.2 x 1,810.7 um
+Core on the site grid          2,896.62 x 1,808.80 um = 5,239,406 um2
+                               (6,297 sites of 0.46 um, 665 rows of 2.72 um),
+                               utilization 46.06%
+Core offset                    10.12 um west, 10.08 um east, 10.88 um south,
+                               10.83 um north
+Die                            2,916.82 x 1,830.51 um = 5.339 mm2,
+                               aspect 1.593
 =============================  ===============================================
 
-The outline is fixed at RTL freeze and then joins the sign-off limits.
+The placed cells grow with scan, the clock trees, repair and the spare
+tiles; the routed design of run route-r3 fills 49.7% of the core with
+cells and macros (50.6% with taps).
 
 12.2 Bands
 ----------
@@ -775,16 +784,19 @@ South         280.00   0-280.00            AXI4 and AXI4-Lite interfaces,
 ------------------------
 
 All macros are placed unrotated (R0), with origins snapped to the site grid by
-the floorplan script. The positions are given in the table below.
+the floorplan script. Both rows are flush with the core's west and east
+edges, so no short row beside a macro is left without taps. The positions of
+run route-r3 are given in the table below (x in um from the die's lower left
+corner).
 
-============  ========================  =====================================
-Row           x of macro origins (um)   Channels
-============  ========================  =====================================
-Entry row     21.78, 764.88, 1,507.98,  three of 60 um, edges 21.78 um
-              2,251.08
-Tag row       78.53, 658.31, 1,238.09,  four of 100 um, edges 78.53 um
-              1,817.87, 2,397.65
-============  ========================  =====================================
+============  ===============================  ==============================
+Row           x of macro origins (um)          Openings, west to east (um)
+============  ===============================  ==============================
+Entry row     10.12, 713.00, 1,520.76,         19.78, 124.66, 19.78
+              2,223.64
+Tag row       10.12, 509.68, 1,218.54,         19.78, 229.08, 229.08, 19.78
+              1,927.40, 2,426.96
+============  ===============================  ==============================
 
 Port 0 pins lie on the bottom and left faces of each macro and port 1 pins on
 the top and right faces, except two to four port 1 address bits on the bottom
@@ -792,18 +804,26 @@ face. Each macro therefore has logic on both faces. Entry reads leave the top
 face straight into the north band's response path, and odd-way tags leave
 the tag row's top face into stage C. A dout pin may carry at most 27.6 fF, so
 each capture flop is placed within 100 um of its pin. A placement halo of
-10 um surrounds each macro, and the two 21.78 um edge gaps of the entry row
-hold no cells.
+10 um surrounds each macro, and soft blockages keep cells out of the openings.
 
 The macros block met1 to met4, so signals cross a macro row only through its
-openings, on met2 and met4. The entry row's openings are 223.56 um wide and
-give about 486 met2 and 243 met4 tracks. At most 300 signal nets may cross the
-entry row, about 42% of those tracks, which leaves room for the channel cells
-and pin access. Register storage and the writeback buffer sit in the centre
-band for that reason, so that quotas, occupancies and writeback data do not
-cross it. The tag row's openings are 557.06 um wide (about 1,211 met2 and 605
-met4 tracks) and carry the AXI4 traffic, the even-way tags and the tag write
-path, about 510 nets (estimate).
+openings, on met2 and met4. The logic that the rows separate sits in the
+middle of the die's width, under the FTL and AXI4 pins, and the nets that
+cross a row take the opening nearest to it. The outer openings of each row
+are therefore only wide enough for the side pins of the macros beside them,
+and the rest of the width goes to the middle: one opening under the issue and
+stage C logic in the entry row, and one on each side of ``u_age`` in the tag
+row. With four even openings of about 54 um, 486 to 574 nets crowded the two
+middle macros of the entry row and global routing failed (runs route-r0 and
+route-r1), and with 100 um openings in the tag row it overflowed beside
+``u_age`` (route-r2).
+
+The entry row's openings are 164.2 um wide in all and give about 357 met2
+and 178 met4 tracks. The plan allows at most 300 signal nets across the
+entry row; the placed design has 374 (route-r2), which is listed as open
+(DR-10). The tag row's openings are 497.7 um wide (about 1,082 met2 and 541
+met4 tracks) and carry the AXI4 traffic, the even-way tags, the age word and
+the tag write path, 627 nets at placement (route-r2).
 
 12.4 Pass-through corridor
 --------------------------
@@ -1011,6 +1031,11 @@ testbench test in the run named by the design review table.
 15 RTL Freeze
 =============
 
-RTL freeze has not been declared. At freeze the cell area is measured, the
-outline and spare tile count of sections 10.2 and 12.1 are recomputed from it
-and fixed, and the outline joins the sign-off limits.
+RTL freeze is declared at commit ``0bae084``, the last RTL change, which
+answered the second design review (DR-13 to DR-18). Synthesis of the frozen
+RTL gives 29,776 cells, 8,378 of them registers, and 321,334 um2 of cell
+area besides the 2,091,717 um2 of the nine macros. The outline of section
+12.1 follows from it: a core of 2,896.62 x 1,808.80 um (5,239,406 um2) in a
+die of 2,916.82 x 1,830.51 um (5.339 mm2). The die's width and height join
+the sign-off configuration as goals. A later RTL change needs a reason from
+a report, a review finding or a failing test, and is recorded with it.

@@ -618,6 +618,274 @@
   endtask
 
   // ==========================================================================
+  // Case 7: the eviction command
+  // ==========================================================================
+
+  // AW handshakes by line address
+  int        evict_writes [bit [39:0]];
+
+  always @(posedge clk)
+    if (rst_n && m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+      evict_writes[m_axi_awaddr] = evict_writes.exists(m_axi_awaddr) ? evict_writes[m_axi_awaddr] + 1 : 1;
+
+  function automatic bit [31:0] evict_command(int f, int set);
+    return (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_EVICT) | (32'(f) << 4) | (32'(set) << 8);
+  endfunction
+
+  function automatic int writes_of(int f, bit [31:0] lpn);
+    bit [39:0] address;
+    address = model.line_address(4'(f), lpn);
+    return evict_writes.exists(address) ? evict_writes[address] : 0;
+  endfunction
+
+  // Each listed line must have been written exactly once since the count
+  // was cleared, with the model's content, and no other line at all.
+  task automatic expect_evict_writes(int f, bit [31:0] lpns [$], string when);
+    bit [39:0] address;
+    foreach (lpns[i]) begin
+      address = model.line_address(4'(f), lpns[i]);
+      if (writes_of(f, lpns[i]) != 1)
+        fail($sformatf("%s: line %h of function %0d written %0d times, expected once",
+                       when, lpns[i], f, writes_of(f, lpns[i])));
+      else if (dram_read(address) !== model.current_line(4'(f), lpns[i]))
+        fail($sformatf("%s: DRAM holds %h for line %h of function %0d, the model %h",
+                       when, dram_read(address), lpns[i], f, model.current_line(4'(f), lpns[i])));
+    end
+    if (evict_writes.size() != lpns.size())
+      fail($sformatf("%s: %0d lines written, expected %0d", when, evict_writes.size(), lpns.size()));
+  endtask
+
+  // A command written during initialization must not start a walk.
+  task automatic evict_before_init();
+    bit [31:0] status;
+    warm_reset(3.0 * clk_period_ns);
+    u_axil.write(REG_CTRL, evict_command(0, 5));
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_INIT_DONE])
+      fail("bench: case 7: the command was written after INIT_DONE rose");
+    else if (status[STATUS_EVICT_BUSY])
+      fail("case 7: EVICT written before INIT_DONE set EVICT_BUSY");
+  endtask
+
+  // Set 20 holds five lines of function 0 (two dirty) and three of function
+  // 1 (one dirty), set 21 a dirty line of function 0. Requests are serial,
+  // so the shadow follows every way.
+  task automatic evict_mixed_set();
+    int        set;
+    bit [31:0] dirty [$];
+    int        occupancy_before;
+
+    set = 20;
+    serial = 1'b1;
+    fill_set(0, set, 0, 5);
+    fill_set(1, set, 0, 3);
+    dirty = '{make_lpn(0, set, 0), make_lpn(3, set, 1)};
+    foreach (dirty[i])
+      access(2, 1'b1, 0, dirty[i], EXPECT_HIT);
+    access(3, 1'b1, 1, make_lpn(1, set, 0), EXPECT_HIT);
+    access(0, 1'b1, 0, make_lpn(0, set + 1, 1), EXPECT_FILLED);
+    occupancy_before = model.occupancy[0];
+    reg_expect(reg_occupancy(0), 32'(occupancy_before), '1, "case 7: OCCUPANCY of function 0 before the eviction");
+
+    evict_writes.delete();
+    reg_write(REG_CTRL, evict_command(0, set));
+    wait_status_clear(STATUS_EVICT_BUSY, "case 7: STATUS.EVICT_BUSY", 2000);
+    wait_dram_quiet();
+    expect_evict_writes(0, dirty, "case 7, mixed set");
+    reg_expect(reg_occupancy(0), 32'(occupancy_before - 5), '1, "case 7: OCCUPANCY of function 0 after the eviction");
+    reg_expect(reg_occupancy(1), 32'd3, '1, "case 7: OCCUPANCY of function 1 after the eviction");
+    reg_expect(reg_function_enable(0), 32'h1, '1, "case 7: FUNC_ENABLE of function 0 after the eviction");
+    check_counters("case 7, mixed set evicted");
+
+    // other functions and sets hit, the dropped lines come back from DRAM
+    for (int tag = 0; tag < 3; tag++)
+      access(1, 1'b0, 1, make_lpn(tag, set, tag % 2), EXPECT_HIT);
+    access(2, 1'b0, 0, make_lpn(0, set + 1, 1), EXPECT_HIT);
+    for (int tag = 0; tag < 5; tag++)
+      access(tag % 4, 1'b0, 0, make_lpn(tag, set, 1 - tag % 2), EXPECT_FILLED);
+    access(3, 1'b0, 0, dirty[0], EXPECT_HIT);
+    check_occupancy("case 7, dropped lines filled again");
+  endtask
+
+  // Four dirty lines take every writeback entry while the write responses
+  // are held, so the walk stalls at its fifth step with EVICT_BUSY set. A
+  // second command for set 24 is written meanwhile, past the model, and
+  // must be ignored.
+  task automatic evict_while_busy();
+    int        set;
+    int        other;
+    bit [31:0] dirty [$];
+    bit [31:0] status;
+    int        waited;
+
+    set   = 22;
+    other = 24;
+    serial = 1'b1;
+    fill_set(0, set, 0, 8);
+    fill_set(0, other, 0, 2);
+    for (int tag = 0; tag < 4; tag++) begin
+      dirty.push_back(make_lpn(tag, set, tag % 2));
+      access(2, 1'b1, 0, dirty[tag], EXPECT_HIT);
+    end
+    access(2, 1'b1, 0, make_lpn(0, other, 0), EXPECT_HIT);
+
+    evict_writes.delete();
+    u_dram.hold_writes = 1'b1;
+    reg_write(REG_CTRL, evict_command(0, set));
+    waited = 0;
+    while (u_dram.writes_pending() < 4 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(16);
+    reg_read(REG_STATUS, status);
+    if (u_dram.writes_pending() != 4)
+      fail($sformatf("case 7: %0d writebacks of the four dirty lines", u_dram.writes_pending()));
+    else if (!status[STATUS_EVICT_BUSY])
+      fail("case 7: EVICT_BUSY fell while the walk waited for a writeback entry");
+
+    u_axil.write(REG_CTRL, evict_command(0, other));
+    wait_cycles(40);
+    reg_expect(REG_CTRL, evict_command(0, other) & ~(32'h1 << CTRL_EVICT), '1, "case 7: CTRL.EVICT_SET read back");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_EVICT_BUSY])
+      fail("case 7: EVICT_BUSY fell before the held write responses");
+
+    u_dram.hold_writes = 1'b0;
+    wait_status_clear(STATUS_EVICT_BUSY, "case 7: STATUS.EVICT_BUSY after the write responses", 2000);
+    wait_dram_quiet();
+    expect_evict_writes(0, dirty, "case 7, busy walk");
+    check_occupancy("case 7, second command while busy");
+    access(1, 1'b0, 0, make_lpn(0, other, 0), EXPECT_HIT);
+    access(1, 1'b0, 0, make_lpn(1, other, 1), EXPECT_HIT);
+    access(3, 1'b0, 0, dirty[1], EXPECT_FILLED);
+    access(3, 1'b0, 0, make_lpn(7, set, 0), EXPECT_FILLED);
+    check_counters("case 7, second command while busy");
+  endtask
+
+  // Set 70 holds eight lines of function 0. Ways 0 and 1 are dirty and
+  // flushed with their write responses held, and line 1 is updated again.
+  // Six misses of function 3 hold ways 2 to 7 with held fills, and two more
+  // wait without a way. The eviction drops lines 0 and 1 and leaves the
+  // held ways. Once the flush writes end, the waiting misses take the
+  // dropped ways, so no valid line is replaced, and line 1 is written again
+  // after its flush write.
+  task automatic evict_frees_waiting();
+    int        set;
+    bit [31:0] held [$];
+    bit [31:0] lpn;
+    int        waiting_ids [2];
+    bit [31:0] status;
+    bit [31:0] evictions;
+    bit [31:0] value;
+    int        waited;
+    bit        answered;
+
+    set = 70;
+    model.shadow_exact = 1'b0;
+    serial = 1'b1;
+    fill_set(0, set, 0, 8);
+    access(2, 1'b1, 0, make_lpn(0, set, 0), EXPECT_HIT);
+    access(2, 1'b1, 0, make_lpn(1, set, 1), EXPECT_HIT);
+
+    u_dram.hold_writes = 1'b1;
+    reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_FLUSH));
+    waited = 0;
+    while (u_dram.writes_open.size() < 2 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_dram.writes_open.size() != 2)
+      fail($sformatf("bench: case 7: %0d flush writebacks held, expected 2", u_dram.writes_open.size()));
+    access(3, 1'b1, 0, make_lpn(1, set, 0), EXPECT_HIT);
+
+    serial = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      lpn = make_lpn(20 + i, set, 0);
+      held.push_back(lpn);
+      u_dram.held_address[model.line_address(3, lpn)] = 1'b1;
+      void'(issue(i % 4, 1'b0, 3, lpn, EXPECT_FILLED));
+    end
+    wait_idle_until_offers_done();
+    for (int p = 0; p < 2; p++)
+      waiting_ids[p] = issue(p, 1'b1, 3, make_lpn(30 + p, set, 1), EXPECT_FILLED);
+    foreach (waiting_ids[p])
+      await_handshake(waiting_ids[p]);
+    wait_cycles(16);
+    reg_read(REG_STATUS, status);
+    if (int'(status[12:8]) != 8)
+      fail($sformatf("bench: case 7: STATUS.MSHR_BUSY reads %0d, expected 8", status[12:8]));
+    reg_expect(reg_occupancy(0), 32'd2, '1, "case 7: OCCUPANCY of function 0 with six of its lines held as victims");
+    reg_read(REG_EVICT_COUNT, evictions);
+
+    evict_writes.delete();
+    reg_write(REG_CTRL, evict_command(0, set));
+    wait_status_clear(STATUS_EVICT_BUSY, "case 7: STATUS.EVICT_BUSY beside waiting misses", 8000);
+    reg_expect(reg_occupancy(0), 32'd0, '1, "case 7: OCCUPANCY of function 0 after the eviction");
+    foreach (waiting_ids[p])
+      if (response_cycle.exists(waiting_ids[p]))
+        fail("case 7: a waiting miss took a way whose flush write was outstanding");
+    if (writes_of(0, make_lpn(1, set, 0)) != 0)
+      fail("case 7: the eviction wrote line 1 before the response of its flush write");
+
+    u_dram.hold_writes = 1'b0;
+    foreach (waiting_ids[p]) begin
+      await_response(waiting_ids[p], 400, answered);
+      if (!answered)
+        fail($sformatf("case 7: the miss of port %0d waiting for a way was not answered after the eviction", p));
+    end
+    release_every_fill(3, held);
+    wait_idle(5000);
+    wait_status_clear(STATUS_FLUSH_BUSY, "case 7: STATUS.FLUSH_BUSY");
+    wait_dram_quiet();
+    expect_evict_writes(0, '{make_lpn(1, set, 0)}, "case 7, eviction beside waiting misses");
+    reg_read(REG_EVICT_COUNT, value);
+    if (value - evictions != 6)
+      fail($sformatf("case 7: %0d installs replaced a valid line, expected the 6 held victims", value - evictions));
+    reg_expect(reg_occupancy(3), 32'd8, '1, "case 7: OCCUPANCY of function 3 after the installs");
+    reg_expect(reg_occupancy(0), 32'd0, '1, "case 7: OCCUPANCY of function 0 after the installs");
+
+    serial = 1'b1;
+    access(0, 1'b0, 0, make_lpn(0, set, 0), EXPECT_FILLED);
+    access(1, 1'b0, 0, make_lpn(1, set, 0), EXPECT_FILLED);
+    reg_write(REG_EVENT, 32'h1 << EVENT_WAY_WAIT);
+  endtask
+
+  // Random lookups and updates of set 40 on every port, with an eviction
+  // of function 0 or 1 in that set started at a random point of each round.
+  // Every response is checked against the model, and DRAM at the end.
+  task automatic evict_under_traffic();
+    int set;
+    set = 40;
+    model.shadow_exact = 1'b0;
+    serial = 1'b0;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 16; i++)
+          void'(issue(p, random.chance(40), random.chance(70) ? 0 : 1,
+                      make_lpn(random.range(0, 9), set, random.range(0, 1)),
+                      EXPECT_ANY, random.chance(60) ? 0 : random.range(1, 3)));
+      wait_cycles(random.range(4, 40));
+      reg_write(REG_CTRL, evict_command(round % 3 == 2 ? 1 : 0, set));
+      wait_status_clear(STATUS_EVICT_BUSY, "case 7: STATUS.EVICT_BUSY under traffic", 4000);
+      wait_idle(8000);
+    end
+    serial = 1'b1;
+    flush_and_compare("case 7, after evictions under traffic");
+  endtask
+
+  task automatic review_case7();
+    evict_before_init();
+    review_restart(16'h0003, 1'b0);
+    evict_mixed_set();
+    evict_while_busy();
+    review_restart(16'h0009, 1'b0);
+    evict_frees_waiting();
+    review_restart(16'h0003, 1'b0);
+    evict_under_traffic();
+  endtask
+
+  // ==========================================================================
   // Review run
   // ==========================================================================
 
@@ -627,9 +895,9 @@
     bit    first;
 
     if (!$value$plusargs("cases=%s", cases))
-      cases = "123456";
+      cases = "1234567";
     first = 1'b1;
-    for (int n = 1; n <= 6; n++) begin
+    for (int n = 1; n <= 7; n++) begin
       bit chosen;
       chosen = 1'b0;
       for (int i = 0; i < cases.len(); i++)
@@ -649,6 +917,7 @@
         4: review_case4();
         5: review_case5();
         6: review_case6();
+        7: review_case7();
         default: ;
       endcase
       u_dram.hold_reads  = 1'b0;
