@@ -58,6 +58,12 @@ doc/mapcache_placed.png: $(BUILD)/layout/mapcache_placed.def flow/picture.tcl
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/layout/doc_picture.log
 	convert $(BUILD)/layout/doc_picture.png -resize 800x $@
 
+# The routed layout, with its signal wires
+doc/mapcache_routed.png: $(BUILD)/layout/mapcache_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/layout/doc_routed.png WIDTH=1600 \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/layout/doc_routed.log
+	convert $(BUILD)/layout/doc_routed.png -resize 800x $@
+
 # ------------------------------------------------------------------
 # Protocol models (outside CI)
 # ------------------------------------------------------------------

@@ -83,13 +83,3 @@ port_budget $pclk_edge 12.0 \
 
 # Pass-through
 port_budget $dclk_edge 5.5 {pt_in_valid pt_in_data[*]} {pt_out_valid pt_out_data[*]}
-
-# ------------------------------------------------------------------------------
-# Reset
-# ------------------------------------------------------------------------------
-
-# rst_n is asserted asynchronously and released through a two-flop
-# synchronizer in each domain, so its own paths take a bound of one dclk
-# period and no hold check against any clock.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -30,8 +30,12 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ------------------------------------------------------------------------------
 
 # Functional mode holds the scan enable and the scan mode low, which selects
-# the functional data of every scan flop and the synchronized resets.
-set_case_analysis 0 [get_ports scan_en]
+# the functional data of every scan flop and the synchronized resets. The
+# layout flow reads this file through flow.sdc, which leaves the scan enable
+# free.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # The flow reads a copy of this file from its results folder, so the shared
@@ -41,6 +45,16 @@ if {![file exists $constraints/common.sdc] && [info exists ::env(SDC_FILE)]} {
     set constraints [file dirname $::env(SDC_FILE)]
 }
 source $constraints/common.sdc
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously and released through a two-flop
+# synchronizer in each domain, so its own paths take a bound of one dclk
+# period and no hold check against any clock.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
 # Scan ports

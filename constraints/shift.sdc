@@ -39,6 +39,16 @@ source $constraints/common.sdc
 port_budget $clk_edge 10.0 {scan_in[*]} {scan_out[*]}
 
 # ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# scan_mode bypasses the reset synchronizers, so the tester drives every reset
+# pin through rst_n and times it like the scan inputs: recovery and removal
+# are checked against the shift clock.
+set_input_delay {*}$clk_edge -max 10.0 [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0.0  [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
 # Functional ports
 # ------------------------------------------------------------------------------
 

@@ -117,7 +117,13 @@ AXI4 master        clk     6.7         6.7
 AXI4-Lite slave    pclk    12.0        12.0
 Pass-through       dclk    5.5         5.5
 Scan (shift)       20 MHz  10.0        10.0
+``rst_n`` (shift)  20 MHz  10.0
 =================  ======  ==========  ==========
+
+In functional mode ``rst_n`` is asynchronous and reaches only the reset
+synchronizers, within 10 ns of the pin. In shift mode ``scan_mode`` bypasses
+the synchronizers, and the tester drives every reset pin through ``rst_n`` with
+the budget of the scan inputs.
 
 All FTL and AXI4 outputs leave registers, and inputs are driven by a
 sky130_fd_sc_hd__buf_4 in the block's constraints, with 15 fF of load on each
@@ -128,8 +134,8 @@ from pin to pin, because the flash side counts on it.
 ======
 
 The block has 8 scan chains, one from each ``scan_in[i]`` to ``scan_out[i]``,
-balanced within 1%, at about 1,375 flops each (estimate, exact lengths come
-with the hand-off). Shift runs at 20 MHz with ``scan_en`` and ``scan_mode``
+balanced within 1%, at 1,055 flops each in run route-r3 (the exact lengths
+come with the hand-off). Shift runs at 20 MHz with ``scan_en`` and ``scan_mode``
 high and the three clocks in phase. ``scan_mode`` is held high through test,
 so that the tester controls reset, while ``scan_en`` selects shift or capture.
 In functional mode both are held at 0. Each chain ends in a clk flop. Where the

@@ -13,7 +13,7 @@ export PLATFORM        = sky130hd
 # Netlist, constraints and views
 # ------------------------------------------------------------------
 
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
 
 export MACRO_VIEWS ?= $(PROJECT_DIR)/build/layout/views
 SRAM_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -51,9 +51,13 @@ export FLOORPLAN_SOUTH_BAND       = 280
 # pins, and the middle one, under the issue and stage C logic, takes
 # the nets that cross the row (route-r0, route-r1).
 export FLOORPLAN_ENTRY_CHANNELS   = 20 * 20
+export FLOORPLAN_ENTRY_EDGE       = 0
 # The tag row likewise: its nets cross beside u_age, where route-r2
-# overflowed the 100 um openings.
-export FLOORPLAN_TAG_CHANNELS     = 20 * * 20
+# overflowed the 100 um openings. Its outer openings and edge gaps hold a
+# tapped row beside the halos, so that the side pins of the macros can be
+# reached below met5 and take antenna diodes (route-r3).
+export FLOORPLAN_TAG_CHANNELS     = 34 * * 34
+export FLOORPLAN_TAG_EDGE         = 24
 export FLOORPLAN_CORRIDOR         = 200
 export FLOORPLAN_CORRIDOR_DENSITY = 20
 export FLOORPLAN_STAGE_WIDTH      = 80

@@ -24,10 +24,9 @@ proc find_macro {block wrapper} {
 
 # Place one row of macros, west to east, and return their boxes.
 # Channels lists the openings from west to east in um. The openings
-# marked "*" share what the macros and the other openings leave of the
-# core width, and the row is then flush with both core edges. Without a
-# "*" the row is centred.
-proc place_row {block names y_top channels} {
+# marked "*" share what the macros, the other openings and the two edge
+# gaps leave of the core width. Without a "*" the row is centred.
+proc place_row {block names y_top channels edge} {
     set core   [$block getCoreArea]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set grid   [[ord::get_db_tech] getManufacturingGrid]
@@ -38,15 +37,15 @@ proc place_row {block names y_top channels} {
         set channels [lrepeat [expr {[llength $macros] - 1}] $channels]
     }
     set fixed  [tcl::mathop::+ 0 {*}[lmap width $channels {expr {$width eq "*" ? 0 : [um $width]}}]]
-    set spare  [expr {[$core dx] - $total - $fixed}]
+    set spare  [expr {[$core dx] - $total - $fixed - 2 * [um $edge]}]
     set stars  [llength [lsearch -all -exact $channels "*"]]
     if {$stars > 0} {
         set share [expr {$spare / $stars}]
         set channels_dbu [lmap width $channels {expr {$width eq "*" ? $share : [um $width]}}]
-        set x [$core xMin]
+        set x [expr {[$core xMin] + [um $edge]}]
     } else {
         set channels_dbu [lmap width $channels {um $width}]
-        set x [expr {[$core xMin] + $spare / 2}]
+        set x [expr {[$core xMin] + [um $edge] + $spare / 2}]
     }
     if {$spare < 0} {
         utl::error FLW 904 "macros and openings of [lindex $names 0] exceed the core width"
@@ -80,13 +79,13 @@ proc macro_top {y} {
 
 set entry_top [macro_top [expr {[$core yMax] - [um $::env(FLOORPLAN_NORTH_BAND)]}]]
 set entry_boxes [place_row $block {u_ent0 u_ent1 u_ent2 u_ent3} \
-    $entry_top $::env(FLOORPLAN_ENTRY_CHANNELS)]
+    $entry_top $::env(FLOORPLAN_ENTRY_CHANNELS) $::env(FLOORPLAN_ENTRY_EDGE)]
 
 set tag_height [[[find_macro $block u_tag0] getMaster] getHeight]
 set tag_top [expr {[$core yMin] + [um $::env(FLOORPLAN_SOUTH_BAND)] + $tag_height}]
 set tag_top [macro_top [expr {$tag_top + [um $::env(FLOORPLAN_MACRO_GRID)]}]]
 set tag_boxes [place_row $block {u_tag0 u_tag1 u_age u_tag2 u_tag3} \
-    $tag_top $::env(FLOORPLAN_TAG_CHANNELS)]
+    $tag_top $::env(FLOORPLAN_TAG_CHANNELS) $::env(FLOORPLAN_TAG_EDGE)]
 
 foreach box [concat $entry_boxes $tag_boxes] {
     lassign $box x1 y1 x2 y2

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl : placement picture of a layout DEF
+# picture.tcl : picture of a placed or routed layout DEF
 # ------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd

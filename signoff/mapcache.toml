@@ -1,26 +1,30 @@
 include = ["signoff/mapcache.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The routed layout's folder; another run's with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 # The layout is made with run-time copies of the SRAM LEFs that carry an
 # antenna gate area on every input (flow/macro_views.tcl), so that the
 # antenna check sees the nets into the macros.
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # Synthesis, modes and constraints
 
 [files]
 synth = "build/synth/mapcache.v"
-def = "build/layout/mapcache_final.def"
-gds = "build/layout/mapcache.gds"
+def = "$layout/mapcache_final.def"
+gds = "$layout/mapcache.gds"
 
 [[mode]]
 name = "func"
@@ -97,3 +101,21 @@ reason = "registers are whole 32-bit words, so byte lanes and the low address bi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+# Outline, fixed at RTL freeze (commit 0bae084) from 46% utilization of the
+# synthesized cells and the macros at a core of 1.6:1
+
+[[goal]]
+figure = "die_width_um"
+min = 2916.81
+max = 2916.83
+
+[[goal]]
+figure = "die_height_um"
+min = 1830.50
+max = 1830.52
+
+[[goal]]
+figure = "core_area_um2"
+min = 5239400
+max = 5239412

@@ -5,7 +5,7 @@
 PNR_EXE      ?= /usr/local/bin/laypnr
 PNR_CORES    ?= 6
 PNR_NETLIST  ?= $(BUILD)/synth/mapcache.v
-PNR_SDC      ?= constraints/func.sdc
+PNR_SDC      ?= constraints/flow.sdc
 LAYOUT       ?= $(BUILD)/layout
 PNR_VARS     ?=
 
