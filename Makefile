@@ -37,7 +37,7 @@ signoff-bench:
 # where the SoC grid joins the straps of that layout.
 signoff: final power-sources
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift reset-x spare-map measure clock-report; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \

@@ -16,7 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Environment
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing models of the hand-off views leave the driver out, since it
+# would be counted into every arc of the model.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 
 set_load 0.015 [all_outputs]
 set_load 0.040 [get_ports pt_out_*]

@@ -74,7 +74,9 @@ set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc
 if {[llength $scan_flops]} {
     set scan_ends [concat [get_pins */SCD] [get_ports scan_out[*]]]
     set_max_delay 10.0 -ignore_clock_latency -to $scan_ends
-    set_false_path -hold -to $scan_ends
+    if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+        set_false_path -hold -to $scan_ends
+    }
 
     # The scan inputs start at the clock edge, so that the first flop of
     # each chain has a clocked start. The 10 ns bound above then holds the

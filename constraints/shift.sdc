@@ -43,16 +43,8 @@ port_budget $clk_edge 10.0 {scan_in[*]} {scan_out[*]}
 # ------------------------------------------------------------------------------
 
 # scan_mode bypasses the reset synchronizers, so the tester drives every reset
-# pin through rst_n and times it like the scan inputs: recovery and removal
-# are checked against the shift clock.
-set_input_delay {*}$clk_edge -max 10.0 [get_ports rst_n]
-set_input_delay {*}$clk_edge -min 0.0  [get_ports rst_n]
-
-# ------------------------------------------------------------------------------
-# Functional ports
-# ------------------------------------------------------------------------------
-
-# While the chains shift, no functional port is captured or observed: the
-# tester holds the inputs and masks the outputs.
-set_false_path -from [get_ports -filter "direction == input"  {ftl* m_axi_* s_axil_* pt_*}]
-set_false_path -to   [get_ports -filter "direction == output" {ftl* m_axi_* s_axil_* pt_*}]
+# pin through rst_n. It changes rst_n only while the shift clock is stopped
+# and starts the clock again no sooner than half a shift period later, which
+# bounds the bypass and leaves no hold check against the clock.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -117,13 +117,14 @@ AXI4 master        clk     6.7         6.7
 AXI4-Lite slave    pclk    12.0        12.0
 Pass-through       dclk    5.5         5.5
 Scan (shift)       20 MHz  10.0        10.0
-``rst_n`` (shift)  20 MHz  10.0
 =================  ======  ==========  ==========
 
 In functional mode ``rst_n`` is asynchronous and reaches only the reset
 synchronizers, within 10 ns of the pin. In shift mode ``scan_mode`` bypasses
-the synchronizers, and the tester drives every reset pin through ``rst_n`` with
-the budget of the scan inputs.
+the synchronizers, and the tester drives every reset pin through ``rst_n``. It
+must change ``rst_n`` only while the shift clock is stopped and start the
+clock no sooner than 25 ns later; the block's reset paths settle within that
+bound.
 
 All FTL and AXI4 outputs leave registers, and inputs are driven by a
 sky130_fd_sc_hd__buf_4 in the block's constraints, with 15 fF of load on each

@@ -127,6 +127,11 @@ export MODE_SDC_FILE          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.15
 
+# Design repair aims below the limits, since routed wires came out longer
+# than the estimates: one net was 4% over the slew limit (route-r6).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------

@@ -27,3 +27,8 @@ place-c1,2026-12-20,ddb6eea,placement,-0.581,-0.58,5.018,2.295,0.050,,,38684,443
 route-r0,2026-12-20,52d3213,global route (failed),,,,,,9365,,,,place-c1 netlist with the stock clock tree; GRT-0232 congestion; 574 nets must cross the entry row over u_ent1 and u_ent2 where 402 tracks are free; 7% of the die over capacity
 route-r1,2026-12-20,056b8b7,global route (failed),,,,,,6872,,,,as route-r0 with PLACE_DENSITY 0.35; 486 nets must cross the entry row over u_ent1 and u_ent2; 4% of the die over capacity
 place-c2,2026-12-20,c0b1518,placement,0.481,0.00,4.255,2.633,0.048,,,37919,438523,spare tile of the specification (23 cells with mux4 and sdfrtp); 70 tiles 2.90%; victim loop 2.04 ns; 350 nets across the entry row
+route-r2,2026-12-20,0bae084,global route (failed),,,,,,8706,,,,RTL after the second review; entry row with one 124.7 um opening passes; tag row overflows beside u_age (215% near 1794 345 um); clk tree skew 177 ps with -max_skew 0.25
+route-r3,2026-12-20,4cc63d5,routed and signed off (FAIL),0.64,0.00,,,,7435,0,45330,510796,tag row 20/229/229/20 um and density 0.50; first routed layout; sign-off: LVS pass; 7 antenna nets at SRAM side pins; 447 scan-enable pins over slew; shift-mode recovery -1.08 ns
+route-r4,2026-12-20,644ce51,routed,,,,,,3658,0,,,tag row edge gaps 24 um and openings 34/*/*/34; met5 taken away over the macros at global routing; antenna violations 11 -> 0
+route-r5,2026-12-20,644ce51,routed and signed off (FAIL),0.74,0.00,,,,5466,0,,,flow constraints leave scan_en free and give rst_n the tester budget in shift mode; sign-off: antenna pass; shift-mode hold -57 ps on a scan link and -96 ps at scan_out; 17 antenna-repair pins over slew
+route-r6,2026-12-20,uncommitted,routed and checked (slack electrical antenna),0.74,0.00,,,,,0,,,flow repairs shift-mode hold on the scan links and scan_out and repairs slew after antenna repair; slack 48 of 48 items pass in both modes; one pin 4% over the slew limit at ss; 8564 scan-enable pins unconstrained in the flow's own check

@@ -93,6 +93,22 @@ foreach clock $clocks {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts [format "%-5s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $corner $clock [llength $arrivals] \
         [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+
+    # SRAM clock pins apart, since their reads are captured by flops
+    set macro_arrivals {}
+    foreach pin $pins {
+        if {[regexp {u_macro/clk[01]$} [get_full_name $pin]]} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend macro_arrivals $arrival
+            }
+        }
+    }
+    if {[llength $macro_arrivals] > 0} {
+        set sorted [lsort -real $macro_arrivals]
+        puts [format "%-5s %-6s %7d %9.3f %9s %9.3f   SRAM clock pins" $corner $clock \
+            [llength $macro_arrivals] [lindex $sorted 0] "" [lindex $sorted end]]
+    }
 }
 
 foreach clock $clocks {

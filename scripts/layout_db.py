@@ -96,7 +96,11 @@ def row_extents(block):
 
 
 def crossing_counts(block, rows):
-    """Signal nets with pins both below and above each macro row."""
+    """Signal nets with pins on both sides of each macro row's middle.
+
+    Repair buffers in the openings split a crossing net, so a net is
+    counted where it spans the row's middle line rather than the whole row.
+    """
     counts = {name: 0 for name in rows}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -112,7 +116,8 @@ def crossing_counts(block, rows):
         if len(ys) < 2:
             continue
         for name, (low, high, _, _) in rows.items():
-            if min(ys) <= low + 1e-3 and max(ys) >= high - 1e-3:
+            middle = (low + high) / 2
+            if min(ys) < middle < max(ys):
                 counts[name] += 1
     return counts
 

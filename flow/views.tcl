@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# views.tcl : hand-off views of the routed block, one step a session
+# ------------------------------------------------------------------
+
+set out $::env(VIEWS_DIR)
+read_db $::env(VIEWS_ODB)
+
+switch $::env(VIEWS_STEP) {
+    parasitics {
+        # One extraction for each RC corner of the kit's rules
+        foreach rc {min nom max} {
+            extract_parasitics -ext_model_file \
+                $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+            write_spef $out/mapcache_$rc.spef
+        }
+    }
+    abstract {
+        write_abstract_lef -bloat_occupied_layers $out/mapcache.lef
+        write_verilog $out/mapcache.v
+        write_verilog -include_pwr_gnd $out/mapcache_pg.v
+    }
+    model {
+        # Written with one corner loaded, so that no other corner's delays
+        # reach the model.
+        foreach lib $::env(VIEWS_LIBS) {
+            read_liberty $lib
+        }
+        set ::clock_tree_built 1
+        set ::timing_model_view 1
+        read_sdc $::env(VIEWS_SDC)
+        read_spef $out/mapcache_$::env(VIEWS_RC).spef
+        write_timing_model -library_name mapcache_$::env(VIEWS_CORNER) \
+            $out/mapcache_$::env(VIEWS_CORNER).lib
+    }
+    constraints {
+        # Each mode's constraints written out whole, with the tree built, so
+        # that the integrator needs none of the files they are made from
+        foreach lib $::env(VIEWS_LIBS) {
+            read_liberty $lib
+        }
+        set ::clock_tree_built 1
+        read_sdc $::env(VIEWS_SDC)
+        read_spef $out/mapcache_nom.spef
+        write_sdc -no_timestamp $out/mapcache_$::env(VIEWS_MODE).sdc
+    }
+}
