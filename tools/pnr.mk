@@ -122,6 +122,36 @@ final: $(PNR_INPUTS)
 	cp $(PNR_RESULTS)/6_final.v $(FINAL_V)
 	$(PYTHON_EXE) flow/gds_pins.py $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
 
+# ------------------------------------------------------------------
+# Hand-off views of the routed layout
+# ------------------------------------------------------------------
+
+VIEWS_DIR    := $(abspath $(BUILD))/views
+VIEWS_ODB    := $(PNR_RESULTS)/6_final.odb
+VIEWS_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+VIEWS_SRAMS  := $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
+VIEWS_RUN     = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
+                $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) flow/views.tcl
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=parasitics $(VIEWS_RUN) > $(VIEWS_DIR)/parasitics.log
+	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_DIR)/abstract.log
+	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	    corner=$${view%:*}; rc=$${view#*:}; \
+	    VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_RC=$$rc VIEWS_SDC=$(abspath constraints/func.sdc) \
+	        VIEWS_LIBS="$(VIEWS_CELLS)$$corner.lib $(VIEWS_SRAMS)" \
+	        $(VIEWS_RUN) > $(VIEWS_DIR)/model_$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+	    VIEWS_STEP=constraints VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/$$mode.sdc \
+	        VIEWS_LIBS="$(VIEWS_CELLS)tt_025C_1v80.lib $(VIEWS_SRAMS)" \
+	        $(VIEWS_RUN) > $(VIEWS_DIR)/constraints_$$mode.log || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/mapcache.gds
+	ls -l $(VIEWS_DIR)
+
 # The placed-layout gate must fail on constraints that name a missing port.
 check-placed-bad:
 	! $(MAKE) --no-print-directory check-placed PNR_SDC=tests/cases/unmatched.sdc > /dev/null 2>&1
