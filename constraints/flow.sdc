@@ -19,8 +19,11 @@ source $flow_constraints/func.sdc
 # The chain ends keep shift mode's minimum output delay.
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out[*]]
 
-# The free scan enable starts at the clock edge, as the scan inputs do in
-# functional mode, so that its buffer tree is timed and no scan flop's enable
-# pin is left unconstrained.
+# The free scan enable starts at the clock edge of clk, as the scan inputs
+# do in functional mode, so that its buffer tree is timed and no scan flop's
+# enable pin is left unconstrained. It changes only while the clocks are
+# stopped, and dclk is asynchronous to clk, so its paths into the dclk
+# domain are not timed against clk.
 set_input_delay {*}$clk_edge -max 0.0 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks dclk]
