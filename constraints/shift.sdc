@@ -48,3 +48,12 @@ port_budget $clk_edge 10.0 {scan_in[*]} {scan_out[*]}
 # bounds the bypass and leaves no hold check against the clock.
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------------------
+
+# While the chains shift, no functional port is captured or observed: the
+# tester holds the inputs and masks the outputs.
+set_false_path -from [get_ports -filter "direction == input"  {ftl* m_axi_* s_axil_* pt_*}]
+set_false_path -to   [get_ports -filter "direction == output" {ftl* m_axi_* s_axil_* pt_*}]

@@ -55,9 +55,11 @@ export FLOORPLAN_ENTRY_EDGE       = 0
 # The tag row likewise: its nets cross beside u_age, where route-r2
 # overflowed the 100 um openings. Its outer openings and edge gaps hold a
 # tapped row beside the halos, so that the side pins of the macros can be
-# reached below met5 and take antenna diodes (route-r3).
+# reached below met5 and take antenna diodes (route-r3). The edge gaps are
+# 25 um, so that a 14 um row is left beside the halo once the macros are
+# snapped to the site grid.
 export FLOORPLAN_TAG_CHANNELS     = 34 * * 34
-export FLOORPLAN_TAG_EDGE         = 24
+export FLOORPLAN_TAG_EDGE         = 25
 export FLOORPLAN_CORRIDOR         = 200
 export FLOORPLAN_CORRIDOR_DENSITY = 20
 export FLOORPLAN_STAGE_WIDTH      = 80
