@@ -138,8 +138,18 @@ export CAP_MARGIN             = 20
 # Routing
 # ------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
+
+# Last repair on the routed layout: the kit's worst-case extraction rules
+# and the typical cut resistances of its resistor models. The flow clears
+# its own margin variables before detailed routing, so they are passed
+# under names of the repair's own.
+export ECO_RCX_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_CUT_MODELS  = $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
+export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+export ECO_CAP_MARGIN  = $(CAP_MARGIN)
 
 # Share of each layer's tracks that global routing leaves free for
 # detailed routing. Set at global routing only, so that placement keeps

@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------
+# route_eco.tcl : last design repair on the routed layout
+# ------------------------------------------------------------------
+
+# Until detailed routing the flow estimates wires with met1's resistance
+# and capacitance per um and no cut resistance. On long nets that cross a
+# macro row through its openings, the extraction with the kit's worst-case
+# rules found up to 1.8 times the estimated capacitance, and the sign-off
+# of the first layout of this flow had 6 pins up to 17% over the slew limit
+# at the slow corner. The routed layout is therefore extracted here with
+# those rules, repaired against the extracted wires, and only the nets that
+# the repair changed are routed again.
+
+# Extraction with the kit's worst-case rules and its typical cut
+# resistances (the rcl1 and rcvia parameters of its resistor models). The
+# technology's own cut resistances are put back afterwards.
+proc eco_extract {} {
+    set cuts {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4}
+    set values [dict create]
+    set models [open $::env(ECO_CUT_MODELS)]
+    foreach line [split [read $models] "\n"] {
+        if {[regexp {^\+\s*(rc\w+)\s*=\s*([0-9.eE+-]+)} $line -> name value]} {
+            dict set values $name $value
+        }
+    }
+    close $models
+    set saved [dict create]
+    foreach {layer param} $cuts {
+        if {![dict exists $values $param]} {
+            utl::error FLW 911 "cut resistance $param missing from $::env(ECO_CUT_MODELS)"
+        }
+        set cut [[ord::get_db_tech] findLayer $layer]
+        dict set saved $layer [$cut getResistance]
+        $cut setResistance [dict get $values $param]
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    dict for {layer ohms} $saved {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    # Timing sees the extracted wires once they are read back.
+    set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+proc eco_slew_violations {} {
+    return [sta::max_slew_violation_count]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list PIN [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+
+# ------------------------------------------------------------------
+# One round: repair with the placed cells held, then route the changed
+# nets again
+# ------------------------------------------------------------------
+
+proc eco_round {round} {
+    set block [ord::get_db_block]
+    set held {}
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set before [$net getName] [net_pins $net]
+        }
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+    # Cells that the repair resized may move; the others stay where they are.
+    set resized 0
+    foreach inst $held {
+        if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    source [file join $::eco_dir padding.tcl]
+    detailed_placement
+    foreach inst $held {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr changed
+        }
+    }
+    set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+    utl::info FLW 910 "routed-layout repair, round $round: $added cells added,\
+        $resized resized, $changed nets routed again"
+
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+}
+
+# Both modes hold scan_mode by case analysis, so timing gives its net no
+# slew and no repair buffers it, while sign-off still judges the slew at
+# its pins: the scan_mode fan-out to the reset bypass muxes came out at
+# 0.88 ns after the first routed-layout repair. The repair therefore sees
+# scan_mode free, and the constraint is put back afterwards.
+unset_case_analysis [get_ports scan_mode]
+
+# Up to three rounds, each judged on a new extraction: a repaired net's
+# new route can differ from the estimate of the repair.
+set ::eco_dir [file dirname [info script]]
+eco_extract
+set misses [eco_slew_violations]
+utl::info FLW 912 "routed-layout repair: $misses pins over the slew limit before"
+set round 0
+while {$misses > 0 && $round < 3} {
+    incr round
+    eco_round $round
+    eco_extract
+    set misses [eco_slew_violations]
+    utl::info FLW 913 "routed-layout repair, round $round: $misses pins over the slew limit after"
+}
+if {$misses > 0} {
+    report_check_types -max_slew -violators
+}
+set_case_analysis 0 [get_ports scan_mode]
