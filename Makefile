@@ -12,7 +12,7 @@ PYTHON_EXE   ?= python3
 export BUILD NUM_CORES
 
 .PHONY: all lint bench synth floorplan place early equiv check-floorplan \
-        model signoff power-sources ci clean
+        model signoff power-sources kept-nets kept-nets-bad ci clean
 
 all: place
 
@@ -38,7 +38,7 @@ signoff-bench:
 signoff: final power-sources
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift reset-x spare-map measure clock-report; do \
+	for check in scan-shift reset-x spare-map kept-nets measure clock-report; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -47,6 +47,30 @@ signoff: final power-sources
 power-sources: $(FINAL_DEF)
 	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(FINAL_DEF) \
 	    --out signoff/power_sources.toml | grep -v '^\[INFO'
+
+# ------------------------------------------------------------------
+# Nets kept for the metal respin
+# ------------------------------------------------------------------
+
+KEPT_LIBS    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(wildcard $(PNR_VIEWS)/*.lib)
+KEPT_LIBERTY := $(foreach lib,$(KEPT_LIBS),--liberty $(lib))
+KEPT_DROP    := install_quota_evict
+
+kept-nets: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/kept_nets.py --netlist $(CHECK_NETLIST) $(KEPT_LIBERTY) \
+	    > $(CHECKS_DIR)/kept_nets.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO|kept_nets)|Error' $(CHECKS_DIR)/kept_nets.log; \
+	    test $$status -eq 0 && tail -n 1 $(CHECKS_DIR)/kept_nets.log | grep -qx 'kept_nets: all passed'
+
+# A copy of the netlist with one kept net renamed must fail on that net.
+kept-nets-bad: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/kept_nets.py --netlist $(CHECK_NETLIST) $(KEPT_LIBERTY) \
+	    --drop $(KEPT_DROP) --out $(CHECKS_DIR)/kept_nets_bad > $(CHECKS_DIR)/kept_nets_bad.log 2>&1; \
+	    status=$$?; grep -E '^(DROP|FAIL|kept_nets)|Error' $(CHECKS_DIR)/kept_nets_bad.log; \
+	    test $$status -eq 1 && tail -n 1 $(CHECKS_DIR)/kept_nets_bad.log \
+	        | grep -qE '^kept_nets: .* failed: (.* )?$(KEPT_DROP)( |$$)'
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout

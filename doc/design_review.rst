@@ -124,7 +124,11 @@ last changed this file.
        both changes are counted.
      - check: the counts of the Map Cache Specification, section 11, and the
        kept nets found in the routed A0 netlist
-     - open: the cell counts stand in the specification, section 11; the script that finds the kept nets in the routed netlist is not written
+     - closed for A0: the cell counts stand in the specification, section
+       11, and ``make kept-nets`` finds every kept net with a driver in the
+       routed netlist. Before the flow held their drivers, five had lost their
+       names there and the driver of ``install_quota_evict`` had been removed
+       as unloaded (runs route-r10 and route-r14)
    * - DR-13
      - An update that parks for want of an MSHR keeps its order against
        requests of its line from other ports, but a hit of another line

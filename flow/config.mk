@@ -41,6 +41,7 @@ export CORE_MARGIN         = 10
 
 export MACRO_PLACE_HALO    = 10 10
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/keep_nets.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 
 # Bands from north to south. The centre band takes what the two macro

@@ -57,6 +57,11 @@ step reset-x-bad make reset-x-bad
 step spare-map make spare-map
 step spare-map-bad make spare-map-bad
 
+# Nets kept for the metal respin, and the check's own failure on a
+# netlist without one of them
+step kept-nets make kept-nets
+step kept-nets-bad make kept-nets-bad
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
