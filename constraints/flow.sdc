@@ -27,3 +27,8 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out[*]]
 set_input_delay {*}$clk_edge -max 0.0 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks dclk]
+
+# Sign-off holds the clock pins of registers to 150 ps at the typical
+# corner, and the routed leaves of run signoff-s1 reached 152.9 ps there.
+# The flow builds and repairs the trees to 0.15 ns at the slow corner.
+set_max_transition 0.15 -clock_path [all_clocks]

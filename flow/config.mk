@@ -126,6 +126,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CTS_DELAY_CELL         = sky130_fd_sc_hd__clkdlybuf4s50_2
 export MODE_SDC_FILE          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.15
@@ -143,11 +144,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_antennas.tcl
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
 
-# Last repair on the routed layout: the kit's worst-case extraction rules
-# and the typical cut resistances of its resistor models. The flow clears
-# its own margin variables before detailed routing, so they are passed
-# under names of the repair's own.
-export ECO_RCX_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The kit's worst-case extraction rules, which the wire estimates of the
+# whole flow follow, and the typical cut resistances of its resistor
+# models, which the last repair on the routed layout adds to them. The flow
+# clears its own margin variables before detailed routing, so they are
+# passed to that repair under names of its own.
+export WORST_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_CUT_MODELS  = $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN  = $(CAP_MARGIN)

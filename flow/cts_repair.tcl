@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] cts_balance.tcl]
+
+# The delay cells move the mean arrival of pclk and dclk, so the budgets are
+# counted again.
+source $::env(MODE_SDC_FILE)
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Tree figures

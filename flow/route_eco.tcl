@@ -34,7 +34,7 @@ proc eco_extract {} {
         $cut setResistance [dict get $values $param]
     }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    extract_parasitics -ext_model_file $::env(WORST_RCX_RULES)
     dict for {layer ohms} $saved {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -62,20 +62,15 @@ proc net_pins {net} {
 }
 
 # ------------------------------------------------------------------
-# One round: repair with the placed cells held, then route the changed
-# nets again
+# One round: repair, legalize the new and resized cells with the others
+# held, then route the changed nets again
 # ------------------------------------------------------------------
 
 proc eco_round {round} {
     set block [ord::get_db_block]
-    set held {}
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
     }
     set before [dict create]
     foreach net [$block getNets] {
@@ -87,20 +82,25 @@ proc eco_round {round} {
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
-    # Cells that the repair resized may move; the others stay where they are.
+    # New and resized cells are legalized; the others stay where they are.
+    set held {}
     set resized 0
-    foreach inst $held {
-        if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-            incr resized
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
         }
+        if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+            incr resized
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
     source [file join $::eco_dir padding.tcl]
     detailed_placement
     foreach inst $held {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+        $inst setPlacementStatus PLACED
     }
 
     set changed 0
@@ -132,6 +132,11 @@ proc eco_round {round} {
 # scan_mode free, and the constraint is put back afterwards.
 unset_case_analysis [get_ports scan_mode]
 
+# Clock nets are left to the tree, so while the repair runs their pins are
+# held to the data limit, and the count below holds only what it can mend.
+# The flow constraints' clock limit is put back at the end.
+set_max_transition 0.75 -clock_path [all_clocks]
+
 # Up to three rounds, each judged on a new extraction: a repaired net's
 # new route can differ from the estimate of the repair.
 set ::eco_dir [file dirname [info script]]
@@ -150,3 +155,4 @@ if {$misses > 0} {
     report_check_types -max_slew -violators
 }
 set_case_analysis 0 [get_ports scan_mode]
+set_max_transition 0.15 -clock_path [all_clocks]
