@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(PNR_EXE) \
     NUM_CORES=$(PNR_CORES) \
     MACRO_VIEWS=$(PNR_VIEWS) \
+    LAYER_PARASITICS_FILE=$(abspath tools/layer_rc.tcl) \
     SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
     -o $(PNR_RESULTS)/1_2_yosys.v \
     -o $(PNR_RESULTS)/1_2_yosys.sdc \
