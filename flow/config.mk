@@ -35,9 +35,11 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # Floorplan
 # ------------------------------------------------------------------
 
-export CORE_UTILIZATION   ?= 46
-export CORE_ASPECT_RATIO   = 0.625
-export CORE_MARGIN         = 10
+# The outline frozen with the RTL (Map Cache Specification, section 12.1),
+# given outright: derived from the cell area at each run, it grew by
+# 0.3 um once the flow kept the 56 cells that it used to drop as unloaded.
+export DIE_AREA            = 0 0 2916.82 1830.51
+export CORE_AREA           = 10.12 10.88 2906.74 1819.68
 
 export MACRO_PLACE_HALO    = 10 10
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -27,10 +27,11 @@ proc mean_latency {clock} {
 set block [ord::get_db_block]
 set target [mean_latency clk]
 foreach clock {pclk dclk} {
+    # Delay cells go beside the tree's root buffer, inside the rows.
     set port [$block findBTerm $clock]
-    set location [$port getFirstPinLocation]
-    set x [ord::dbu_to_microns [lindex $location 1]]
-    set y [ord::dbu_to_microns [lindex $location 2]]
+    set root [[lindex [[$port getNet] getITerms] 0] getInst]
+    set x [ord::dbu_to_microns [lindex [$root getLocation] 0]]
+    set y [ord::dbu_to_microns [lindex [$root getLocation] 1]]
     set added 0
     while {$target - [mean_latency $clock] > 0.5 && $added < 8} {
         insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CTS_DELAY_CELL) \

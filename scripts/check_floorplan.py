@@ -97,12 +97,21 @@ def input_iterms(inst):
 # ------------------------------------------------------------------
 
 def check_settings(settings):
-    utilization = float(settings.get("CORE_UTILIZATION", "nan"))
-    report(utilization == UTILIZATION_PCT, "settings/utilization",
-           f"CORE_UTILIZATION {utilization:g}, target {UTILIZATION_PCT:g}")
-    aspect = float(settings.get("CORE_ASPECT_RATIO", "nan"))
-    report(abs(aspect * CORE_ASPECT - 1) < 1e-3, "settings/aspect",
-           f"CORE_ASPECT_RATIO {aspect:g} (height over width), target {1 / CORE_ASPECT:g}")
+    if "CORE_AREA" in settings:
+        try:
+            x0, y0, x1, y1 = (float(value) for value in settings["CORE_AREA"].split())
+        except ValueError:
+            x0 = y0 = x1 = y1 = float("nan")
+        aspect = (x1 - x0) / (y1 - y0) if y1 != y0 else float("nan")
+        report(abs(aspect / CORE_ASPECT - 1) < 0.005, "settings/outline",
+               f"CORE_AREA {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}, target {CORE_ASPECT:g}")
+    else:
+        utilization = float(settings.get("CORE_UTILIZATION", "nan"))
+        report(utilization == UTILIZATION_PCT, "settings/utilization",
+               f"CORE_UTILIZATION {utilization:g}, target {UTILIZATION_PCT:g}")
+        aspect = float(settings.get("CORE_ASPECT_RATIO", "nan"))
+        report(abs(aspect * CORE_ASPECT - 1) < 1e-3, "settings/aspect",
+               f"CORE_ASPECT_RATIO {aspect:g} (height over width), target {1 / CORE_ASPECT:g}")
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     report(layers == ROUTING_LAYERS, "settings/layers",
            f"routing on {layers[0]} to {layers[1]}, target {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]}")

@@ -40,7 +40,7 @@ foreach clock $clocks {
         set master [[$iterm getInst] getMaster]
         if {[$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] != "NULL"} {
             incr sinks
-        } elseif {[regexp {__(clk)?(buf|inv)} [$master getName]]} {
+        } elseif {[regexp {__(clk|clkdly)?(buf|inv)} [$master getName]]} {
             incr buffers
         } else {
             incr sinks
