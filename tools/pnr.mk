@@ -121,7 +121,8 @@ final: $(PNR_INPUTS)
 	$(ORFS) finish
 	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(PNR_RESULTS)/6_final.v $(FINAL_V)
-	$(PYTHON_EXE) flow/gds_pins.py $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(PYTHON_EXE) flow/gds_pins.py $(PNR_RESULTS)/6_final.gds $(LAYOUT_DIR)/mapcache_pins.gds
+	$(PYTHON_EXE) flow/gds_holes.py $(LAYOUT_DIR)/mapcache_pins.gds $(FINAL_GDS)
 
 # ------------------------------------------------------------------
 # Hand-off views of the routed layout
