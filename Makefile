@@ -12,7 +12,8 @@ PYTHON_EXE   ?= python3
 export BUILD NUM_CORES
 
 .PHONY: all lint bench synth floorplan place early equiv check-floorplan \
-        model signoff power-sources kept-nets kept-nets-bad ci clean
+        model signoff power-sources kept-nets kept-nets-bad victim-loop \
+        victim-loop-bad ci clean
 
 all: place
 
@@ -38,7 +39,7 @@ signoff-bench:
 signoff: final power-sources
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift reset-x spare-map kept-nets measure clock-report; do \
+	for check in scan-shift reset-x spare-map kept-nets measure clock-report victim-loop; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -71,6 +72,30 @@ kept-nets-bad: $(CHECK_NETLIST)
 	    status=$$?; grep -E '^(DROP|FAIL|kept_nets)|Error' $(CHECKS_DIR)/kept_nets_bad.log; \
 	    test $$status -eq 1 && tail -n 1 $(CHECKS_DIR)/kept_nets_bad.log \
 	        | grep -qE '^kept_nets: .* failed: (.* )?$(KEPT_DROP)( |$$)'
+
+# ------------------------------------------------------------------
+# Victim loop margin on the sign-off extraction
+# ------------------------------------------------------------------
+
+VICTIM_SPEF   ?= $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+VICTIM_MARGIN ?= 1.5
+VICTIM_ODB    ?= $(BUILD)/signoff/$(TOP)/layout/final.odb
+VICTIM_RUN     = VICTIM_ODB=$(VICTIM_ODB) VICTIM_SPEF=$(VICTIM_SPEF) VICTIM_LIBS="$(CLOCK_LIBS_slow)" \
+                 VICTIM_SDC=constraints/func.sdc \
+                 openroad -exit -no_init -no_splash scripts/victim_loop.tcl
+
+victim-loop:
+	mkdir -p $(CHECKS_DIR)
+	VICTIM_MARGIN=$(VICTIM_MARGIN) $(VICTIM_RUN) > $(CHECKS_DIR)/victim_loop.log 2>&1; \
+	    status=$$?; grep '^victim_loop' $(CHECKS_DIR)/victim_loop.log; \
+	    test $$status -eq 0 && grep -q '^victim_loop: PASS' $(CHECKS_DIR)/victim_loop.log
+
+# A margin above the clock period must fail.
+victim-loop-bad:
+	mkdir -p $(CHECKS_DIR)
+	VICTIM_MARGIN=13.4 $(VICTIM_RUN) > $(CHECKS_DIR)/victim_loop_bad.log 2>&1; \
+	    status=$$?; grep '^victim_loop' $(CHECKS_DIR)/victim_loop_bad.log; \
+	    test $$status -eq 1 && grep -q '^victim_loop: FAIL' $(CHECKS_DIR)/victim_loop_bad.log
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout
