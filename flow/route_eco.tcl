@@ -138,13 +138,16 @@ unset_case_analysis [get_ports scan_mode]
 set_max_transition 0.75 -clock_path [all_clocks]
 
 # Up to three rounds, each judged on a new extraction: a repaired net's
-# new route can differ from the estimate of the repair.
+# new route can differ from the estimate of the repair. The first round
+# runs even with no pin over the limit, since it repairs to the margin: in
+# run signoff-s3 the flow's count was 0 and sign-off found 2 pins at 6%
+# over.
 set ::eco_dir [file dirname [info script]]
 eco_extract
 set misses [eco_slew_violations]
 utl::info FLW 912 "routed-layout repair: $misses pins over the slew limit before"
 set round 0
-while {$misses > 0 && $round < 3} {
+while {($round == 0 || $misses > 0) && $round < 3} {
     incr round
     eco_round $round
     eco_extract
