@@ -32,3 +32,17 @@ route-r3,2026-12-20,4cc63d5,routed and signed off (FAIL),0.64,0.00,,,,7435,0,453
 route-r4,2026-12-20,644ce51,routed,,,,,,3658,0,,,tag row edge gaps 24 um and openings 34/*/*/34; met5 taken away over the macros at global routing; antenna violations 11 -> 0
 route-r5,2026-12-20,644ce51,routed and signed off (FAIL),0.74,0.00,,,,5466,0,,,flow constraints leave scan_en free and give rst_n the tester budget in shift mode; sign-off: antenna pass; shift-mode hold -57 ps on a scan link and -96 ps at scan_out; 17 antenna-repair pins over slew
 route-r6,2026-12-20,uncommitted,routed and checked (slack electrical antenna),0.74,0.00,,,,,0,,,flow repairs shift-mode hold on the scan links and scan_out and repairs slew after antenna repair; slack 48 of 48 items pass in both modes; one pin 4% over the slew limit at ss; 8564 scan-enable pins unconstrained in the flow's own check
+route-r7,2026-12-20,uncommitted,routed and checked (slack electrical antenna),,,,,0.104,,0,,,design repair after antenna repair held to the 20% margins; sign-off worst setup +0.608 ns; 6 pins over the slew limit at ss (worst _43033_/S 0.880 ns)
+route-r8,2026-12-20,uncommitted,routed and checked (slack electrical antenna),,,,,0.103,,0,,,repair after detailed routing on placement estimates (15 buffers); the same 6 pins over the slew limit
+route-r9,2026-12-20,uncommitted,routed and checked (slack electrical antenna),,,,,0.107,,0,,,repair after detailed routing on the worst-case extraction read back; 1 pin over (scan_mode net at _43033_/S 0.879 ns); sign-off worst setup +0.627 ns
+route-r10,2026-12-20,b1122c4,routed and checked (slack electrical antenna routing),,,,,0.107,,0,48735,526679,scan_mode free during the routed-layout repair; 99 cells added in two rounds; electrical 19 of 19; sign-off worst setup +0.613 ns; utilization 49.98%
+signoff-s1,2026-12-20,b1122c4,full sign-off from a clean checkout (FAIL),0.613,,,,0.107,,0,48735,526679,27 checks passed; clocks failed: 9 of 8442 register clock pins over 150 ps at tt (152.88 ps); DRC LVS IR power pass; own checks pass
+route-r11,2026-12-20,uncommitted,routed and checked (slack electrical antenna clocks),0.734,,,,0.099,,0,,,clock slew 0.15 ns at ss in the flow; kept nets held do-not-touch; clocks pass; electrical fails on write_data[3] and event_clear_pulse (2.72 ns)
+route-r12,2026-12-20,uncommitted,routed (flow checks only),,,,,,,0,,,write_data[3] and event_clear_pulse left free; 16 pins over in the routed-layout repair's count on held nets with scan links
+route-r13,2026-12-20,uncommitted,routed (flow checks only),,,,,,,0,,,drivers tagged and renamed instead of held; 3 kept nets missing; repair could not resize held cells (9 pins left)
+route-r14,2026-12-20,uncommitted,routed and checked (slack electrical antenna clocks),0.330,,,,0.007,,0,50775,551290,gate and buffer drivers of kept nets held; routed-layout repair resizes; clocks fail: port skew 1.70 ns shift and 0.55 ns clk
+route-r15,2026-12-20,uncommitted,routed and checked (slack electrical antenna clocks),0.624,,,,0.114,,0,49595,539982,pclk tree delayed by 2 cells to clk's mean latency; clocks fail: clk port skew 0.583 ns at u_lookup.r_lpn[23]
+route-r16,2026-12-20,6f069a4,routed and checked (slack electrical antenna clocks),0.689,,,,0.071,,0,52156,554313,wire estimates follow the worst-case extraction rules; clocks 16 of 16; electrical 19 of 19; slack 45 of 45; kept nets 11 of 11
+signoff-s2,2026-12-20,6f069a4,full sign-off from a clean checkout (FAIL),0.689,,,,0.071,,1,52156,554313,26 checks passed; drc failed on one met4 hole of 0.095 um2 (m4.7); goals failed on the die (2917.1 x 1830.7 um against the frozen 2916.8 x 1830.5); clocks pass; kept nets 11 of 11
+route-r17,2026-12-20,73d2b11,routed (flow checks only),,,,,,,0,,,frozen die and core given to the flow; delay cells at the tree roots; die 2916.82 x 1830.51 um
+signoff-s3,2026-12-20,9bd095c,full sign-off from a clean checkout (FAIL),0.952,,,,0.118,,0,50501,550415,27 checks passed; electrical failed: 2 pins at 0.797 ns on one output buffer's net; DRC LVS goals clocks pass; one met4 hole filled; victim loop 1.434 ns (check run afterwards)

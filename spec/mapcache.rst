@@ -752,8 +752,9 @@ Die                            2,916.82 x 1,830.51 um = 5.339 mm2,
 =============================  ===============================================
 
 The placed cells grow with scan, the clock trees, repair and the spare
-tiles; the routed design of run route-r3 fills 49.7% of the core with
-cells and macros (50.6% with taps).
+tiles; the routed design of run signoff-s3 fills 50.43% of the core with
+cells and macros (51.39% with taps). The flow is given this die and core
+outright, so that cells which it keeps or removes cannot move them.
 
 12.2 Bands
 ----------
@@ -784,18 +785,23 @@ South         280.00   0-280.00            AXI4 and AXI4-Lite interfaces,
 ------------------------
 
 All macros are placed unrotated (R0), with origins snapped to the site grid by
-the floorplan script. Both rows are flush with the core's west and east
-edges, so no short row beside a macro is left without taps. The positions of
-run route-r3 are given in the table below (x in um from the die's lower left
+the floorplan script. The entry row is flush with the core's west and east
+edges, so no short row beside a macro is left without taps. The tag row
+leaves 24.84 um at each edge instead, wide enough for tapped rows: the outer
+tag macros have side pins facing the edge, and without rows there the
+antenna repair had nowhere to put diodes for them (seven antenna faults in
+run route-r3). The positions of
+run signoff-s3 are given in the table below (x in um from the die's lower left
 corner).
 
 ============  ===============================  ==============================
-Row           x of macro origins (um)          Openings, west to east (um)
+Row           x of macro origins (um)          Gaps, west to east (um)
 ============  ===============================  ==============================
-Entry row     10.12, 713.00, 1,520.76,         19.78, 124.66, 19.78
-              2,223.64
-Tag row       10.12, 509.68, 1,218.54,         19.78, 229.08, 229.08, 19.78
-              1,927.40, 2,426.96
+Entry row     10.12, 713.00, 1,520.76,         edge 0; openings 19.78,
+              2,223.64                         124.66, 19.78; edge 0
+Tag row       34.96, 548.78, 1,218.54,         edge 24.84; openings 34.04,
+              1,888.30, 2,402.12               189.98, 189.98, 34.04; edge
+                                               24.84
 ============  ===============================  ==============================
 
 Port 0 pins lie on the bottom and left faces of each macro and port 1 pins on
@@ -820,10 +826,11 @@ route-r1), and with 100 um openings in the tag row it overflowed beside
 
 The entry row's openings are 164.2 um wide in all and give about 357 met2
 and 178 met4 tracks. The plan allows at most 300 signal nets across the
-entry row; the placed design has 374 (route-r2), which is listed as open
-(DR-10). The tag row's openings are 497.7 um wide (about 1,082 met2 and 541
-met4 tracks) and carry the AXI4 traffic, the even-way tags, the age word and
-the tag write path, 627 nets at placement (route-r2).
+entry row; the routed design of run signoff-s3 has 405, which is listed as
+open (DR-10). The tag row's openings and edge gaps are 497.7 um wide in all
+(about 1,082 met2 and 541 met4 tracks) and carry the AXI4 traffic, the
+even-way tags, the age word and the tag write path, 851 nets in the same
+run. Both rows routed without a violation.
 
 12.4 Pass-through corridor
 --------------------------

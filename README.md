@@ -9,82 +9,96 @@ register port, and a 144-bit pass-through bus on its own clock. It is built
 for sky130hd at 75 MHz with nine SRAM macros. The specification is
 `spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
 
-![Placed layout, run place-c2](doc/mapcache_placed.png)
+![Routed layout, run signoff-s3](doc/mapcache_routed.png)
 
-The design is **not signed off**. The layout has reached placement; clock
-trees, routing, GDS and the full sign-off are the next work.
+The design is **not signed off**. The last full sign-off, run signoff-s3 of commit `9bd095c`, ended SIGNOFF FAIL with 27 of 28 checks passed: two pins of one net were 6% over the slew limit. The victim loop also kept 1.434 ns against the 1.5 ns it needs. Both have fixes in later commits (`b4d500f`, `af57ef6`) that have not yet been signed off.
+
+## RTL freeze
+
+RTL freeze is declared at commit `0bae084` (Map Cache Specification,
+section 15). Synthesis of the frozen RTL gives 29,776 cells, 8,378 of them
+registers, and 321,334 um2 of cell area besides the 2,091,717 um2 of the
+nine SRAM macros. At 46% utilization of cells and macros over the core and
+an aspect of 1.6:1, the outline is a core of 2,896.62 x 1,808.80 um
+(5,239,406 um2) in a die of 2,916.82 x 1,830.51 um (5.339 mm2, aspect
+1.593). A later RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Targets and results
 
-The table below gives each target of the specification against its figure.
-Layout figures are from run place-c2 (RTL of commit `ddb6eea`, flow as
-committed with this README) at the slow corner with placement parasitics
-and ideal clocks, before any timing repair. Bench figures are from the
-sign-off command's bench run on the same RTL. Two placements of one netlist
-moved the clk and victim-loop slacks by about 1 ns (`runs/place-c2.rst`),
-so these figures are not settled until timing repair.
+The table below gives each target of the specification against its
+figure. Layout and sign-off figures are from run signoff-s3, a clean
+checkout of commit `9bd095c` built and signed off with
+`make signoff SIGNOFF_ARGS=--record` (`runs/signoff-s3.rst`), at the slow
+corner for setup and the fast corner for hold unless named. Bench figures
+are from the sign-off command's bench run of the same commit.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| clk setup | 75 MHz, 0.4 ns uncertainty | WNS +0.481 ns | place-c2, no repair yet |
-| pclk setup | 37.5 MHz, 0.8 ns | WNS +4.255 ns | place-c2 |
-| dclk setup | 100 MHz, 0.3 ns | WNS +2.633 ns | place-c2 |
-| Hold, fast corner | 50 ps uncertainty | +0.048 ns worst | place-c2, ideal clocks |
-| Victim-loop setup slack | at least 1.5 ns | 2.04 ns (1.17 ns in place-c1) | place-c2 |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +0.952 ns worst, 45 of 45 slack items | signoff-s3 |
+| Hold, every corner | 50 ps uncertainty | +0.118 ns worst | signoff-s3 |
+| Victim-loop setup slack | at least 1.5 ns at the slow corner | **1.434 ns, missed** | signoff-s3, `make victim-loop` |
 | Hit latency | at most 7 cycles | 5 cycles | bench, every run |
-| Hit throughput | at least 99.5% | 100% | bench, workload |
+| Hit throughput | at least 99.5% | 100% | bench, workload run |
 | Pass-through latency | exactly 2 cycles | 2 cycles | bench, every run |
-| Placed cells | about 39,000 | 37,919 | place-c2 |
-| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | place-c2 |
-| Die aspect | 1.59 to 1.61 | 1.593 (2,915.8 x 1,829.9 um) | place-c2 |
-| Starting utilization | 46% | 46% set; 49.3% placed with taps | place-c2 |
-| Scan | 8 chains within 1% | 1,051 to 1,052 flops (0.10%) | place-c2 |
-| Spare cells | at least 2% of cell area | 2.90%, 70 tiles | place-c2 |
-| Nets across the entry row | at most 300 | 350 | place-c2 |
-| Mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | sign-off mutants run, `runs/mutants-1.rst` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off coverage run |
-| Static IR drop | 3% per rail | not run | |
-| Routing, DRC, LVS, antenna | clean | not run | |
+| Placed cells | about 39,000 | 40,659 at placement (CI of commit 73d2b11); 50,501 after the trees and repair | CI; signoff-s3 |
+| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | signoff-s3 |
+| Die | 1.59 to 1.61 aspect; frozen outline | 2,916.82 x 1,830.51 um, aspect 1.593 | signoff-s3 |
+| Utilization | 46% at the start | 46.06% outline; 50.43% (51.39% with taps) routed | signoff-s3, `make measure` |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | signoff-s3, `make scan-shift` |
+| Spare cells | at least 2% of cell area | 70 tiles, 2.31% of the standard-cell area | signoff-s3, `make spare-map` |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 75.3 ps; 0.245 ns | signoff-s3 |
+| Nets across the entry row | at most 300 | **405, missed** (DR-10) | signoff-s3, `make measure` |
+| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 108.0 mW (67.1 mW in the SRAMs); 0.42% drop | signoff-s3 |
+| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | signoff-s3 |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% (20 of 20) | signoff-s3 |
+| Coverage | 90% lines and branches | 100% lines, 99.49% branches | signoff-s3 |
 
 ## State
 
 Closed:
 
 * Specification, interface document, integration notes and design-review
-  table (`doc/design_review.rst`).
+  table (`doc/design_review.rst`, DR-1 to DR-18). The six cases of the
+  second review are answered there: two fixed in the RTL (DR-13, DR-18),
+  three found already handled by directed tests (DR-14, DR-15, DR-17), and
+  one that belongs to A1 (DR-16), for which A0 gained the EVICT command.
 * Two Murphi models of the miss protocol and the pipeline (`make model`,
   outside CI); their six findings are fixed in the RTL and listed in the
   specification, section 14.
-* The full RTL at `MSHR_ENTRIES` = 8, the size whose placed count lies
-  nearest 39,000 (`runs/place-c1.rst`).
-* The self-checking testbench with its reference model: twelve runs, all
-  passing, with the three figures above. Mutants are caught above both
-  bars; two survivors that change nothing at the ports are listed in
-  `runs/mutants-1.rst`.
-* Constraints for the func and shift modes; the early sign-off on the
-  placed layout ends SIGNOFF PARTIAL with every judged check passing.
-* The layout flow through placement on the designed floorplan, with scan
-  chains, spare tiles and the power grid; the placed netlist is proved
-  equivalent to the RTL.
+* The RTL, frozen at commit `0bae084`.
+* The self-checking testbench with its reference model: twelve runs and
+  the seven second-review cases, all passing in the simulator and in
+  Verilator, with line and branch coverage and mutant runs above their
+  bars.
+* The layout flow from the RTL to GDS on the designed floorplan: 8 scan
+  chains of 1,055 flops stitched by location, 70 spare tiles, clock trees
+  for clk, pclk and dclk with the pclk tree delayed to clk's latency,
+  routing on met1 to met5 with antenna repair, a last repair of the routed
+  layout against its worst-case extraction, and the drivers of the nets
+  that A1 taps held through the flow.
+* The full sign-off of signoff-s3 (below), and the project's own checks on its
+  routed netlist: scan shift through every chain, four-state reset,
+  spare-cell map, kept nets, utilization and macro-row crossings, clock
+  insertion per clock.
+* Hand-off views (`make views`).
 
 Open, each with its row in `signoff/pending` where a check reports it:
 
-* 350 nets cross the entry row against 300 (DR-10).
-* The victim loop's 1.5 ns margin is met at placement in place-c2 (2.04 ns)
-  but was not in place-c1 (1.17 ns), so it must be held through repair.
-* Global routing of the placed layout stops on congestion where 574 nets
-  must cross the middle of the entry row (`runs/route-r0.rst`).
-* The bench test of protocol fault 6.2 (a reissued request overtaken by
-  another port) does not fail on a design broken for that fault, because
-  the first reissue after an install never meets a granted port; a replay
-  chain two deep is needed.
-* In the four-state simulator (`make bench`) the quota run fails, because
-  its sweep of AT_QUOTA reads does not reach every offset there; the
-  sign-off bench passes it.
-* Clock trees, timing repair, detailed routing, GDS, power, IR drop, DRC
-  and LVS have not been run. RTL freeze has not been declared, so the
-  outline is not yet fixed.
-* The A1 respin has not been started.
+* Run signoff-s3 failed the slew limit at two pins (0.797 ns against
+  0.75 ns) and the victim loop kept 1.434 ns against 1.5 ns. Commits
+  `b4d500f` and `af57ef6` address both; they have not been signed off.
+* 405 signal nets cross the entry row in the routed layout, against 300
+  (DR-10). The row routes through its middle opening without a violation,
+  but the plan's bound is not met.
+* The sign-off's DRC takes the SRAM macros as the kit's black boxes and
+  does not check metal density; LVS takes the macros as black boxes too.
+* Timing through the SRAM macros rests on their typical-corner views only,
+  so the sign-off calls those paths estimates.
+* Two mutants survive the bench (`runs/mutants-1.rst`); the case that they
+  change nothing at the ports rests on reading the RTL, not on a proof.
+* The A1 respin has not been started; its testbench (DR-16, specification
+  section 11.5) is not written.
 
 ## Building and testing
 
@@ -95,10 +109,27 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow from synthesis through placement with its placement gate,
 the equivalence proof of the placed netlist, the early sign-off on the
-placed layout, and the floorplan check, each gate also on a bad input that
-it must fail. Other targets are `make bench`, `make synth`, `make place`,
-`make equiv`, `make early`, `make check-floorplan` and `make model`.
-`build/` may be a link to a folder elsewhere.
+placed layout, the floorplan check, the scan-shift, four-state reset and
+spare-map checks on the placed netlist, each gate also on a bad input that
+it must fail.
+
+The full sign-off is one command from a clean checkout:
+
+    make signoff SIGNOFF_ARGS=--record
+
+It builds the routed layout and its GDS from the RTL, feeds the supply at
+the met5 strap ends where the SoC grid joins the block, runs the sign-off
+command in both modes (func and shift) with flat timing, and then the
+project's own checks on the routed netlist: the shift through every scan
+chain, the four-state reset run, the spare-cell map, the layout
+measurements (utilization, macro-row crossings) and the clock-tree figures.
+It takes about an hour and a half on 15 cores, most of it in DRC.
+`make views` writes the hand-off views of the routed block (SPEF at three
+RC corners, abstract LEF, netlists, a timing model per corner and the SDC
+of each mode) into `build/views`. Other targets are `make bench`,
+`make synth`, `make place`, `make final`, `make equiv`, `make early`,
+`make check-floorplan` and `make model`. `build/` may be a link to a folder
+elsewhere.
 
 ## Tools
 
@@ -115,11 +146,11 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, SRAM simulation models |
 | `model/murphi/` | protocol models |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func and shift modes, and the flow's SDC |
 | `flow/` | layout settings and hooks |
 | `tools/` | everything that names a team tool |
-| `scripts/` | floorplan check and CI steps |
+| `scripts/` | own checks and measurements, CI steps |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `spec/`, `doc/` | specification and block documents |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and sign-off report excerpts |
 | `tests/cases/` | inputs that the checks must fail on |
