@@ -106,7 +106,7 @@ last changed this file.
        entry row north. At most 300 nets cross it.
      - flow run: global routing of the first floorplan, and the count of nets
        crossing each macro row
-     - open: 350 nets cross the entry row at placement (run place-c2), against 300
+     - open: 422 nets cross the entry row at placement (CI of commit 73d2b11) and 405 in the routed layout of run signoff-s3, against 300; the row routes without a violation
    * - DR-11
      - With every MSHR busy, three back-to-back misses of one port lose two
        requests and hang the port.

@@ -109,9 +109,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow from synthesis through placement with its placement gate,
 the equivalence proof of the placed netlist, the early sign-off on the
-placed layout, the floorplan check, the scan-shift, four-state reset and
-spare-map checks on the placed netlist, each gate also on a bad input that
-it must fail.
+placed layout, the floorplan check, the scan-shift, four-state reset,
+spare-map and kept-net checks on the placed netlist, each gate also on a
+bad input that it must fail.
 
 The full sign-off is one command from a clean checkout:
 
@@ -121,9 +121,10 @@ It builds the routed layout and its GDS from the RTL, feeds the supply at
 the met5 strap ends where the SoC grid joins the block, runs the sign-off
 command in both modes (func and shift) with flat timing, and then the
 project's own checks on the routed netlist: the shift through every scan
-chain, the four-state reset run, the spare-cell map, the layout
-measurements (utilization, macro-row crossings) and the clock-tree figures.
-It takes about an hour and a half on 15 cores, most of it in DRC.
+chain, the four-state reset run, the spare-cell map, the kept nets of the
+A1 change, the layout measurements (utilization, macro-row crossings), the
+clock-tree figures and the victim loop's setup margin.
+It takes about an hour on 15 cores, most of it in DRC.
 `make views` writes the hand-off views of the routed block (SPEF at three
 RC corners, abstract LEF, netlists, a timing model per corner and the SDC
 of each mode) into `build/views`. Other targets are `make bench`,
