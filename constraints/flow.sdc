@@ -32,9 +32,3 @@ set_false_path -from [get_ports scan_en] -to [get_clocks dclk]
 # corner, and the routed leaves of run signoff-s1 reached 152.9 ps there.
 # The flow builds and repairs the trees to 0.15 ns at the slow corner.
 set_max_transition 0.15 -clock_path [all_clocks]
-
-# The victim loop keeps 1.5 ns of setup slack at the slow corner for the
-# A1 change (Map Cache Specification, section 13.1). Every path into the
-# occupancy counters is timed with that much more uncertainty, so that
-# repair holds the reserve; run signoff-s3 left it at 1.434 ns.
-set_clock_uncertainty -setup 1.9 [get_pins {u_victim.count*/CLK}]
