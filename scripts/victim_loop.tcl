@@ -16,16 +16,18 @@ read_spef $::env(VICTIM_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VICTIM_SDC)
 
-# The loop closes on the occupancy counters, so every path into their data
-# pins is part of it.
-set ends [get_pins -quiet -of_objects [get_cells -quiet {u_victim.count*}] -filter "lib_pin_name==D"]
-if {[llength $ends] == 0} {
-    puts "victim_loop: not checked, no counter data pins"
+# The loop closes on the occupancy counters and their at-quota flags, so
+# every path into their data pins is part of it.
+set counters [get_pins -quiet -of_objects [get_cells -quiet {u_victim.count*}] -filter "lib_pin_name==D"]
+set flags [get_pins -quiet -of_objects [get_cells -quiet {u_victim.at_q*}] -filter "lib_pin_name==D"]
+if {[llength $counters] == 0 || [llength $flags] == 0} {
+    puts "victim_loop: not checked, [llength $counters] counter and [llength $flags] flag data pins"
     exit 1
 }
+set ends [concat $counters $flags]
 set paths [find_timing_paths -to $ends -path_delay max -group_path_count 1]
 if {[llength $paths] == 0} {
-    puts "victim_loop: not checked, no timed path into [llength $ends] counter pins"
+    puts "victim_loop: not checked, no timed path into [llength $ends] counter and flag pins"
     exit 1
 }
 set path [lindex $paths 0]
