@@ -46,3 +46,5 @@ route-r16,2026-12-20,6f069a4,routed and checked (slack electrical antenna clocks
 signoff-s2,2026-12-20,6f069a4,full sign-off from a clean checkout (FAIL),0.689,,,,0.071,,1,52156,554313,26 checks passed; drc failed on one met4 hole of 0.095 um2 (m4.7); goals failed on the die (2917.1 x 1830.7 um against the frozen 2916.8 x 1830.5); clocks pass; kept nets 11 of 11
 route-r17,2026-12-20,73d2b11,routed (flow checks only),,,,,,,0,,,frozen die and core given to the flow; delay cells at the tree roots; die 2916.82 x 1830.51 um
 signoff-s3,2026-12-20,9bd095c,full sign-off from a clean checkout (FAIL),0.952,,,,0.118,,0,50501,550415,27 checks passed; electrical failed: 2 pins at 0.797 ns on one output buffer's net; DRC LVS goals clocks pass; one met4 hole filled; victim loop 1.434 ns (check run afterwards)
+signoff-s4,2026-12-20,b4d500f,full sign-off from a clean checkout (SIGNOFF PASS),0.953,,,,0.118,,0,50522,550616,28 of 28 checks passed; routed-layout repair ran its first round (21 cells added 18 resized); one met4 hole filled; own checks pass but the victim loop (1.073 ns into at_q[7] and 1.437 ns into the counters against 1.5 ns)
+route-r18,2026-12-20,af57ef6,global route (failed),,,,,,,,,,counters timed with 1.5 ns more setup uncertainty in the flow; global routing stopped on congestion (GRT-0232); change taken back

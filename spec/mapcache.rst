@@ -752,7 +752,7 @@ Die                            2,916.82 x 1,830.51 um = 5.339 mm2,
 =============================  ===============================================
 
 The placed cells grow with scan, the clock trees, repair and the spare
-tiles; the routed design of run signoff-s3 fills 50.43% of the core with
+tiles; the routed design of run signoff-s4 fills 50.43% of the core with
 cells and macros (51.39% with taps). The flow is given this die and core
 outright, so that cells which it keeps or removes cannot move them.
 
@@ -791,7 +791,7 @@ leaves 24.84 um at each edge instead, wide enough for tapped rows: the outer
 tag macros have side pins facing the edge, and without rows there the
 antenna repair had nowhere to put diodes for them (seven antenna faults in
 run route-r3). The positions of
-run signoff-s3 are given in the table below (x in um from the die's lower left
+run signoff-s4 are given in the table below (x in um from the die's lower left
 corner).
 
 ============  ===============================  ==============================
@@ -826,10 +826,10 @@ route-r1), and with 100 um openings in the tag row it overflowed beside
 
 The entry row's openings are 164.2 um wide in all and give about 357 met2
 and 178 met4 tracks. The plan allows at most 300 signal nets across the
-entry row; the routed design of run signoff-s3 has 405, which is listed as
+entry row; the routed design of run signoff-s4 has 405, which is listed as
 open (DR-10). The tag row's openings and edge gaps are 497.7 um wide in all
 (about 1,082 met2 and 541 met4 tracks) and carry the AXI4 traffic, the
-even-way tags, the age word and the tag write path, 851 nets in the same
+even-way tags, the age word and the tag write path, 853 nets in the same
 run. Both rows routed without a violation.
 
 12.4 Pass-through corridor

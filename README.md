@@ -9,9 +9,9 @@ register port, and a 144-bit pass-through bus on its own clock. It is built
 for sky130hd at 75 MHz with nine SRAM macros. The specification is
 `spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
 
-![Routed layout, run signoff-s3](doc/mapcache_routed.png)
+![Routed layout, run signoff-s4](doc/mapcache_routed.png)
 
-The design is **not signed off**. The last full sign-off, run signoff-s3 of commit `9bd095c`, ended SIGNOFF FAIL with 27 of 28 checks passed: two pins of one net were 6% over the slew limit. The victim loop also kept 1.434 ns against the 1.5 ns it needs. Both have fixes in later commits (`b4d500f`, `af57ef6`) that have not yet been signed off.
+The sign-off command passes: run signoff-s4, a clean checkout of commit `b4d500f` built with `make signoff`, ended **SIGNOFF PASS** with 28 of 28 checks passed. Two targets of the specification that the command does not judge are not met: the victim loop's 1.5 ns reserve for the A1 change, and the bound of 300 nets across the entry row. Both are listed under State.
 
 ## RTL freeze
 
@@ -27,32 +27,32 @@ or a failing test.
 ## Targets and results
 
 The table below gives each target of the specification against its
-figure. Layout and sign-off figures are from run signoff-s3, a clean
-checkout of commit `9bd095c` built and signed off with
-`make signoff SIGNOFF_ARGS=--record` (`runs/signoff-s3.rst`), at the slow
+figure. Layout and sign-off figures are from run signoff-s4, a clean
+checkout of commit `b4d500f` built and signed off with
+`make signoff SIGNOFF_ARGS=--record` (`runs/signoff-s4.rst`), at the slow
 corner for setup and the fast corner for hold unless named. Bench figures
 are from the sign-off command's bench run of the same commit.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +0.952 ns worst, 45 of 45 slack items | signoff-s3 |
-| Hold, every corner | 50 ps uncertainty | +0.118 ns worst | signoff-s3 |
-| Victim-loop setup slack | at least 1.5 ns at the slow corner | **1.434 ns, missed** | signoff-s3, `make victim-loop` |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +0.953 ns worst, 45 of 45 slack items | signoff-s4 |
+| Hold, every corner | 50 ps uncertainty | +0.118 ns worst | signoff-s4 |
+| Victim-loop setup slack | at least 1.5 ns at the slow corner | **1.073 ns, missed** (1.437 ns into the counters) | signoff-s4, `make victim-loop` |
 | Hit latency | at most 7 cycles | 5 cycles | bench, every run |
 | Hit throughput | at least 99.5% | 100% | bench, workload run |
 | Pass-through latency | exactly 2 cycles | 2 cycles | bench, every run |
-| Placed cells | about 39,000 | 40,659 at placement (CI of commit 73d2b11); 50,501 after the trees and repair | CI; signoff-s3 |
-| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | signoff-s3 |
-| Die | 1.59 to 1.61 aspect; frozen outline | 2,916.82 x 1,830.51 um, aspect 1.593 | signoff-s3 |
-| Utilization | 46% at the start | 46.06% outline; 50.43% (51.39% with taps) routed | signoff-s3, `make measure` |
-| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | signoff-s3, `make scan-shift` |
-| Spare cells | at least 2% of cell area | 70 tiles, 2.31% of the standard-cell area | signoff-s3, `make spare-map` |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 75.3 ps; 0.245 ns | signoff-s3 |
-| Nets across the entry row | at most 300 | **405, missed** (DR-10) | signoff-s3, `make measure` |
-| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 108.0 mW (67.1 mW in the SRAMs); 0.42% drop | signoff-s3 |
-| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | signoff-s3 |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% (20 of 20) | signoff-s3 |
-| Coverage | 90% lines and branches | 100% lines, 99.49% branches | signoff-s3 |
+| Placed cells | about 39,000 | 40,659 at placement (CI of commit 73d2b11); 50,522 after the trees and repair | CI; signoff-s4 |
+| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | signoff-s4 |
+| Die | 1.59 to 1.61 aspect; frozen outline | 2,916.82 x 1,830.51 um, aspect 1.593 | signoff-s4 |
+| Utilization | 46% at the start | 46.06% outline; 50.43% (51.39% with taps) routed | signoff-s4, `make measure` |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | signoff-s4, `make scan-shift` |
+| Spare cells | at least 2% of cell area | 70 tiles, 2.31% of the standard-cell area | signoff-s4, `make spare-map` |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 75.3 ps; 0.244 ns | signoff-s4 |
+| Nets across the entry row | at most 300 | **405, missed** (DR-10) | signoff-s4, `make measure` |
+| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 108.0 mW (67.1 mW in the SRAMs); 0.42% drop | signoff-s4 |
+| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | signoff-s4 |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% (20 of 20) | signoff-s4 |
+| Coverage | 90% lines and branches | 100% lines, 99.49% branches | signoff-s4 |
 
 ## State
 
@@ -71,23 +71,28 @@ Closed:
   the seven second-review cases, all passing in the simulator and in
   Verilator, with line and branch coverage and mutant runs above their
   bars.
-* The layout flow from the RTL to GDS on the designed floorplan: 8 scan
-  chains of 1,055 flops stitched by location, 70 spare tiles, clock trees
+* The layout flow from the RTL to GDS on the frozen outline: 8 scan
+  chains of 1,056 flops stitched by location, 70 spare tiles, clock trees
   for clk, pclk and dclk with the pclk tree delayed to clk's latency,
   routing on met1 to met5 with antenna repair, a last repair of the routed
-  layout against its worst-case extraction, and the drivers of the nets
-  that A1 taps held through the flow.
-* The full sign-off of signoff-s3 (below), and the project's own checks on its
-  routed netlist: scan shift through every chain, four-state reset,
-  spare-cell map, kept nets, utilization and macro-row crossings, clock
-  insertion per clock.
+  layout against its worst-case extraction, small metal holes filled, and
+  the drivers of the nets that A1 taps held through the flow. Run records
+  are in `runs/` (`runs/runs.csv` lists every run).
+* The full sign-off, SIGNOFF PASS in run signoff-s4, and the project's own
+  checks on its routed netlist: scan shift through every chain, four-state
+  reset, spare-cell map, kept nets, utilization and macro-row crossings,
+  clock insertion per clock. Of these only the victim loop's margin
+  fails (below).
 * Hand-off views (`make views`).
 
 Open, each with its row in `signoff/pending` where a check reports it:
 
-* Run signoff-s3 failed the slew limit at two pins (0.797 ns against
-  0.75 ns) and the victim loop kept 1.434 ns against 1.5 ns. Commits
-  `b4d500f` and `af57ef6` address both; they have not been signed off.
+* The victim loop keeps 1.073 ns of setup slack into an at-quota flag and
+  1.437 ns into the counters, against the 1.5 ns that the A1 change needs
+  (specification, section 13.1). The paths start at stage C's LPN
+  register, not at the loop's own registers, where the slack is 6.3 ns.
+  Timing the counters with the reserve in the flow overflowed global
+  routing (`runs/signoff-s4.rst`).
 * 405 signal nets cross the entry row in the routed layout, against 300
   (DR-10). The row routes through its middle opening without a violation,
   but the plan's bound is not met.
