@@ -116,3 +116,11 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+# Outline, fixed at RTL freeze: 46% of cells and macros over the core at 1.6:1
+# gives a die of 2,916.82 x 1,830.51 um.
+
+[[goal]]
+figure = "die_area_um2"
+min = 5339000
+max = 5339550
