@@ -125,6 +125,37 @@ final: $(PNR_INPUTS)
 	$(PYTHON_EXE) flow/gds_holes.py $(LAYOUT_DIR)/mapcache_pins.gds $(FINAL_GDS)
 
 # ------------------------------------------------------------------
+# A1 respin: spare cells rewired on the routed A0 database
+# ------------------------------------------------------------------
+
+A1_RESULTS   := $(LAYOUT_DIR)/results/sky130hd/mapcache/a1
+A1_DEF       := $(LAYOUT_DIR)/mapcache_a1_final.def
+A1_V         := $(LAYOUT_DIR)/mapcache_a1_final.v
+A1_GDS       := $(LAYOUT_DIR)/mapcache_a1.gds
+A1_ECO       ?= flow/eco_a1.tcl
+
+.PHONY: a1-final
+
+# The ECO starts from A0's final database each time, so that A0 stays as
+# it is and a rerun gives the same A1.
+a1-final:
+	test -f $(PNR_RESULTS)/6_final.odb
+	rm -rf $(A1_RESULTS)
+	mkdir -p $(A1_RESULTS)
+	cp $(PNR_RESULTS)/6_final.odb $(A1_RESULTS)/6_a0.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(A1_RESULTS)/6_a0.sdc
+	$(ORFS) FLOW_VARIANT=a1 RUN_SCRIPT=$(abspath $(A1_ECO)) RUN_LOG_NAME_STEM=6_0_eco_a1 run \
+	    > $(LAYOUT_DIR)/eco_a1.log 2>&1; grep -E 'FLW-097[0-9]|ERROR|Error' $(LAYOUT_DIR)/eco_a1.log
+	test -f $(A1_RESULTS)/6_1_fill.odb
+	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds > $(LAYOUT_DIR)/a1_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/a1_final.log; exit 1; }
+	cp $(A1_RESULTS)/6_final.def $(A1_DEF)
+	cp $(A1_RESULTS)/6_final.v $(A1_V)
+	$(PYTHON_EXE) flow/gds_pins.py $(A1_RESULTS)/6_final.gds $(LAYOUT_DIR)/mapcache_a1_pins.gds
+	$(PYTHON_EXE) flow/gds_holes.py $(LAYOUT_DIR)/mapcache_a1_pins.gds $(A1_GDS)
+
+# ------------------------------------------------------------------
 # Hand-off views of the routed layout
 # ------------------------------------------------------------------
 

@@ -13,42 +13,77 @@ KIT_VERILOG   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 # Sources and runs, read from design.json
 # ----------------------------------------------------------------------------
 
-SIM_DESIGN_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
-SIM_BENCH_FILES  := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
-SIM_BENCH_TOP    := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["bench"]["top"])')
-SIM_PERIOD_NS    := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+SIM_DESIGN_FILES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"]))')
+SIM_BENCH_FILES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["bench"]["files"]))')
+SIM_BENCH_TOP    := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["bench"]["top"])')
+SIM_PERIOD_NS    := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["clocks"][0]["period_ns"])')
 SIM_MODELS       := $(wildcard tb/sram/*.v)
 
 SIM_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
              --threads $(SIM_THREADS) --build-threads $(SIM_JOBS) \
              --top $(SIM_BENCH_TOP) --seed $(SIM_SEED)
 
-$(SIM_DIR)/mapcache.f: design.json $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) $(SIM_MODELS)
+$(SIM_DIR)/mapcache.f: $(DESIGN) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 	  $(SIM_MODELS) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) > $@
 
 # ----------------------------------------------------------------------------
-# Every run of design.json. A run passes when the simulator exits with 0 and
-# BENCH PASS is the last line that the bench printed.
+# Runs read from standard input, one set of plusargs a line: $(1) file list,
+# $(2) log folder, $(3) more options. A run passes when the simulator exits
+# with 0 and BENCH PASS is the last line that the bench printed.
 # ----------------------------------------------------------------------------
 
+define sim_runs
+{ failed=0; \
+  while read -r args; do \
+    name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+    log=$(2)/poppy.$$name.log; \
+    start=$$(date +%s); \
+    $(POPPY) sim -f $(1) $(SIM_FLAGS) $(3) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+    code=$$?; \
+    last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
+    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+    printf '%-5s %-22s %4ss  %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
+      "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+  done; \
+  exit $$failed; }
+endef
+
+# Every run of design.json
 .PHONY: bench
 bench: $(SIM_DIR)/mapcache.f
-	@python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]' | \
-	{ failed=0; \
-	  while read -r args; do \
-	    name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
-	    log=$(SIM_DIR)/poppy.$$name.log; \
-	    start=$$(date +%s); \
-	    $(POPPY) sim -f $(SIM_DIR)/mapcache.f $(SIM_FLAGS) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	    code=$$?; \
-	    last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
-	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	    printf '%-5s %-22s %4ss  %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
-	      "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
-	  done; \
-	  exit $$failed; }
+	@python3 -c 'import json; [print(r) for r in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' | \
+	$(call sim_runs,$(SIM_DIR)/mapcache.f,$(SIM_DIR),)
+
+# ----------------------------------------------------------------------------
+# Runs on a gate-level netlist with the kit's cell models: $(1) netlist,
+# $(2) runs separated by ';', $(3) plusargs added to each run, $(4) folder.
+# Paths and timing checks are off, and the bench holds scan_en low.
+# ----------------------------------------------------------------------------
+
+define sim_netlist_runs
+test -s "$(1)" || { echo "no netlist at '$(1)'"; exit 1; }; \
+mkdir -p $(4); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(abspath $(1)) $(SIM_BENCH_FILES) > $(4)/mapcache.f; \
+echo "$(2)" | tr ';' '\n' | sed -e '/^ *$$/d' -e 's/$$/ $(3)/' | \
+$(call sim_runs,$(4)/mapcache.f,$(4),-nospecify)
+endef
+
+# The A1 run's case 1 with the other revision's expectations must fail with
+# its own verdict line.
+define sim_netlist_fails
+test -s "$(1)" || { echo "no netlist at '$(1)'"; exit 1; }; \
+mkdir -p $(3); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(abspath $(1)) $(SIM_BENCH_FILES) > $(3)/mapcache.f; \
+log=$(3)/poppy.bad.log; \
+$(POPPY) sim -f $(3)/mapcache.f $(SIM_FLAGS) -nospecify +test=a1 +cases=1 $(2) \
+  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+code=$$?; echo "simulator exit $$code, log $$log"; grep -E '^(CASE|BENCH)' $$log; \
+test $$code -eq 0 && grep -q '^CASE 1 FAIL case 1' $$log && grep -q '^BENCH FAIL' $$log
+endef
 
 # ----------------------------------------------------------------------------
 # The review run with the probe of the kept A1 quota flag, a second top that
