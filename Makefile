@@ -8,6 +8,7 @@ SIGNOFF      ?= signoff
 TOP          := mapcache
 NUM_CORES    ?= 8
 PYTHON_EXE   ?= python3
+DESIGN       ?= design.json
 
 export BUILD NUM_CORES
 
@@ -34,12 +35,22 @@ signoff-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
 	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench
 
-# The full sign-off rebuilds the routed layout first, and feeds the supply
-# where the SoC grid joins the straps of that layout.
-signoff: final power-sources
+# The full sign-off rebuilds both revisions first: A0's routed layout and
+# A1's, rewired from it. The supply is fed where the SoC grid joins the
+# straps, which A1 keeps. Each level is judged by the sign-off command and
+# by the own checks of its netlist and layout.
+A0_CHECKS := scan-shift reset-x spare-map kept-nets measure clock-report victim-loop cell-classes crossings
+A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor eco-count a1-victim-loop a1-bench-netlist
+
+signoff: final a1-final a1-synth power-sources
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift reset-x spare-map kept-nets measure clock-report victim-loop; do \
+	for check in $(A0_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/$(TOP)_a1.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(A1_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -96,6 +107,231 @@ victim-loop-bad:
 	VICTIM_MARGIN=13.4 $(VICTIM_RUN) > $(CHECKS_DIR)/victim_loop_bad.log 2>&1; \
 	    status=$$?; grep '^victim_loop' $(CHECKS_DIR)/victim_loop_bad.log; \
 	    test $$status -eq 1 && grep -q '^victim_loop: FAIL' $(CHECKS_DIR)/victim_loop_bad.log
+
+# ------------------------------------------------------------------
+# Cells added by each flow step, by class
+# ------------------------------------------------------------------
+
+CELL_RESULTS  ?= $(CHECK_RESULTS)
+CELL_DIR      ?= $(CHECKS_DIR)/cell_classes
+CELL_THREADS  ?= 2
+CELL_STAGES   := place cts grt route final
+CELL_DB_place ?= $(CELL_RESULTS)/3_place.odb
+CELL_DB_cts   ?= $(CELL_RESULTS)/4_cts.odb
+CELL_DB_grt   ?= $(CELL_RESULTS)/5_1_grt.odb
+CELL_DB_route ?= $(CELL_RESULTS)/5_2_route.odb
+CELL_DB_final ?= $(CELL_RESULTS)/6_final.odb
+CELL_RUN       = $(PNR_EXE) -exit -no_init -threads $(CELL_THREADS) scripts/cell_classes.tcl
+
+.PHONY: cell-classes cell-classes-bad
+
+# One run for each stage database, since a run reads only one, then the
+# comparison. A stage run that ends without its own line fails.
+cell-classes:
+	mkdir -p $(CELL_DIR)
+	rm -f $(CELL_DIR)/*.cells $(CELL_DIR)/*.tree $(CELL_DIR)/*.log $(CELL_DIR)/*.csv $(CELL_DIR)/*.txt
+	for item in $(foreach stage,$(CELL_STAGES),$(stage)=$(CELL_DB_$(stage))); do \
+	    stage=$${item%%=*}; log=$(CELL_DIR)/$$stage.log; tree=0; \
+	    if [ $$stage = final ]; then tree=1; fi; \
+	    CELL_DIR=$(CELL_DIR) CELL_STAGE=$$stage CELL_DB=$${item#*=} CELL_TREE=$$tree \
+	        $(CELL_RUN) > $$log 2>&1; \
+	    status=$$?; grep '^cell_classes' $$log || echo "cell_classes: FAIL $$stage: exit $$status without a verdict ($$log)"; \
+	    test $$status -eq 0 && grep -q "^cell_classes: $$stage " $$log || exit 1; \
+	done
+	CELL_DIR=$(CELL_DIR) CELL_SUMMARY=1 $(CELL_RUN) > $(CELL_DIR)/summary.log 2>&1; \
+	    status=$$?; grep -vE '^(generated-by|\[INFO ORD-0030)' $(CELL_DIR)/summary.log; \
+	    grep -q '^cell_classes: ' $(CELL_DIR)/summary.log || echo "cell_classes: FAIL summary: exit $$status without a verdict"; \
+	    test $$status -eq 0 && tail -n 1 $(CELL_DIR)/summary.log | grep -q '^cell_classes: PASS'
+
+# A missing tree database, and the final database given as the placed
+# one, must each fail on the check's own line.
+cell-classes-bad:
+	mkdir -p $(CELL_DIR)/bad
+	! $(MAKE) --no-print-directory cell-classes CELL_DIR=$(CELL_DIR)/bad/missing \
+	    CELL_DB_cts=$(CELL_DIR)/bad/missing/4_cts.odb > $(CELL_DIR)/bad/missing.log 2>&1
+	grep '^cell_classes' $(CELL_DIR)/bad/missing.log
+	grep -qx 'cell_classes: FAIL cts: no database $(CELL_DIR)/bad/missing/4_cts.odb' $(CELL_DIR)/bad/missing.log
+	! $(MAKE) --no-print-directory cell-classes CELL_DIR=$(CELL_DIR)/bad/swapped \
+	    CELL_DB_place=$(CELL_DB_final) > $(CELL_DIR)/bad/swapped.log 2>&1
+	grep '^cell_classes' $(CELL_DIR)/bad/swapped.log
+	grep -qx 'cell_classes: FAIL place: clk has a clock tree in $(CELL_DB_final), which is not a placed database' \
+	    $(CELL_DIR)/bad/swapped.log
+
+# ------------------------------------------------------------------
+# Nets across the entry row, by group and routing layer
+# ------------------------------------------------------------------
+
+CROSSINGS_DEF ?= $(FINAL_DEF)
+CROSSINGS_GRT ?= $(dir $(CROSSINGS_DEF))results/sky130hd/$(TOP)/base/5_1_grt.odb
+CROSSINGS_DIR := $(CHECKS_DIR)/crossings
+
+.PHONY: crossings crossings-bad
+
+# The global routing database is read by the router, since only it reads
+# its own databases.
+crossings:
+	mkdir -p $(CROSSINGS_DIR)
+	$(LAYOUT_PYTHON) scripts/row_crossings.py --def $(CROSSINGS_DEF) --out $(CROSSINGS_DIR) \
+	    --grt-odb $(CROSSINGS_GRT) --router $(PNR_EXE) --threads 2 > $(CROSSINGS_DIR)/row_crossings.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(CROSSINGS_DIR)/row_crossings.log; \
+	    test $$status -eq 0 && grep -q '^row_crossings: done' $(CROSSINGS_DIR)/row_crossings.log
+
+# A layout whose entry macros are removed must fail for want of the row.
+crossings-bad:
+	mkdir -p $(CROSSINGS_DIR)/bad
+	$(LAYOUT_PYTHON) scripts/row_crossings.py --def tests/cases/crossings_bad.def --out $(CROSSINGS_DIR)/bad \
+	    > $(CROSSINGS_DIR)/bad/row_crossings.log 2>&1; \
+	    status=$$?; grep '^row_crossings' $(CROSSINGS_DIR)/bad/row_crossings.log; \
+	    test $$status -eq 1 && grep -q '^row_crossings: entry row not found' $(CROSSINGS_DIR)/bad/row_crossings.log
+
+# ------------------------------------------------------------------
+# A1 respin: the patched copy of the frozen RTL
+# ------------------------------------------------------------------
+
+A1_DESIGN    := design_a1.json
+A1_RTL_DIR   := build/a1/rtl
+A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
+A0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+A1_MAKE       = $(MAKE) --no-print-directory BUILD=build/a1 DESIGN=$(A1_DESIGN)
+
+.PHONY: a1-rtl a1-synth a1-bench
+
+a1-rtl: $(A1_RTL_DIR)/patched
+
+# The copy is made again whenever the content of the patch or of the frozen
+# RTL changes.
+build/a1/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum eco/mapcache_a1.patch $(A0_RTL_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(A1_RTL_DIR)/patched: build/a1/inputs.sha256
+	rm -rf $(A1_RTL_DIR)
+	mkdir -p $(A1_RTL_DIR)
+	cp $(A0_RTL_FILES) $(A1_RTL_DIR)/
+	patch -p1 -d $(dir $(A1_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_a1.patch
+	touch $@
+
+$(A1_RTL_FILES): $(A1_RTL_DIR)/patched
+
+a1-synth: a1-rtl
+	$(A1_MAKE) synth
+
+a1-bench: a1-rtl
+	$(A1_MAKE) bench
+
+# Chosen bench runs on a gate-level netlist, such as the routed A0 netlist,
+# or an A1 netlist with NETLIST_REV=+rev=a1. The -bad target runs the A1
+# run's case 1 with the other revision's expectations, which must fail.
+NETLIST        ?=
+NETLIST_REV    ?=
+NETLIST_RUNS   ?= +test=basic;+test=a1
+NETLIST_DIR    ?= $(BUILD)/bench-netlist
+NETLIST_BAD    := $(if $(filter +rev=a1,$(NETLIST_REV)),+rev=a0,+rev=a1)
+
+.PHONY: bench-netlist bench-netlist-bad
+
+bench-netlist:
+	@$(call sim_netlist_runs,$(NETLIST),$(NETLIST_RUNS),$(NETLIST_REV),$(NETLIST_DIR))
+
+bench-netlist-bad:
+	@$(call sim_netlist_fails,$(NETLIST),$(NETLIST_BAD),$(NETLIST_DIR)/bad)
+
+# ------------------------------------------------------------------
+# A1 respin: the own checks on A1's netlist and sign-off extraction
+# ------------------------------------------------------------------
+
+A1_NETLIST    = $(LAYOUT_DIR)/results/sky130hd/mapcache/a1/6_final.v
+A1_CHECK_VARS = CHECK_NETLIST=$(A1_NETLIST) CHECKS_DIR=$(BUILD)/checks-a1
+
+.PHONY: a1-scan-shift a1-reset-x a1-kept-nets a1-victim-loop a1-bench-netlist
+
+a1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(A1_CHECK_VARS)
+
+a1-reset-x: a1-rtl
+	$(MAKE) --no-print-directory reset-x $(A1_CHECK_VARS) DESIGN=$(A1_DESIGN)
+
+a1-kept-nets:
+	$(MAKE) --no-print-directory kept-nets $(A1_CHECK_VARS)
+
+a1-victim-loop:
+	$(MAKE) --no-print-directory victim-loop CHECKS_DIR=$(BUILD)/checks-a1 \
+	    VICTIM_ODB=$(BUILD)/signoff/$(TOP)_a1/layout/final.odb \
+	    VICTIM_SPEF=$(BUILD)/signoff/$(TOP)_a1/parasitics/ss_100C_1v60.spef
+
+a1-bench-netlist:
+	$(MAKE) --no-print-directory bench-netlist NETLIST=$(A1_NETLIST) NETLIST_REV=+rev=a1 \
+	    NETLIST_DIR=$(BUILD)/checks-a1/bench-netlist
+
+# ------------------------------------------------------------------
+# A1 respin: base layers XOR against A0
+# ------------------------------------------------------------------
+
+XOR_A0      ?= $(BUILD)/layout/mapcache.gds
+XOR_A1      ?= $(BUILD)/layout/mapcache_a1.gds
+XOR_DIR     := $(CHECKS_DIR)/xor
+XOR_THREADS ?= 4
+XOR_TIMEOUT ?= 30m
+XOR_RUN      = timeout $(XOR_TIMEOUT) $(PYTHON_EXE) scripts/gds_xor.py --threads $(XOR_THREADS)
+
+.PHONY: xor xor-bad
+
+# A run that ends without its own verdict line, such as a time-out, fails.
+xor:
+	mkdir -p $(XOR_DIR)
+	$(XOR_RUN) --a0 $(XOR_A0) --a1 $(XOR_A1) --out $(XOR_DIR) > $(XOR_DIR)/gds_xor.log 2>&1; \
+	    status=$$?; cat $(XOR_DIR)/gds_xor.log; \
+	    grep -q '^gds_xor: ' $(XOR_DIR)/gds_xor.log || echo "gds_xor: FAIL exit $$status without a verdict"; \
+	    test $$status -eq 0 && tail -n 1 $(XOR_DIR)/gds_xor.log | grep -q '^gds_xor: PASS'
+
+# A copy of A0 with one logic cell moved by a site must fail on every base layer.
+xor-bad:
+	mkdir -p $(XOR_DIR)/bad
+	$(PYTHON_EXE) scripts/gds_move_cell.py --gds $(XOR_A0) --out $(XOR_DIR)/bad/mapcache_moved.gds --dx 0.46
+	$(XOR_RUN) --a0 $(XOR_A0) --a1 $(XOR_DIR)/bad/mapcache_moved.gds --out $(XOR_DIR)/bad \
+	    > $(XOR_DIR)/bad/gds_xor.log 2>&1; \
+	    status=$$?; cat $(XOR_DIR)/bad/gds_xor.log; \
+	    test $$status -eq 1 && tail -n 1 $(XOR_DIR)/bad/gds_xor.log \
+	        | grep -qx 'gds_xor: FAIL 4 of 4 layers differ: diff poly licon1 li1'
+
+# ------------------------------------------------------------------
+# A1 respin: spare cells and tie-offs of each change
+# ------------------------------------------------------------------
+
+ECO_A0_NETLIST ?= $(BUILD)/layout/mapcache_final.v
+ECO_A1_NETLIST ?= $(BUILD)/layout/mapcache_a1_final.v
+ECO_DIR        := $(CHECKS_DIR)/eco_count
+ECO_RUN         = $(PYTHON_EXE) scripts/eco_count.py $(KEPT_LIBERTY)
+
+.PHONY: eco-count eco-count-bad
+
+eco-count:
+	mkdir -p $(ECO_DIR)
+	$(ECO_RUN) --a0 $(ECO_A0_NETLIST) --a1 $(ECO_A1_NETLIST) --out $(ECO_DIR) > $(ECO_DIR)/eco_count.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|eco_count)' $(ECO_DIR)/eco_count.log \
+	        || echo "eco_count: FAIL exit $$status without a verdict"; \
+	    test $$status -eq 0 && tail -n 1 $(ECO_DIR)/eco_count.log | grep -q '^eco_count: PASS'
+
+# Copies of A1 with one more free and2 spare wired to way_valid[0], and with
+# one spare resized, must each fail on the check's own line.
+eco-count-bad:
+	mkdir -p $(ECO_DIR)/bad
+	sed -E '0,/^( sky130_fd_sc_hd__and2_1 spare_[0-9v]+_[0-9]+_[0-9]+ \(\.A\()spare_[0-9v]+_[0-9]+_tie\)/s//\1\\u_victim.way_valid[0] )/' \
+	    $(ECO_A1_NETLIST) > $(ECO_DIR)/bad/extra_spare.v
+	! cmp -s $(ECO_A1_NETLIST) $(ECO_DIR)/bad/extra_spare.v
+	$(ECO_RUN) --a0 $(ECO_A0_NETLIST) --a1 $(ECO_DIR)/bad/extra_spare.v --out $(ECO_DIR)/bad/extra_spare \
+	    > $(ECO_DIR)/bad/extra_spare.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|eco_count)' $(ECO_DIR)/bad/extra_spare.log; \
+	    test $$status -eq 1 && grep -qx 'FAIL  change 1 spares  and2 9 (specification 8)' $(ECO_DIR)/bad/extra_spare.log
+	sed -E '0,/^ sky130_fd_sc_hd__and2_1 (spare_)/s// sky130_fd_sc_hd__and2_2 \1/' \
+	    $(ECO_A1_NETLIST) > $(ECO_DIR)/bad/resized.v
+	! cmp -s $(ECO_A1_NETLIST) $(ECO_DIR)/bad/resized.v
+	$(ECO_RUN) --a0 $(ECO_A0_NETLIST) --a1 $(ECO_DIR)/bad/resized.v --out $(ECO_DIR)/bad/resized \
+	    > $(ECO_DIR)/bad/resized.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|eco_count)' $(ECO_DIR)/bad/resized.log; \
+	    test $$status -eq 1 && grep -qE '^FAIL  cells +master of spare_[0-9v_]+ differs: A0 sky130_fd_sc_hd__and2_1, A1 sky130_fd_sc_hd__and2_2$$' \
+	        $(ECO_DIR)/bad/resized.log
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout
