@@ -35,8 +35,8 @@
       "+test=forward",
       "+test=install",
       "+test=passthru",
-      "+test=quota",
-      "+test=replay",
+      "+test=quota,a1",
+      "+test=replay,review3",
       "+test=errors",
       "+test=invalidate",
       "+test=events,review2",

@@ -754,6 +754,10 @@ module mapcache_tb;
   task automatic do_reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
     bit [31:0] data;
     u_axil.read(address, data);
+    if (address == REG_EVENT) begin
+      expected[EVENT_QUOTA_EVICT] = model.quota_evict_event;
+      mask &= ~model.event_unknown();
+    end
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
   endtask
@@ -1126,7 +1130,7 @@ module mapcache_tb;
         end
         default: begin
           reg_read(REG_EVENT, value);
-          if (value != 0)
+          if ((value & ~model.event_unknown()) != 32'(model.quota_evict_event) << EVENT_QUOTA_EVICT)
             fail($sformatf("EVENT reads %h with no error injected", value));
         end
       endcase
@@ -2893,6 +2897,8 @@ module mapcache_tb;
 
   `include "mc_tb_protocol.svh"
   `include "mc_tb_review2.svh"
+  `include "mc_tb_review3.svh"
+  `include "mc_tb_a1.svh"
 
   // ==========================================================================
   // Run selection and verdict
@@ -2932,11 +2938,18 @@ module mapcache_tb;
     trace        = $test$plusargs("trace");
     u_dram.trace = trace;
     model  = new();
+    if (!$value$plusargs("rev=%s", revision_name))
+      revision_name = "a0";
+    revision_a1  = revision_name == "a1";
+    model.rev_a1 = revision_a1;
+    if (revision_name != "a0" && revision_name != "a1")
+      fail($sformatf("unknown revision %s", revision_name));
     random = new(64'(seed) ^ 64'h51ED_2701);
     u_dram.random     = new(64'(seed) ^ 64'hD7A3);
     u_axil.random     = new(64'(seed) ^ 64'hA1C3);
     u_passthru.random = new(64'(seed) ^ 64'h9A55);
     $display("RUN: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("RUN: revision %s", revision_name);
     begin
       int first;
       first = 0;
@@ -2965,6 +2978,8 @@ module mapcache_tb;
         "reset":      run_reset();
         "flush":      run_flush();
         "review2":    run_review2();
+        "review3":    run_review3();
+        "a1":         run_a1();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
     end

@@ -195,6 +195,14 @@ package mc_ref_model_pkg;
     int        miss_responses;
     int        range_responses;
 
+    // Revision. In A1 a miss of functions 1 to 15 never replaces a valid
+    // line of function 0, and EVENT.QUOTA_EVICT is set by installs.
+    bit        rev_a1;
+    bit        firmware_rule = 1'b1;
+    int        firmware_sets [$];
+    bit        quota_evict_event;
+    bit        quota_evict_known;
+
     function new();
       reset_registers();
       reset_cache();
@@ -236,6 +244,9 @@ package mc_ref_model_pkg;
       valid_count_known = 1'b1;
       shadow_writebacks = 0;
       shadow_evictions  = 0;
+      quota_evict_event = 1'b0;
+      quota_evict_known = 1'b1;
+      firmware_sets.delete();
       hit_responses     = 0;
       miss_responses    = 0;
       range_responses   = 0;
@@ -255,11 +266,18 @@ package mc_ref_model_pkg;
           invalidate(int'(data[7:4]));
         if (data[CTRL_EVICT])
           evict(int'(data[7:4]), int'(data[14:8]));
+      end else if (address == REG_EVENT) begin
+        if (data[EVENT_QUOTA_EVICT])
+          quota_evict_event = 1'b0;
       end else if (address >= 12'h100 && address < 12'h200) begin
         f = int'(address[7:4]);
         case (address[3:0])
           4'h0: function_enable[f] = data[0];
-          4'h4: quota[f]           = data[10:0];
+          4'h4: begin
+            quota[f] = data[10:0];
+            if (rev_a1 && !shadow_exact && data[10:0] < 11'd1024)
+              quota_evict_known = 1'b0;
+          end
           4'h8: table_base[f]      = data[27:0];
           4'hC: lpn_limit[f]       = data;
           default: ;
@@ -328,6 +346,11 @@ package mc_ref_model_pkg;
         return outcome;
       end
 
+      // A miss that the shadow does not follow may set QUOTA_EVICT when its
+      // function's quota is below the cache size.
+      if (rev_a1 && !shadow_exact && quota[f] < 11'd1024)
+        quota_evict_known = 1'b0;
+
       line = current_line(f, request.lpn);
       outcome.ppa = request.lpn[0] ? line[63:32] : line[31:0];
       if (request.update) begin
@@ -393,21 +416,26 @@ package mc_ref_model_pkg;
       return best;
     endfunction
 
+    // -1 when no way is eligible, which happens only in A1
     function int choose_victim(int s, bit [3:0] f);
       bit [7:0] over;
       bit [7:0] own;
+      bit [7:0] eligible;
       for (int w = 0; w < WAYS; w++)
         if (!way_valid[s][w])
           return w;
       for (int w = 0; w < WAYS; w++) begin
-        over[w] = occupancy[way_owner[s][w]] > int'(quota[way_owner[s][w]]);
-        own[w]  = way_owner[s][w] == f;
+        eligible[w] = !(rev_a1 && f != 4'd0 && way_owner[s][w] == 4'd0);
+        over[w]     = eligible[w] && occupancy[way_owner[s][w]] > int'(quota[way_owner[s][w]]);
+        own[w]      = eligible[w] && way_owner[s][w] == f;
       end
+      if (eligible == 0)
+        return -1;
       if (over != 0)
         return oldest_of(s, over);
       if (own != 0)
         return oldest_of(s, own);
-      return oldest_of(s, 8'hFF);
+      return oldest_of(s, eligible);
     endfunction
 
     function int find_way(bit [3:0] f, bit [31:0] lpn);
@@ -431,7 +459,20 @@ package mc_ref_model_pkg;
         return 1'b1;
       end
 
+      // A miss that waits for a way in A1 is followed only when the bench
+      // plays the firmware rule, which evicts function 0 from the set.
       w = choose_victim(s, f);
+      if (w < 0 && !firmware_rule) begin
+        shadow_exact = 1'b0;
+        return 1'b0;
+      end
+      if (w < 0) begin
+        evict(0, s);
+        firmware_sets.push_back(s);
+        w = choose_victim(s, f);
+      end
+      if (rev_a1 && way_valid[s][w] && way_owner[s][w] != f && occupancy[f] >= int'(quota[f]))
+        quota_evict_event = 1'b1;
       if (way_valid[s][w]) begin
         occupancy[way_owner[s][w]]--;
         shadow_evictions++;
@@ -504,6 +545,11 @@ package mc_ref_model_pkg;
     // ------------------------------------------------------------------------
     // Figures for the end-of-run checks
     // ------------------------------------------------------------------------
+
+    // EVENT bits whose value the model cannot tell
+    function bit [31:0] event_unknown();
+      return rev_a1 && !quota_evict_known ? 32'h1 << EVENT_QUOTA_EVICT : 32'h0;
+    endfunction
 
     // Valid lines in the cache, or -1 where the model does not know them.
     // Without an invalidation a set holds min(8, lines installed in it),

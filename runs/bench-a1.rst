@@ -1,0 +1,178 @@
+==============================================================
+bench-a1 : A1 testbench on the A0 and A1 RTL and the A0 netlist
+==============================================================
+
+1 Bench
+=======
+
+The bench learns its revision from the plusarg ``+rev=a1``; without it the
+design under test is taken to be A0. The revision sets the reference model,
+whose victim choice then masks function 0's valid lines from misses of
+functions 1 to 15 (Map Cache Specification, section 11.3) and whose shadow
+sets EVENT.QUOTA_EVICT at each install that replaces another function's line
+for a requester that was at quota at victim choice (section 11.4). Where the
+shadow does not follow the cache, the bench no longer compares QUOTA_EVICT in
+A1. A0 behaviour of the model is unchanged.
+
+In A1 a miss of a virtual function waits forever in a set that function 0
+fills, unless firmware evicts function 0 there (section 11.3). Under the A0
+runs the bench therefore plays that firmware rule when ``+rev=a1`` is given.
+Once WAY_WAIT is set, it writes CTRL.EVICT for function 0 in the set of each
+request of functions 1 to 15 that has waited 1,200 cycles, where function 0
+has had at least eight lines, and then clears WAY_WAIT. The shadow drops the
+same lines, so a serial run stays exact. The A1 run turns the rule off and
+issues its own evictions.
+
+The A1 run (``+test=a1``, with ``+cases=`` for a subset) holds the cases of
+section 11.5. Each runs on both revisions and checks that revision's
+behaviour, as given in the table below.
+
+====  ===============================  ==========================================  ==============================
+Case  Section 11.5                     Checked in A1                               Checked in A0
+====  ===============================  ==========================================  ==============================
+1     Miss of function 3 to a set of   No response and one busy MSHR after         The oldest line of function 0
+      function 0 (DR-7)                1,060 cycles, hits on the miss's port and   is replaced at once, EVENT 0
+                                       the others within 7 cycles (old lines of
+                                       the set too), EVENT 0 at 960 cycles and
+                                       WAY_WAIT at 1,060, OCCUPANCY of function
+                                       0 kept; EVICT then lets it install. In a
+                                       set where function 0 is over quota, a
+                                       function 5 line is taken instead
+2     Misses on every MSHR, then EVICT  Eight misses hold every MSHR, function 0   16 misses answered without
+      (DR-16)                          hits on all four ports within 7 cycles,     an eviction, 16 installs
+                                       eight more misses park and stop every       over valid lines
+                                       port, WAY_WAIT; EVICT of function 0 lets
+                                       all 16 complete with function 0 enabled,
+                                       each dirty line of function 0 written
+                                       once with its newest PPA
+3     Function 0 misses in such a set  Its own oldest line is replaced, also       The same, and the miss of
+                                       beside a waiting miss of function 3,        function 3 is answered
+                                       which keeps waiting
+4     Below quota, one line short      QUOTA_EVICT 0, AT_QUOTA set after           The same
+5     At quota                         QUOTA_EVICT 0 while the fill is held, 1     QUOTA_EVICT 0 throughout
+                                       after the install over a function 5
+                                       line, 0 after own and invalid victims
+6     At quota, read error             Only READ_ERROR; the same line read again   Only READ_ERROR, then 0
+                                       sets QUOTA_EVICT
+7     Victim dropped by invalidation   QUOTA_EVICT 0, EVICT_COUNT unchanged        The same
+8     Clear against set                QUOTA_EVICT reads 1 exactly when the        QUOTA_EVICT never reads 1
+                                       install's stage C is in the clear's
+                                       cycle or later, swept over -2 to +2
+====  ===============================  ==========================================  ==============================
+
+The sign-off bench allows twelve runs, and design.json already has twelve,
+so the A1 run follows the quota run in the entry ``+test=quota,a1``.
+design_a1.json lists every entry of design.json with ``+rev=a1`` added. The
+target ``bench-netlist`` runs chosen entries (``NETLIST_RUNS``, by default
+basic and the A1 run) on a netlist given as ``NETLIST``, with
+``NETLIST_REV=+rev=a1`` for an A1 netlist.
+
+2 Runs
+======
+
+The RTL runs were made with ``make bench`` and ``make a1-bench``, the netlist
+runs with ``make bench-netlist`` on the routed A0 netlist and every entry of
+design.json. Times are wall-clock seconds on the simulator, including its
+build. Their results are given in the table below.
+
+==========================  ===========  ===========  ====================
+Entry                       A0 RTL       A1 RTL       A0 routed netlist
+==========================  ===========  ===========  ====================
+workload                    PASS 2 s     PASS 3 s     PASS 4 s
+basic                       PASS 1 s     PASS 1 s     PASS 2 s
+forward                     PASS 1 s     PASS 1 s     PASS 3 s
+install                     PASS 2 s     PASS 2 s     PASS 2 s
+passthru                    PASS 0 s     PASS 0 s     PASS 2 s
+quota,a1                    PASS 3 s     PASS 3 s     PASS 7 s
+replay,review3              PASS 1 s     PASS 1 s     PASS 4 s
+errors                      PASS 2 s     PASS 1 s     PASS 3 s
+invalidate                  PASS 1 s     PASS 1 s     PASS 4 s
+events,review2              PASS 4 s     FAIL 3 s     PASS 15 s
+reset                       PASS 1 s     PASS 2 s     PASS 5 s
+flush                       PASS 2 s     FAIL 2 s     PASS 5 s
+==========================  ===========  ===========  ====================
+
+Every entry keeps its FIGURE lines on both revisions (hit latency 5 cycles,
+hit throughput 100.00%, pass-through latency 2 cycles). The A1 run alone
+takes about 22,500 clk cycles, and all eight cases pass on the A0 RTL, the
+A1 RTL and the A0 netlist. The sign-off command's bench check
+(``--only lock,design,bench``) passes with design.json, 12 runs in 6.6 s of
+simulation. The A1 sign-off configuration, which reads design_a1.json,
+gives the A1 column again in its bench check, with the same two entries
+failing.
+
+3 Failures on the A1 RTL
+========================
+
+Two entries fail on the A1 RTL. Both failures come from checks that state
+A0's victim choice, where a virtual function's miss replaces a line of
+function 0, which change 1 forbids. The patched RTL behaves as the
+specification says in each of them.
+
+* Review case 4 fills set 70 with function 0 and expects the misses of
+  function 3 to take the flushed ways when the write responses arrive, within
+  400 cycles. In A1 those ways still hold function 0's lines, so the misses
+  wait until the firmware rule's eviction, whose steps come only after the
+  flush walk's (section 9), past the 400 cycles::
+
+      ERROR: 925340000 cycle 69397: case 4: the miss of port 0 waiting for a way was not answered after the write responses freed ways of its set
+
+* Review case 7 expects six misses of function 3 to hold six of function 0's
+  lines as victims in set 70, leaving its OCCUPANCY at 2::
+
+      ERROR: 1024158000 cycle 76809: case 7: OCCUPANCY of function 0 with six of its lines held as victims: register 200 reads 00000008, expected 00000002 (mask ffffffff)
+
+* The flush run's pending-flush test fills set 20 with function 0 and
+  expects a line of function 8 there to be evicted by a later install. In A1
+  function 8's miss waits until the eviction of function 0, after which the
+  install finds an invalid way, so the line is written only once and stays
+  dirty in the cache::
+
+      ERROR: 287134000 cycle 21534: flush_pending: 1 writes of the line, expected the flush and the eviction
+
+These checks are left as they are and listed as misses of the A1 bench. They
+need an A1 branch in the review and protocol tests, which this change does
+not touch.
+
+4 Checks seen to fail
+=====================
+
+The A1 run was run against the other revision's RTL, and against copies of
+the patched RTL with one fault each. Each fault is caught by the case meant
+for it, as the table below shows.
+
+=====================================================  ==============================
+Input                                                  Failing cases
+=====================================================  ==============================
+A0 RTL with ``+rev=a1``                                1, 2, 3, 5, 6, 8
+A1 RTL without ``+rev``                                1, 2, 3, 5, 6, 8
+QUOTA_EVICT set without a valid victim                 7
+QUOTA_EVICT from the at-quota flag at the install      4, 5, 6, 7
+QUOTA_EVICT also at a read-error completion            6
+Clear wins over a set in the same cycle                8
+Change 1 masking invalid ways too                      1, 2, 3 (hang)
+=====================================================  ==============================
+
+``make bench-netlist-bad`` runs case 1 with the other revision's
+expectations and passes only when it fails on its own line; on the A0
+netlist::
+
+    CASE 1 FAIL case 1, after 1,024 cycles of waiting: EVENT reads 00000000, expected 00000004 (a1)
+
+5 Open items
+============
+
+* The A1 netlist has not been run. It runs as
+  ``make bench-netlist NETLIST=... NETLIST_REV=+rev=a1``.
+* Review cases 4 and 7 and the pending-flush test fail on the A1 RTL, as
+  given in section 3.
+* design.json holds the sign-off limit of twelve runs, so a further test
+  must join an existing entry. design_a1.json copies the entries by hand
+  and must follow any change of design.json.
+* In A1, case 2 found that a waiting miss retried during the eviction walk
+  can take a line of its own function installed just before (rule 3 of
+  section 5.1). In the run, 11 of the 16 installs replaced a line of
+  function 3, three more than with every dropped way taken first, and three
+  ways stayed invalid. This agrees with the specification, so the case
+  checks only that the installs over valid lines and the lines left add up
+  to 16.
