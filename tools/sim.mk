@@ -98,3 +98,35 @@ bench-kept: $(SIM_DIR)/mapcache.f
 	code=$$?; grep -E '^(CASE|CHECK: case 6)' $$log; \
 	last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
 	test $$code -eq 0 && test "$$last" = "BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# The replay run with the probe of the replay entries, which reaches inside
+# the design and so stays out of the sign-off bench. The -bad target runs it
+# on a copy of the RTL whose replay entry 1 is clocked on the inverted clock
+# (survivor 5 of the mutant draw) and passes only when the probe fails.
+# ----------------------------------------------------------------------------
+
+PROBE_DIR := $(SIM_DIR)/probe
+
+define sim_probe
+mkdir -p $(2); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(1) $(SIM_BENCH_FILES) > $(2)/mapcache.f; \
+log=$(2)/poppy.probe.log; \
+$(POPPY) sim -f $(2)/mapcache.f $(SIM_FLAGS) -DMC_TB_ENTRY_PROBE +test=replay,review3 \
+  +entry_probe_required +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+code=$$?; echo "simulator exit $$code, log $$log"; grep -E 'probe|replay entry' $$log | head -5; \
+last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1)
+endef
+
+.PHONY: bench-probe bench-probe-bad
+bench-probe:
+	@$(call sim_probe,$(SIM_DESIGN_FILES),$(PROBE_DIR)); \
+	test $$code -eq 0 && test "$$last" = "BENCH PASS"
+
+bench-probe-bad:
+	@rm -rf $(PROBE_DIR)/bad && mkdir -p $(PROBE_DIR)/bad/rtl && cp $(SIM_DESIGN_FILES) $(PROBE_DIR)/bad/rtl/; \
+	sed -i 's/^\(      \.clk       \)(clk),$$/\1(e == 1 ? ~clk : clk),/' $(PROBE_DIR)/bad/rtl/mc_port.sv; \
+	grep -q 'e == 1 ? ~clk : clk' $(PROBE_DIR)/bad/rtl/mc_port.sv || { echo "mutation not applied"; exit 1; }; \
+	$(call sim_probe,$(addprefix $(PROBE_DIR)/bad/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(PROBE_DIR)/bad); \
+	test "$$last" != "BENCH PASS" && grep -q 'replay entry 1 of port 0 changed in the low half' $$log
