@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 bench-a1 : A1 testbench on the A0 and A1 RTL and the A0 netlist
-==============================================================
+===============================================================
 
 1 Bench
 =======
@@ -38,7 +38,7 @@ Case  Section 11.5                     Checked in A1                            
                                        0 kept; EVICT then lets it install. In a
                                        set where function 0 is over quota, a
                                        function 5 line is taken instead
-2     Misses on every MSHR, then EVICT  Eight misses hold every MSHR, function 0   16 misses answered without
+2     Misses on every MSHR, EVICT       Eight misses hold every MSHR, function 0   16 misses answered without
       (DR-16)                          hits on all four ports within 7 cycles,     an eviction, 16 installs
                                        eight more misses park and stop every       over valid lines
                                        port, WAY_WAIT; EVICT of function 0 lets
@@ -176,3 +176,112 @@ netlist::
   ways stayed invalid. This agrees with the specification, so the case
   checks only that the installs over valid lines and the lines left add up
   to 16.
+
+6 A1 branches of the review and flush checks
+============================================
+
+The three checks of section 3 now take their expectation from the bench's
+revision. The A0 branch of each is unchanged. Each A1 branch is derived
+from sections 5, 9 and 11.3 of the Map Cache Specification and is given in
+the table below.
+
+==================  ======================================  ===========================================
+Check               Stimulus in A1                          Expected in A1
+==================  ======================================  ===========================================
+Review case 4       As in A0: set 70 filled by function 0,  The four held misses get no way either, so
+                    four flush writebacks and four fills    OCCUPANCY of function 0 stays 12. After the
+                    of function 3 held, four waiting        write responses, the fills and the end of
+                    misses, a fifth parked                  the flush, plus at least 400 cycles, none
+                                                            of the eight misses is answered, MSHR_BUSY
+                                                            is 8 and OCCUPANCY of function 0 is 12.
+                                                            The case then writes EVICT of function 0
+                                                            in set 70. The eight misses are answered
+                                                            within 1,500 cycles each and the parked
+                                                            one after them, function 0 stays enabled
+                                                            and its OCCUPANCY falls to 4
+Review case 7       The six misses that hold ways 2 to 7    OCCUPANCY of function 0 is 8 with its six
+(eviction beside    are function 0's own, the two waiting   lines held by its own misses, 6 after the
+waiting misses)     misses are function 3's as in A0        eviction and after the installs, function 3
+                                                            holds 2. The other checks are A0's: the
+                                                            eviction leaves the held ways, the waiting
+                                                            misses wait for the flush write responses,
+                                                            line 1 is written once after its flush
+                                                            write, six installs replace a valid line
+Pending flush       Function 0 is evicted from set 20 and   As in A0: one write of X before the held B
+(flush run)         then takes seven ways, so X takes the   response, two in all, DRAM matches the model
+                    eighth
+==================  ======================================  ===========================================
+
+Case 4 keeps A0's stimulus and checks the A1 rule itself, because its set is
+the case of section 11.3: a set that function 0 fills, where the misses of
+function 3 must wait whatever write responses or fills arrive, and the
+eviction command is the only release. The case turns the bench's firmware
+rule off and writes the eviction itself, so the wait is not cut short at
+1,200 cycles. Case 7 and the pending flush test other rules (an eviction
+leaves lines held as victims, and a second writeback waits for the first
+one's response). In A1 no miss of another function can hold a line of
+function 0 as its victim, so case 7 uses function 0's own misses. In the
+flush run, X of function 8 could not enter a set that function 0 fills, so
+function 0 is given seven ways. A set left to earlier traffic could still
+hold old lines of function 0, which is why it is evicted first. The A1
+branches of case 7 and the pending flush hold on both revisions, so the A1
+victim rule is checked among them by case 4 alone.
+
+The RTL runs were made with ``make bench`` and ``make a1-bench``. Times are
+wall-clock seconds on the simulator, including its build. Their results are
+given in the table below.
+
+==========================  ===========  ===========
+Entry                       A0 RTL       A1 RTL
+==========================  ===========  ===========
+workload                    PASS 2 s     PASS 2 s
+basic                       PASS 1 s     PASS 1 s
+forward                     PASS 1 s     PASS 1 s
+install                     PASS 2 s     PASS 1 s
+passthru                    PASS 0 s     PASS 1 s
+quota,a1                    PASS 3 s     PASS 1 s
+replay,review3              PASS 1 s     PASS 1 s
+errors                      PASS 1 s     PASS 1 s
+invalidate                  PASS 1 s     PASS 1 s
+events,review2              PASS 3 s     PASS 2 s
+reset                       PASS 1 s     PASS 1 s
+flush                       PASS 1 s     PASS 2 s
+==========================  ===========  ===========
+
+The sign-off bench check (``--only lock,design,bench``) runs the same entries
+in Verilator. Its results are given in the table below.
+
+==========================  ===========  ============  ====================
+Configuration               Runs         Bench check   Simulation
+==========================  ===========  ============  ====================
+mapcache (design.json)      12 of 12     PASS 53.9 s   7.0 s
+mapcache_a1 (A1 entries)    12 of 12     PASS 63.3 s   7.8 s
+==========================  ===========  ============  ====================
+
+The new branches were also run against inputs they must reject. The A1
+branches were given the A0 RTL with ``+rev=a1``, and copies of the A1 RTL
+with one fault each. The results are given in the table below.
+
+=====================================================  ================================
+Input                                                  Result
+=====================================================  ================================
+A0 RTL with ``+rev=a1``                                case 4 fails, case 7 and the
+                                                       pending flush pass
+A1 RTL without ``+rev``                                cases 4 and 7 fail as in
+                                                       section 3, the flush run hangs
+                                                       before the pending flush
+Eviction drops lines held as victims                   case 7 fails
+Writeback sent before the older write of its line      pending flush fails
+has its response
+=====================================================  ================================
+
+The first lines of the failing runs were::
+
+    ERROR: 22641000 cycle 1699: case 4: OCCUPANCY of function 0 with eight misses of function 3 in its set (a1): register 200 reads 00000008, expected 0000000c (mask ffffffff)
+    ERROR: 58030000 cycle 4353: case 7: OCCUPANCY of function 0 after the eviction: register 200 reads 00000000, expected 00000006 (mask ffffffff)
+    ERROR: 261080000 cycle 19580: flush_pending: 2 writes of one line left before the first one's B response
+
+These runs were made by hand and have no make target, so they are not
+repeated by ``make``. With this change, the failures of section 3 and the
+second open item of section 5 are closed. Case 6's stored quota flag is still
+checked only by ``make bench-kept``, which was not run.

@@ -32,6 +32,16 @@ step signoff-bench make signoff-bench
 # The review run with the probe of the kept A1 quota flag
 step bench-kept make bench-kept
 
+# The replay-entry probe, and its failure on survivor 5 of the mutant draw
+step bench-probe make bench-probe
+step bench-probe-bad make bench-probe-bad
+
+# The A1 bench on the patched RTL
+step a1-bench make a1-bench
+
+# The row-crossing count's own failure on a layout without the entry row
+step crossings-bad make crossings-bad
+
 # Layout through global placement, with its own checks
 step place make place
 

@@ -454,8 +454,19 @@
     line = make_lpn(0, set, random.range(0, 1));
     serial = 1'b0;
     configure(16'h0100);
-    for (int tag = 0; tag < 8; tag++)
-      void'(issue(tag % 4, 1'b0, 0, make_lpn(500 + tag, set, 0)));
+    if (!mapcache_tb.revision_a1) begin
+      for (int tag = 0; tag < 8; tag++)
+        void'(issue(tag % 4, 1'b0, 0, make_lpn(500 + tag, set, 0)));
+    end else begin
+      // In A1 the miss of function 8 would wait in a set that function 0
+      // fills (Map Cache Specification, section 11.3). Function 0 is
+      // evicted from the set first and then takes seven ways, so that X
+      // finds an invalid way or a line of another function.
+      reg_write(REG_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_EVICT) | (32'(set) << 8));
+      wait_status_clear(STATUS_EVICT_BUSY, "flush_pending: STATUS.EVICT_BUSY");
+      for (int tag = 0; tag < 7; tag++)
+        void'(issue(tag % 4, 1'b0, 0, make_lpn(500 + tag, set, 0)));
+    end
     wait_idle();
     access(1, 1'b1, 8, line, EXPECT_FILLED);
     reg_write(reg_quota(8), 32'h0);

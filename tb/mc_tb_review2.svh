@@ -368,18 +368,28 @@
   // limit, WAY_WAIT rises after 1,024 cycles, the waiting misses take the
   // flushed ways once the write responses arrive, and every request is
   // answered in the end.
+  //
+  // In A1 every line of the set belongs to function 0, so the first four
+  // misses get no way either and no function 0 line becomes a victim.
+  // Neither the write responses nor the returned fills then give function 3
+  // a way, until the eviction of function 0 in the set lets all eight
+  // install (Map Cache Specification, section 11.3).
   task automatic review_case4();
     int        set;
     bit [31:0] lpn;
     bit [31:0] held [$];
     bit [31:0] cached [4];
+    int        held_ids [$];
     int        waiting_ids [4];
     int        parked_id;
     int        hit_ids [$];
     longint    first_wait;
+    longint    released;
     bit [31:0] status;
     int        waited;
 
+    // the case writes its own eviction in A1
+    mapcache_tb.a1_firmware_on = 1'b0;
     review_restart(16'h0009, 1'b0);
     model.shadow_exact = 1'b0;
     set = 70;
@@ -408,7 +418,7 @@
       lpn = make_lpn(20 + i, set, 0);
       held.push_back(lpn);
       u_dram.held_address[model.line_address(3, lpn)] = 1'b1;
-      void'(issue(i, 1'b0, 3, lpn, EXPECT_FILLED));
+      held_ids.push_back(issue(i, 1'b0, 3, lpn, EXPECT_FILLED));
     end
     wait_idle_until_offers_done();
     for (int p = 0; p < 4; p++)
@@ -421,6 +431,8 @@
     if (int'(status[12:8]) != mshr_count)
       fail($sformatf("case 4: STATUS.MSHR_BUSY reads %0d with four misses waiting for ways, expected %0d",
                      status[12:8], mshr_count));
+    if (mapcache_tb.revision_a1)
+      reg_expect(reg_occupancy(0), 32'd12, '1, "case 4: OCCUPANCY of function 0 with eight misses of function 3 in its set (a1)");
 
     // hits beside the waiting misses, then a parked miss on port 0
     for (int p = 0; p < 4; p++)
@@ -443,21 +455,63 @@
       if (response_cycle.exists(waiting_ids[p]))
         fail("bench: case 4: a miss waiting for a way answered while the set was held");
 
-    // The write responses free the flushed ways while the other four fills
-    // are still held.
-    u_dram.hold_writes = 1'b0;
-    foreach (waiting_ids[p]) begin
-      bit answered;
-      await_response(waiting_ids[p], 400, answered);
-      if (!answered)
-        fail($sformatf("case 4: the miss of port %0d waiting for a way was not answered after the write responses freed ways of its set", p));
+    if (!mapcache_tb.revision_a1) begin
+      // The write responses free the flushed ways while the other four
+      // fills are still held.
+      u_dram.hold_writes = 1'b0;
+      foreach (waiting_ids[p]) begin
+        bit answered;
+        await_response(waiting_ids[p], 400, answered);
+        if (!answered)
+          fail($sformatf("case 4: the miss of port %0d waiting for a way was not answered after the write responses freed ways of its set", p));
+      end
+      release_every_fill(3, held);
+    end else begin
+      // write responses and fills, still no way
+      u_dram.hold_writes = 1'b0;
+      release_every_fill(3, held);
+      released = cycle;
+      wait_status_clear(STATUS_FLUSH_BUSY, "case 4: STATUS.FLUSH_BUSY");
+      while (cycle < released + 400)
+        @(posedge clk);
+      foreach (held_ids[i])
+        if (response_cycle.exists(held_ids[i]))
+          fail("case 4: a miss of function 3 replaced a line of function 0 once its fill returned (a1)");
+      foreach (waiting_ids[p])
+        if (response_cycle.exists(waiting_ids[p]))
+          fail($sformatf("case 4: the miss of port %0d took a way of function 0 after the write responses (a1)", p));
+      reg_read(REG_STATUS, status);
+      if (int'(status[12:8]) != mshr_count)
+        fail($sformatf("case 4: STATUS.MSHR_BUSY reads %0d after the write responses and fills, expected %0d (a1)",
+                       status[12:8], mshr_count));
+      reg_expect(reg_occupancy(0), 32'd12, '1, "case 4: OCCUPANCY of function 0 after the write responses and fills (a1)");
+
+      // the firmware rule
+      reg_write(REG_CTRL, evict_command(0, set));
+      wait_status_clear(STATUS_EVICT_BUSY, "case 4: STATUS.EVICT_BUSY", 8000);
+      foreach (held_ids[i]) begin
+        bit answered;
+        await_response(held_ids[i], 1500, answered);
+        if (!answered)
+          fail($sformatf("case 4: miss %0d of function 3 was not answered after the eviction of function 0 (a1)", i));
+      end
+      foreach (waiting_ids[p]) begin
+        bit answered;
+        await_response(waiting_ids[p], 1500, answered);
+        if (!answered)
+          fail($sformatf("case 4: the miss of port %0d waiting for a way was not answered after the eviction of function 0 (a1)", p));
+      end
     end
-    release_every_fill(3, held);
     wait_idle(5000);
     wait_status_clear(STATUS_FLUSH_BUSY, "case 4: STATUS.FLUSH_BUSY");
     if (!response_cycle.exists(parked_id))
       fail("case 4: the miss parked behind the waiting misses was never answered");
+    if (mapcache_tb.revision_a1) begin
+      reg_expect(reg_function_enable(0), 32'h1, '1, "case 4: FUNC_ENABLE of function 0 after the eviction (a1)");
+      reg_expect(reg_occupancy(0), 32'd4, '1, "case 4: OCCUPANCY of function 0 after the eviction (a1)");
+    end
     reg_write(REG_EVENT, 32'h1 << EVENT_WAY_WAIT);
+    mapcache_tb.a1_firmware_on = 1'b1;
     serial = 1'b1;
   endtask
 
@@ -770,8 +824,14 @@
   // held ways. Once the flush writes end, the waiting misses take the
   // dropped ways, so no valid line is replaced, and line 1 is written again
   // after its flush write.
+  //
+  // In A1 a miss of function 3 never holds a line of function 0 as its
+  // victim, so the six held misses are function 0's own. They take ways 2
+  // to 7 without lowering its count, which the eviction then lowers by the
+  // two dropped lines only.
   task automatic evict_frees_waiting();
     int        set;
+    int        holder;
     bit [31:0] held [$];
     bit [31:0] lpn;
     int        waiting_ids [2];
@@ -800,11 +860,12 @@
     access(3, 1'b1, 0, make_lpn(1, set, 0), EXPECT_HIT);
 
     serial = 1'b0;
+    holder = mapcache_tb.revision_a1 ? 0 : 3;
     for (int i = 0; i < 6; i++) begin
       lpn = make_lpn(20 + i, set, 0);
       held.push_back(lpn);
-      u_dram.held_address[model.line_address(3, lpn)] = 1'b1;
-      void'(issue(i % 4, 1'b0, 3, lpn, EXPECT_FILLED));
+      u_dram.held_address[model.line_address(4'(holder), lpn)] = 1'b1;
+      void'(issue(i % 4, 1'b0, holder, lpn, EXPECT_FILLED));
     end
     wait_idle_until_offers_done();
     for (int p = 0; p < 2; p++)
@@ -815,13 +876,16 @@
     reg_read(REG_STATUS, status);
     if (int'(status[12:8]) != 8)
       fail($sformatf("bench: case 7: STATUS.MSHR_BUSY reads %0d, expected 8", status[12:8]));
-    reg_expect(reg_occupancy(0), 32'd2, '1, "case 7: OCCUPANCY of function 0 with six of its lines held as victims");
+    if (!mapcache_tb.revision_a1)
+      reg_expect(reg_occupancy(0), 32'd2, '1, "case 7: OCCUPANCY of function 0 with six of its lines held as victims");
+    else
+      reg_expect(reg_occupancy(0), 32'd8, '1, "case 7: OCCUPANCY of function 0 with six of its lines held as victims of its own misses (a1)");
     reg_read(REG_EVICT_COUNT, evictions);
 
     evict_writes.delete();
     reg_write(REG_CTRL, evict_command(0, set));
     wait_status_clear(STATUS_EVICT_BUSY, "case 7: STATUS.EVICT_BUSY beside waiting misses", 8000);
-    reg_expect(reg_occupancy(0), 32'd0, '1, "case 7: OCCUPANCY of function 0 after the eviction");
+    reg_expect(reg_occupancy(0), mapcache_tb.revision_a1 ? 32'd6 : 32'd0, '1, "case 7: OCCUPANCY of function 0 after the eviction");
     foreach (waiting_ids[p])
       if (response_cycle.exists(waiting_ids[p]))
         fail("case 7: a waiting miss took a way whose flush write was outstanding");
@@ -834,7 +898,7 @@
       if (!answered)
         fail($sformatf("case 7: the miss of port %0d waiting for a way was not answered after the eviction", p));
     end
-    release_every_fill(3, held);
+    release_every_fill(holder, held);
     wait_idle(5000);
     wait_status_clear(STATUS_FLUSH_BUSY, "case 7: STATUS.FLUSH_BUSY");
     wait_dram_quiet();
@@ -842,8 +906,8 @@
     reg_read(REG_EVICT_COUNT, value);
     if (value - evictions != 6)
       fail($sformatf("case 7: %0d installs replaced a valid line, expected the 6 held victims", value - evictions));
-    reg_expect(reg_occupancy(3), 32'd8, '1, "case 7: OCCUPANCY of function 3 after the installs");
-    reg_expect(reg_occupancy(0), 32'd0, '1, "case 7: OCCUPANCY of function 0 after the installs");
+    reg_expect(reg_occupancy(3), mapcache_tb.revision_a1 ? 32'd2 : 32'd8, '1, "case 7: OCCUPANCY of function 3 after the installs");
+    reg_expect(reg_occupancy(0), mapcache_tb.revision_a1 ? 32'd6 : 32'd0, '1, "case 7: OCCUPANCY of function 0 after the installs");
 
     serial = 1'b1;
     access(0, 1'b0, 0, make_lpn(0, set, 0), EXPECT_FILLED);
