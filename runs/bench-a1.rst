@@ -38,7 +38,7 @@ Case  Section 11.5                     Checked in A1                            
                                        0 kept; EVICT then lets it install. In a
                                        set where function 0 is over quota, a
                                        function 5 line is taken instead
-2     Misses on every MSHR, EVICT       Eight misses hold every MSHR, function 0   16 misses answered without
+2     Misses on every MSHR, EVICT      Eight misses hold every MSHR, function 0    16 misses answered without
       (DR-16)                          hits on all four ports within 7 cycles,     an eviction, 16 installs
                                        eight more misses park and stop every       over valid lines
                                        port, WAY_WAIT; EVICT of function 0 lets
