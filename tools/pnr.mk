@@ -156,34 +156,96 @@ a1-final:
 	$(PYTHON_EXE) flow/gds_holes.py $(LAYOUT_DIR)/mapcache_a1_pins.gds $(A1_GDS)
 
 # ------------------------------------------------------------------
-# Hand-off views of the routed layout
+# Hand-off views of both revisions
 # ------------------------------------------------------------------
 
-VIEWS_DIR    := $(abspath $(BUILD))/views
-VIEWS_ODB    := $(PNR_RESULTS)/6_final.odb
-VIEWS_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
-VIEWS_SRAMS  := $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
-VIEWS_RUN     = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
-                $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) flow/views.tcl
+HANDOFF_DIR       := $(abspath $(BUILD))/handoff
+HANDOFF_THREADS   ?= 4
+HANDOFF_ODB_a0    ?= $(PNR_RESULTS)/6_final.odb
+HANDOFF_GDS_a0    ?= $(FINAL_GDS)
+HANDOFF_MAP_a0    ?= $(addprefix $(CHECKS_DIR)/spare_map/spare_cells.,csv txt)
+HANDOFF_ODB_a1    ?= $(A1_RESULTS)/6_final.odb
+HANDOFF_GDS_a1    ?= $(A1_GDS)
+HANDOFF_MAP_a1    ?= $(addprefix $(CHECKS_DIR)/eco_count/spare_map_a1.,csv txt)
+HANDOFF_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
-.PHONY: views
-views:
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=parasitics $(VIEWS_RUN) > $(VIEWS_DIR)/parasitics.log
-	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_DIR)/abstract.log
-	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+# A1 keeps A0's scan chains, because it adds and moves no flop and leaves
+# every scan pin as it was.
+HANDOFF_SCAN      ?= $(SCAN_REPORT)
+
+VIEWS_CELLS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+VIEWS_SRAMS       := $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
+
+# pclk is generated at its own port from the clk port, with no path
+# between the two inside the block, so every read of the functional
+# constraints warns of it.
+HANDOFF_WARNING   := STA-1062\].*generated clock pclk
+CHECK_HANDOFF      = $(PYTHON_EXE) scripts/check_handoff.py --allow-warning '$(HANDOFF_WARNING)'
+
+# One step of flow/views.tcl in a session of its own: $(1) output folder,
+# $(2) database, $(3) log, $(4) the step's settings.
+define views_step
+VIEWS_DIR=$(1) VIEWS_ODB=$(2) $(4) $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/views.tcl \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+.PHONY: handoff handoff-a0 handoff-a1 handoff-bad
+
+handoff: handoff-a0 handoff-a1
+
+handoff-a0: spare-map
+handoff-a1: eco-count
+
+# Each timing model is written with its corner alone loaded, because with
+# several loaded the fast model takes the slow clock-to-output. The
+# constraints are read back at the slow corner, which they were not written at.
+handoff-a0 handoff-a1: handoff-%: $(PNR_VIEWS)/views.done
+	test -f $(HANDOFF_ODB_$*)
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	mkdir -p $(HANDOFF_DIR)/$*/spare_map $(HANDOFF_DIR)/logs/$*
+	$(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/parasitics.log,VIEWS_STEP=parasitics)
+	$(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/abstract.log,VIEWS_STEP=abstract)
+	for view in $(HANDOFF_CORNERS); do \
 	    corner=$${view%:*}; rc=$${view#*:}; \
-	    VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_RC=$$rc VIEWS_SDC=$(abspath constraints/func.sdc) \
-	        VIEWS_LIBS="$(VIEWS_CELLS)$$corner.lib $(VIEWS_SRAMS)" \
-	        $(VIEWS_RUN) > $(VIEWS_DIR)/model_$$corner.log || exit 1; \
+	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/model_$$corner.log,\
+	        VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_RC=$$rc VIEWS_SDC=$(abspath constraints/func.sdc) \
+	        VIEWS_LIBS="$(VIEWS_CELLS)$$corner.lib $(VIEWS_SRAMS)"); \
 	done
 	for mode in func shift; do \
-	    VIEWS_STEP=constraints VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/$$mode.sdc \
-	        VIEWS_LIBS="$(VIEWS_CELLS)tt_025C_1v80.lib $(VIEWS_SRAMS)" \
-	        $(VIEWS_RUN) > $(VIEWS_DIR)/constraints_$$mode.log || exit 1; \
+	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/constraints_$$mode.log,\
+	        VIEWS_STEP=constraints VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/$$mode.sdc \
+	        VIEWS_LIBS="$(VIEWS_CELLS)tt_025C_1v80.lib $(VIEWS_SRAMS)"); \
+	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/readback_$$mode.log,\
+	        VIEWS_STEP=readback VIEWS_MODE=$$mode VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(VIEWS_SRAMS)"); \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/mapcache.gds
-	ls -l $(VIEWS_DIR)
+	cp $(HANDOFF_GDS_$*) $(HANDOFF_DIR)/$*/$(TOP).gds
+	cp $(HANDOFF_SCAN) $(HANDOFF_DIR)/$*/scan_chains.rpt
+	cp $(HANDOFF_MAP_$*) $(HANDOFF_DIR)/$*/spare_map/
+	$(if $(filter a1,$*),cp $(A1_ECO) $(HANDOFF_DIR)/$*/)
+	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)/$* --logs $(HANDOFF_DIR)/logs/$* --revision $* --gds \
+	    > $(HANDOFF_DIR)/logs/$*/check_handoff.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_DIR)/logs/$*/check_handoff.log; \
+	    test $$status -eq 0 && tail -n 1 $(HANDOFF_DIR)/logs/$*/check_handoff.log | grep -q '^check_handoff: PASS'
+	ls -l $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/$*/spare_map
+
+# A copy of A0's views whose fast model is written with the slow library
+# must fail on the clock-to-output. The other files are linked, not copied.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+handoff-bad:
+	test -f $(HANDOFF_DIR)/a0/$(TOP)_ff_n40C_1v95.lib
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/a0 $(HANDOFF_BAD)/logs
+	ln -s $(HANDOFF_DIR)/a0/* $(HANDOFF_BAD)/a0/
+	ln -s $(HANDOFF_DIR)/logs/a0/readback_func.log $(HANDOFF_DIR)/logs/a0/readback_shift.log $(HANDOFF_BAD)/logs/
+	rm $(HANDOFF_BAD)/a0/$(TOP)_ff_n40C_1v95.lib
+	$(call views_step,$(HANDOFF_BAD)/a0,$(HANDOFF_ODB_a0),$(HANDOFF_BAD)/logs/model_ff_n40C_1v95.log,\
+	    VIEWS_STEP=model VIEWS_CORNER=ff_n40C_1v95 VIEWS_RC=min VIEWS_SDC=$(abspath constraints/func.sdc) \
+	    VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(VIEWS_SRAMS)")
+	$(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/a0 --logs $(HANDOFF_BAD)/logs --revision a0 \
+	    > $(HANDOFF_BAD)/check_handoff.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check_handoff)' $(HANDOFF_BAD)/check_handoff.log; \
+	    test $$status -eq 1 && grep -q '^FAIL  clock-to-output .*not ff < tt < ss with ff/ss under the limit' $(HANDOFF_BAD)/check_handoff.log
 
 # The placed-layout gate must fail on constraints that name a missing port.
 check-placed-bad:
