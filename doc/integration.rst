@@ -6,12 +6,12 @@ Map Cache Integration Notes
 =======
 
 The map cache ``mapcache`` is a hard block for sky130hd with nine SRAM macros
-and about 39,000 placed cells (estimate). Its die is 2,987.24 x 1,866.88 um
-(estimate until RTL freeze), and it routes signals and its power grid on met1
-to met5, so nothing of the SoC may be routed over it. It is delivered in two
-revisions, A0 and A1, and A1 differs from A0 only in the layers from mcon up. The
-port-level behaviour is given in the Map Cache Interface, and the design in
-the Map Cache Specification.
+and about 39,000 placed cells (estimate). Its die is 2,916.82 x 1,830.51 um,
+fixed at RTL freeze (Map Cache Specification, section 12.1), and it routes
+signals and its power grid on met1 to met5, so nothing of the SoC may be
+routed over it. It is delivered in two revisions, A0 and A1, and A1 differs
+from A0 only in the layers from mcon up. The port-level behaviour is given in
+the Map Cache Interface, and the design in the Map Cache Specification.
 
 2 Clocks
 ========
@@ -36,8 +36,31 @@ reduces the setup and hold margin of those paths and must be timed at the SoC
 with the block's views. The AXI4-Lite bus must be driven and captured on pclk,
 the clock it is timed against at the boundary. dclk touches only the
 pass-through and needs no relation to the other two. Hold uncertainty is
-50 ps on all clocks. In scan shift all three pins carry the tester's 20 MHz
-clock, in phase.
+50 ps on all clocks.
+
+In the block's constraints pclk is a clock generated from the ``clk`` pin,
+divided by 2, at the ``pclk`` pin. Its rising edges fall on every second
+rising edge of clk and its falling edges on the clk rising edges between
+them. The division takes place in the SoC, so inside the block there is no
+path from the ``clk`` pin to the ``pclk`` pin, and a timing tool that reads
+the functional constraints warns of this once. The warning is expected.
+
+The block has two timing modes, selected by ``scan_en`` and ``scan_mode``
+(Map Cache Specification, section 2.4), with one constraint file each, as
+given in the table below.
+
+=====  =======  =========  ====================================  ======================
+Mode   scan_en  scan_mode  Clocks                                Constraints
+=====  =======  =========  ====================================  ======================
+func   0        0          clk, pclk and dclk as above           ``mapcache_func.sdc``
+shift  1        1          the tester's 20 MHz clock on all      ``mapcache_shift.sdc``
+                           three pins, in phase, as one clock
+                           named clk
+=====  =======  =========  ====================================  ======================
+
+In shift mode the tester holds the functional inputs and masks the
+functional outputs, so those ports are not timed, and only the scan ports
+and ``rst_n`` carry budgets (section 6).
 
 3 Reset
 =======
@@ -83,26 +106,53 @@ edge), so the front end's bus can cross straight through.
 
 The supply nets are ``VDD`` (1.8 V) and ``VSS``. The block's grid has met4
 straps in its cell areas and met5 straps 1.6 um wide at a pitch of 40.8 um
-across its full width, which end in pins on the west and east edges. The SoC
-grid must join each met5 strap at both edges, because the block's IR budget
-assumes that each strap is fed from both ends. There are no other supply pins.
+for each net across its full width, which end in pins on the west and east
+edges. The SoC grid must join each met5 strap at both edges, because the
+block's IR budget assumes that each strap is fed from both ends. There are
+no other supply pins.
 
-The static drop inside the block is limited to 3% of the supply (54 mV per
-rail) from its pins, with 4 mW counted for each SRAM macro. The SoC's drop
-up to those pins adds to it and must come out of the SoC's share of the chip's
-budget. The block draws about 61 mW, 34 mA per rail, of which 36 mW is the
-macros (estimate, replaced by the power check's figure at sign-off).
+The connection points are the met5 pins given in the table below, in um
+from the die's lower left corner. Each pin is 1.6 x 1.6 um at the end of
+its strap, and sign-off feeds the grid at one point inside each pin
+(x = 1.0 um on the west edge, 2,915.82 um on the east edge).
+
+=====  ====================  ==============================  ===========
+Net    x                     Strap centre y                  Pins
+=====  ====================  ==============================  ===========
+VDD    0 to 1.6,             51.68 + 40.8 k, k = 0 to 43     44 per edge
+       2,915.22 to 2,916.82
+VSS    0 to 1.6,             31.28 + 40.8 k, k = 0 to 43     44 per edge
+       2,915.22 to 2,916.82
+=====  ====================  ==============================  ===========
+
+The block's share of the chip's IR-drop limit is a static drop of 3% of the
+supply, 54 mV per rail, measured from these pins with 4 mW counted for each
+SRAM macro (Map Cache Specification, section 12.6). The SoC's drop up to the
+pins adds to it and must come out of the SoC's share of the chip's budget.
+The block draws about 61 mW, 34 mA per rail, of which 36 mW is the macros
+(estimate, replaced by the power check's figure at sign-off).
 
 6 Timing
 ========
 
 The block is delivered with Liberty timing views at the slow (ss, 1.60 V,
-100 C), typical (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C) corners. They
-are written from the routed layout, one corner at a time, from the block's
-SDC without its driving-cell lines. The SRAM macros have typical-corner models
-only, so the slow and fast views carry the macros' typical timing with a 10%
-derate, and paths through the macros are estimates. A flat timing run with
-the block's netlist and parasitics is preferred where the SoC can afford it.
+100 C), typical (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C) corners, each
+with the parasitics of the matching RC corner (maximum, nominal and minimum).
+Each view is written from the routed layout in a session of its own with
+only its corner loaded, from the functional constraints without their
+driving cell, because a driver would be counted into every input arc. The
+clocks are propagated, so the clock pins carry the tree's insertion delay and
+every arc includes it. The SRAM macros have typical-corner models only, so
+the slow and fast views carry the macros' typical timing with a 10% derate
+(section 10). A flat timing run with the block's netlist, parasitics and mode
+constraints is preferred where the SoC can afford it.
+
+The views leave out exceptions that end on named pins, which in this block
+are the bound on the scan data pins and the scan outputs in functional mode.
+The scan ports' functional arcs are therefore tighter than the constraints,
+and the SoC can ignore them in functional mode. Outputs that the block ties
+to a constant (for example the AXI4 burst fields) and inputs that it never
+reads (for example ``s_axil_wstrb``) have no arcs.
 
 The port budgets are counted from the mean clock arrival at the block's port
 registers, and they are given in the table below. The input budget is the time
@@ -136,29 +186,146 @@ from pin to pin, because the flash side counts on it.
 
 The block has 8 scan chains, one from each ``scan_in[i]`` to ``scan_out[i]``,
 balanced within 1%, at 1,055 flops each in run route-r3 (the exact lengths
-come with the hand-off). Shift runs at 20 MHz with ``scan_en`` and ``scan_mode``
+come with the hand-off, section 8). Shift runs at 20 MHz with ``scan_en`` and ``scan_mode``
 high and the three clocks in phase. ``scan_mode`` is held high through test,
 so that the tester controls reset, while ``scan_en`` selects shift or capture.
-In functional mode both are held at 0. Each chain ends in a clk flop. Where the
-SoC joins a chain to one on another clock tree it must add a lockup latch, as
-the block does inside.
+In functional mode both are held at 0. Six chains end in a clk flop and two
+in a pclk flop, and none ends in a dclk flop (Map Cache Specification,
+section 10.1). Where the SoC joins a chain to one on another clock tree it
+must add a lockup latch, as the block does inside.
 
 8 Hand-off Views
 ================
 
-The views below are built by ``make views`` from a clean checkout and
-delivered for A0 and for A1.
+``make handoff`` builds the views of both revisions into
+``build/handoff/a0`` and ``build/handoff/a1``, and ``make handoff-a0`` or
+``make handoff-a1`` builds one. The views are written from the routed
+database of each revision, which ``make final`` (A0) and ``make a1-final``
+(A1) leave in the layout folder with the GDS. The spare map of A0 is made
+by ``make spare-map`` and that of A1 by ``make eco-count``, which the
+target runs first. No built file is kept in the repository. The files of
+each revision are given in the table below.
 
-========================  =====================================================
-View                      Contents
-========================  =====================================================
-GDS                       full layout with the SRAM macros merged
-LEF                       abstract with pins, met1 to met5 obstructions and
-                          supply pins
-Liberty                   ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Verilog netlist           routed netlist, with and without supply pins
-SPEF                      parasitics at minimum, nominal and maximum RC
-SDC                       func and shift modes
-Spare-cell map            spare tiles, their cells and which ones A1 uses
-ECO script                the script that makes A1 from A0's routed layout
-========================  =====================================================
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``mapcache.gds``               full layout with the SRAM macros merged, pin
+                               shapes also on the drawing datatype, small
+                               metal holes filled
+``mapcache.lef``               abstract with signal pins, supply pins at the
+                               met5 strap ends and every layer in use
+                               (met1 to met5) obstructed over the die
+``mapcache.v``                 routed netlist without supply pins
+``mapcache_pg.v``              routed netlist with ``VDD`` and ``VSS``
+``mapcache_ss_100C_1v60.lib``  timing view at the slow corner, maximum RC
+``mapcache_tt_025C_1v80.lib``  timing view at the typical corner, nominal RC
+``mapcache_ff_n40C_1v95.lib``  timing view at the fast corner, minimum RC
+``mapcache_min.spef``,         parasitics extracted with the kit's minimum,
+``mapcache_nom.spef``,         nominal and maximum RC rules
+``mapcache_max.spef``
+``mapcache_func.sdc``,         each mode's constraints written out whole, with
+``mapcache_shift.sdc``         propagated clocks and the port budgets referred
+                               to a register clock pin at the mean clock
+                               arrival, so that no other file is needed
+``scan_chains.rpt``            length, lockup latches and clock domains of
+                               each scan chain, the same in both revisions
+``spare_map/``                 spare cells with their tiles, places and use
+                               (section 9)
+``eco_a1.tcl``                 A1 only: the script that makes A1 from A0's
+                               routed layout
+=============================  ===============================================
+
+The top cell is ``mapcache`` in both revisions, and the two folders hold the
+same file names, so that the SoC can change revision by changing folder.
+The mode constraints name leaf pins of the routed netlist, so they serve a
+flat run with the netlist of the same revision.
+
+Each revision's views are checked as they are built, and the target fails
+on any of the checks in the table below. ``make handoff-bad`` writes a fast
+view with the slow corner's cells and must see the clock-to-output check
+fail. The logs are kept in ``build/handoff/logs``.
+
+=====================  ========================================================
+Check                  Passes when
+=====================  ========================================================
+Files                  every file of the table above is there and not empty
+Ports                  both netlists, the LEF and the three views list the same
+                       ports with the same directions, and only the netlist
+                       with supplies and the LEF add ``VDD`` and ``VSS``
+GDS outline            the top cell is ``mapcache`` with the LEF's size
+Views                  each view's library and cell names, voltage and
+                       temperature match its corner
+Arcs                   every port has the arcs of its interface at every
+                       corner: setup and hold to its clock on inputs, clock to
+                       output on outputs, none on tied outputs, unread inputs,
+                       ``scan_en`` and ``scan_mode``
+Clock to output        fast below typical below slow on every output arc, and
+                       fast under 0.75 of slow
+Parasitics             the three files hold the same nets, with total
+                       capacitance rising from minimum to maximum
+Constraints            each mode's file, read alone at the slow corner, gives
+                       its clocks and no warning beyond the one of section 2
+=====================  ========================================================
+
+9 Spare Cells
+=============
+
+A0 carries spare tiles spread over the core for later metal-only changes
+(Map Cache Specification, section 10.2). The inputs of each spare are tied
+low to the tile's tie cell, except the flop's ``RESET_B``, which is tied
+high, and its outputs are open. The flop is a leaf of the clk tree and sits
+on a scan chain. A1 takes 30 spare cells and one tie-off for its two
+changes, from four tiles next to ``mc_victim`` for change 1 and one for
+change 2 (Map Cache Specification, sections 11.3 and 11.4). Every other
+tile is left whole. The cells of a tile and those that A1 uses are given in
+the table below.
+
+============  ========  ===========  ===========
+Cell          Per tile  Change 1     Change 2
+============  ========  ===========  ===========
+inv_2         2                      1
+nand2_1       2                      1
+nor2_1        2
+and2_1        2         8            1
+nand4_1       2         8
+nor4_1        2         8
+or2_1         1
+and4_1        1
+or4_1         1         1
+a21oi_1       1                      1
+o21ai_1       1
+a22oi_1       1
+xor2_1        1
+mux2_1        1
+mux4_1        1
+sdfrtp_1      1                      1
+conb_1        1         tie cell     tie cell
+============  ========  ===========  ===========
+
+The A1 map (``spare_map/spare_map_a1.csv``) lists each spare cell of A1
+with its tile and whether it is free or used by a change, and
+``spare_map_a1.txt`` counts the free cells by cell type. A later change
+should start from that map.
+
+10 Estimates and Limits
+=======================
+
+The figures and checks in the table below rest on estimates or leave
+something to the SoC.
+
+=========================  ====================================================
+Item                       Basis
+=========================  ====================================================
+SRAM timing                the macros have typical-corner views only, used at
+                           every corner with a 10% derate (twice that of the
+                           cells), so paths through the macros at the slow and
+                           fast corners are estimates
+SRAM layout                the macros are black boxes in the block's DRC and
+                           LVS, which check their placement and wiring but not
+                           their insides
+Metal density              not filled or checked in the block, and left to the
+                           chip's fill
+Power and IR drop          the 61 mW of section 5 is an estimate until the
+                           power check replaces it
+Placed cells               about 39,000 (section 1)
+=========================  ====================================================
