@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 PNR_EXE      ?= /usr/local/bin/laypnr
-PNR_CORES    ?= 6
+PNR_CORES    ?= 8
 PNR_NETLIST  ?= $(BUILD)/synth/mapcache.v
 PNR_SDC      ?= constraints/flow.sdc
 LAYOUT       ?= $(BUILD)/layout
