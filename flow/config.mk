@@ -44,6 +44,9 @@ export CORE_AREA           = 10.12 10.88 2906.74 1819.68
 export MACRO_PLACE_HALO    = 10 10
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/keep_nets.tcl
+export KEEP_STRONG_NETS    = u_victim.eligible_way u_victim.way_valid u_victim.request_function \
+                             u_victim.way_owner u_victim.evict_strobe u_victim.install_quota_evict \
+                             u_regs.event_clear_pulse u_regs.write_data
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 
 # Bands from north to south. The centre band takes what the two macro
@@ -115,6 +118,14 @@ export SPARE_TILE     = $(addprefix sky130_fd_sc_hd__, \
                         or2_1 and4_1 or4_1 a21oi_1 o21ai_1 a22oi_1 \
                         xor2_1 mux2_1 mux4_1 sdfrtp_1)
 
+# Tiles beside the victim logic for the respin, placed after the last
+# global placement, without a flop: four at the eligibility nets for
+# change 1, one between the drivers that change 2's set term joins
+export SPARE_CHANGE1_TILES = 4
+export SPARE_CHANGE2_TILES = 1
+export SPARE_LATE_TILE     = $(addprefix sky130_fd_sc_hd__, \
+                             nor4_2 nor4_2 nand4_2 nand4_2 and2_4 and2_4 or4_4 inv_2 inv_2)
+
 # ------------------------------------------------------------------
 # Clock tree and timing repair
 # ------------------------------------------------------------------
@@ -153,8 +164,9 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
 # passed to that repair under names of its own.
 export WORST_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_CUT_MODELS  = $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
-export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
-export ECO_CAP_MARGIN  = $(CAP_MARGIN)
+export ECO_SLEW_MARGIN  = $(SLEW_MARGIN)
+export ECO_CAP_MARGIN   = $(CAP_MARGIN)
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Share of each layer's tracks that global routing leaves free for
 # detailed routing. Set at global routing only, so that placement keeps

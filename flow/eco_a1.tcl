@@ -111,15 +111,16 @@ proc nearest_tiles {point count exclude} {
     return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
-# The free cell of a kind nearest to a point, from the given tiles
+# The free cell of a function nearest to a point, from the given tiles, of
+# whatever drive strength the tile holds
 set ::used {}
 proc take {kind point allowed} {
     set best ""
     set best_distance 0
     foreach tile $allowed {
         foreach inst [dict get $::tiles $tile] {
-            if {[$inst getName] in $::used
-                || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$kind"} {
+            regsub {_[0-9]+$} [[$inst getMaster] getName] {} function
+            if {[$inst getName] in $::used || $function ne "sky130_fd_sc_hd__$kind"} {
                 continue
             }
             set d [distance $point [inst_centre $inst]]
@@ -201,7 +202,24 @@ for {set w 0} {$w < 8} {incr w} {
     lappend eligible [find_net "u_victim.eligible_way\[$w\]"]
 }
 set victim_centre [net_centre $eligible]
-set change1_tiles [nearest_tiles $victim_centre 4 {}]
+
+# Change 1 takes the tiles placed beside the victim logic. On the even grid
+# instead, its or4 drove eight nand4 gates in four tiles 200 um apart and
+# took 3.2 ns (trial ECO of run signoff-s4's layout).
+set beside {}
+set grid {}
+dict for {tile insts} $tiles {
+    if {[string match spare_v_* $tile]} {
+        lappend beside $tile
+    } else {
+        lappend grid $tile
+    }
+}
+if {[llength $beside] >= 4} {
+    set change1_tiles [nearest_tiles $victim_centre 4 $grid]
+} else {
+    set change1_tiles [nearest_tiles $victim_centre 4 {}]
+}
 utl::info FLW 975 "change 1 uses tiles $change1_tiles"
 
 set requester_other [new_net eco1_requester_other]
@@ -211,12 +229,12 @@ for {set w 0} {$w < 8} {incr w} {
     set masked [new_net "eco1_eligible_masked\[$w\]"]
 
     # The and2 sits on the late path, nearest to the eligibility net.
-    set and2 [take and2_1 [net_centre [list $eligible_net]] $change1_tiles]
+    set and2 [take and2 [net_centre [list $eligible_net]] $change1_tiles]
     move_loads $eligible_net $masked
     wire $and2 A $eligible_net
     wire $and2 X $masked
 
-    set nand4 [take nand4_1 [inst_centre $and2] $change1_tiles]
+    set nand4 [take nand4 [inst_centre $and2] $change1_tiles]
     set keep [new_net "eco1_way_kept\[$w\]"]
     wire $nand4 Y $keep
     wire $and2 B $keep
@@ -224,7 +242,7 @@ for {set w 0} {$w < 8} {incr w} {
     wire $nand4 C [find_net "u_victim.way_valid\[$w\]"]
     wire $nand4 D [tie_high $nand4]
 
-    set nor4 [take nor4_1 [inst_centre $nand4] $change1_tiles]
+    set nor4 [take nor4 [inst_centre $nand4] $change1_tiles]
     set owner_zero [new_net "eco1_owner_zero\[$w\]"]
     foreach pin {A B C D} bit {0 1 2 3} {
         wire $nor4 $pin [find_net "u_victim.way_owner\[[expr {4 * $w + $bit}]\]"]
@@ -240,7 +258,7 @@ foreach point $protected_points {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
 }
-set or4 [take or4_1 [list [expr {$x / 8}] [expr {$y / 8}]] $change1_tiles]
+set or4 [take or4 [list [expr {$x / 8}] [expr {$y / 8}]] $change1_tiles]
 foreach pin {A B C D} bit {0 1 2 3} {
     wire $or4 $pin [find_net "u_victim.request_function\[$bit\]"]
 }
@@ -256,9 +274,16 @@ set clear_pulse  [find_net u_regs.event_clear_pulse]
 set write_bit    [find_net "u_regs.write_data\[3\]"]
 set reserved     [find_net u_regs.event_reserved]
 
-set change2_centre [net_centre [list $evict_strobe $quota_evict $clear_pulse $write_bit $reserved]]
-set change2_tile [nearest_tiles $change2_centre 1 $change1_tiles]
-utl::info FLW 976 "change 2 uses tile $change2_tile"
+# The flop drives the register read path, a spare flop of 1x drive, so the
+# grid tile nearest that path is taken, and its other inputs come from
+# strong drivers. The set term joins the strobe and the quota flag in the
+# tile placed between their drivers, and its and2 drives the long way to
+# the a21oi.
+set change2_centre [net_centre [list $reserved]]
+set change2_tile [nearest_tiles $change2_centre 1 [concat $change1_tiles $beside]]
+set quota_centre [net_centre [list $evict_strobe $quota_evict]]
+set quota_tile [nearest_tiles $quota_centre 1 [concat $change1_tiles $grid]]
+utl::info FLW 976 "change 2 uses tiles $change2_tile and $quota_tile"
 
 # The sticky bit's reset is the clk domain's, as on the other event bits.
 set event_flop [[find_net "u_regs.event_bits\[0\]"] getFirstOutput]
@@ -273,11 +298,11 @@ if {$reset_net == "NULL"} {
     utl::error FLW 977 "no reset net found on the flop of u_regs.event_bits\[0\]"
 }
 
-set flop [take sdfrtp_1 $change2_centre $change2_tile]
-set and2 [take and2_1 $change2_centre $change2_tile]
-set nand2 [take nand2_1 $change2_centre $change2_tile]
-set a21oi [take a21oi_1 $change2_centre $change2_tile]
-set inv [take inv_2 $change2_centre $change2_tile]
+set flop [take sdfrtp $change2_centre $change2_tile]
+set and2 [take and2 $quota_centre $quota_tile]
+set nand2 [take nand2 $change2_centre $change2_tile]
+set a21oi [take a21oi $change2_centre $change2_tile]
+set inv [take inv $change2_centre $change2_tile]
 
 set quota_set [new_net eco2_quota_set]
 wire $and2 A $evict_strobe

@@ -26,6 +26,25 @@ set kept {
     u_regs.event_reserved          {}
 }
 
+# A1 hangs new wire on these nets, out to the spare tiles, and the trial
+# ECOs found their held drivers over the slew limit there: a nor2_1 took
+# 4.6 ns on the eviction strobe (run route-r20), a nand4_1 on the install's
+# quota flag reached 6.7 ns (route-r23), and the owner, eligibility and
+# register-port drivers 1.0 to 1.8 ns (route-r29). The drivers named in
+# KEEP_STRONG_NETS are therefore held at the strongest size of their kind,
+# up to 4x.
+proc strongest {db master} {
+    regexp {^(.*_)[0-9]+$} [$master getName] -> family
+    set best $master
+    foreach size {1 2 4} {
+        set candidate [$db findMaster $family$size]
+        if {$candidate != "NULL"} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
 set block [ord::get_db_block]
 set gates 0
 set flops 0
@@ -62,8 +81,14 @@ foreach {name range} $kept {
             $net setDoNotTouch 1
             incr ties
         } elseif {[$master isSequential]} {
+            if {[lsearch -exact $::env(KEEP_STRONG_NETS) $name] >= 0} {
+                $inst swapMaster [strongest [ord::get_db] $master]
+            }
             incr flops
         } else {
+            if {[lsearch -exact $::env(KEEP_STRONG_NETS) $name] >= 0} {
+                $inst swapMaster [strongest [ord::get_db] $master]
+            }
             $inst setDoNotTouch 1
             incr gates
         }

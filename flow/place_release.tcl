@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place_release.tcl : corridor blockage removed after global placement
+# place_release.tcl : corridor released, tiles beside the victim logic
 # ------------------------------------------------------------------
 
 # The legalizer treats a partial blockage as a full one and rejects the
@@ -11,3 +11,7 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# Spare tiles beside the victim logic, where this placement left it
+set ::spare_stage late
+source [file join [file dirname [file normalize [info script]]] spares.tcl]

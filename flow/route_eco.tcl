@@ -82,6 +82,13 @@ proc eco_round {round} {
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
+    # The worst-case extraction also shortens a few setup paths: one FTL
+    # request path into a tag macro's address missed by 90 ps in run
+    # route-r29, where the estimate had met it.
+    if {$round == 1} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
+
     # New and resized cells are legalized; the others stay where they are.
     set held {}
     set resized 0

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# spares.tcl : spare tiles on an even grid
+# spares.tcl : spare tiles on an even grid and beside the victim logic
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -10,8 +10,14 @@ set core  [$block getCoreArea]
 # Tile contents and count
 # ------------------------------------------------------------------
 
+# The grid tiles are placed after the first global placement, so that
+# their flops join the scan chains. The tiles beside the victim logic
+# follow the last global placement, where that logic has settled, and hold
+# no flop.
+set late [expr {[info exists ::spare_stage] && $::spare_stage eq "late"}]
+set tile_names [expr {$late ? $::env(SPARE_LATE_TILE) : $::env(SPARE_TILE)}]
 set tile_masters {}
-foreach name $::env(SPARE_TILE) {
+foreach name $tile_names {
     set master [$db findMaster $name]
     if {$master == "NULL"} {
         utl::error FLW 931 "spare cell $name not found"
@@ -54,7 +60,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set taken {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] == "CORE_WELLTAP"} {
+    if {[[$inst getMaster] getType] == "CORE_WELLTAP" || [string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -140,37 +146,127 @@ proc plan_tile {x y} {
 }
 
 # ------------------------------------------------------------------
-# Grid
+# Tiles beside the victim logic
 # ------------------------------------------------------------------
 
-# Start from a pitch that fits the tiles into the whole core and
-# tighten it until enough grid points land on free rows.
-set pitch [expr {sqrt(double([$core dx]) * [$core dy] / $tiles_needed)}]
-while {1} {
-    set plans {}
-    set columns [expr {int([$core dx] / $pitch)}]
-    set lines   [expr {int([$core dy] / $pitch)}]
-    set x_step  [expr {double([$core dx]) / $columns}]
-    set y_step  [expr {double([$core dy]) / $lines}]
-    for {set j 0} {$j < $lines} {incr j} {
-        set y [expr {[$core yMin] + ($j + 0.5) * $y_step}]
-        set row_index [expr {int(($y - [$core yMin]) / $row_height)}]
-        set y [expr {[$core yMin] + $row_index * $row_height}]
-        for {set i 0} {$i < $columns} {incr i} {
-            set x [expr {[$core xMin] + ($i + 0.5) * $x_step}]
-            set x [expr {[$core xMin] + int(($x - [$core xMin]) / $site_width) * $site_width}]
-            set plan [plan_tile $x $y]
-            if {$plan != {}} {
-                lappend plans [list $i $j $plan]
+# Change 1 of the respin puts an and2 on the late eligibility nets of the
+# victim loop, fed by or4, nor4 and nand4 gates of the same tiles, so its
+# tiles sit at the centre of the eligibility nets. On the even grid the
+# four nearest tiles lay up to 200 um apart, and the or4 took 3.2 ns to
+# reach its nand4 gates (trial ECO of run signoff-s4's layout). Change 2's
+# set term joins the eviction strobe and the install's quota flag, whose
+# drivers sit in the victim and miss logic, so one more tile sits between
+# them. These tiles hold stronger cells than the grid's: their and2 drives
+# the eligibility loads or the long way to the event register, where a
+# 1x gate reached a 2.6 ns slew (trial ECO of run route-r28).
+proc pins_centre {block names {drivers_only 0}} {
+    set x 0
+    set y 0
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net == "NULL"} {
+            utl::error FLW 934 "net $name not found for the spare tiles beside the victim logic"
+        }
+        foreach iterm [$net getITerms] {
+            if {$drivers_only && ![$iterm isOutputSignal]} {
+                continue
             }
+            lassign [[$iterm getInst] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+            incr count
         }
     }
-    if {[llength $plans] >= $tiles_needed} {
-        break
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc late_plans {centre count first} {
+    upvar core core row_height row_height site_width site_width taken taken
+    lassign $centre centre_x centre_y
+    set step  [expr {20 * $site_width}]
+    set plans {}
+
+    # Nearest sites first, searched further out where a macro row lies over
+    # the centre.
+    foreach reach_um {200 400 800} {
+        set reach [ord::microns_to_dbu $reach_um]
+        set candidates {}
+        for {set y [expr {$centre_y - $reach}]} {$y <= $centre_y + $reach} {incr y [expr {2 * $row_height}]} {
+            set row_y [expr {[$core yMin] + int(($y - [$core yMin]) / $row_height) * $row_height}]
+            for {set x [expr {$centre_x - $reach}]} {$x <= $centre_x + $reach} {incr x $step} {
+                set site_x [expr {[$core xMin] + int(($x - [$core xMin]) / $site_width) * $site_width}]
+                lappend candidates [list [expr {abs($site_x - $centre_x) + abs($row_y - $centre_y)}] $site_x $row_y]
+            }
+        }
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            if {[llength $plans] >= $count} {
+                break
+            }
+            lassign $candidate distance x y
+            set plan [uplevel 1 [list plan_tile $x $y]]
+            if {$plan == {}} {
+                continue
+            }
+            lappend plans [list [expr {$first + [llength $plans]}] v $plan]
+            foreach placement $plan {
+                lassign $placement master px py orient
+                dict lappend taken $py [list [expr {$px - $site_width}] [expr {$px + [$master getWidth] + $site_width}]]
+            }
+        }
+        if {[llength $plans] >= $count} {
+            break
+        }
     }
-    set pitch [expr {$pitch * 0.98}]
-    if {$pitch < 4 * $row_height} {
-        utl::error FLW 933 "room for [llength $plans] spare tiles only, $tiles_needed needed"
+    if {[llength $plans] < $count} {
+        utl::error FLW 935 "room for [llength $plans] of $count spare tiles beside the victim logic"
+    }
+    return $plans
+}
+
+if {$late} {
+    set eligible {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend eligible "u_victim.eligible_way\[$bit\]"
+    }
+    set plans [late_plans [pins_centre $block $eligible] $::env(SPARE_CHANGE1_TILES) 0]
+    set plans [concat $plans [late_plans \
+        [pins_centre $block {u_victim.evict_strobe u_victim.install_quota_evict} 1] \
+        $::env(SPARE_CHANGE2_TILES) [llength $plans]]]
+} else {
+    # ------------------------------------------------------------------
+    # Grid
+    # ------------------------------------------------------------------
+
+    # Start from a pitch that fits the tiles into the whole core and
+    # tighten it until enough grid points land on free rows.
+    set pitch [expr {sqrt(double([$core dx]) * [$core dy] / $tiles_needed)}]
+    while {1} {
+        set plans {}
+        set columns [expr {int([$core dx] / $pitch)}]
+        set lines   [expr {int([$core dy] / $pitch)}]
+        set x_step  [expr {double([$core dx]) / $columns}]
+        set y_step  [expr {double([$core dy]) / $lines}]
+        for {set j 0} {$j < $lines} {incr j} {
+            set y [expr {[$core yMin] + ($j + 0.5) * $y_step}]
+            set row_index [expr {int(($y - [$core yMin]) / $row_height)}]
+            set y [expr {[$core yMin] + $row_index * $row_height}]
+            for {set i 0} {$i < $columns} {incr i} {
+                set x [expr {[$core xMin] + ($i + 0.5) * $x_step}]
+                set x [expr {[$core xMin] + int(($x - [$core xMin]) / $site_width) * $site_width}]
+                set plan [plan_tile $x $y]
+                if {$plan != {}} {
+                    lappend plans [list $i $j $plan]
+                }
+            }
+        }
+        if {[llength $plans] >= $tiles_needed} {
+            break
+        }
+        set pitch [expr {$pitch * 0.98}]
+        if {$pitch < 4 * $row_height} {
+            utl::error FLW 933 "room for [llength $plans] spare tiles only, $tiles_needed needed"
+        }
     }
 }
 
@@ -225,6 +321,11 @@ foreach tile $plans {
 }
 global_connect
 
-utl::info FLW 932 [format "%d spare tiles of %.1f um2 on a %.0f um grid, %.2f%% of %.0f um2 of cells" \
-    [llength $plans] $tile_area [ord::dbu_to_microns [expr {int($pitch)}]] \
-    [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+if {$late} {
+    utl::info FLW 936 [format "%d spare tiles of %.1f um2 beside the victim logic, %.2f%% of %.0f um2 of cells" \
+        [llength $plans] $tile_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+} else {
+    utl::info FLW 932 [format "%d spare tiles of %.1f um2 on a %.0f um grid, %.2f%% of %.0f um2 of cells" \
+        [llength $plans] $tile_area [ord::dbu_to_microns [expr {int($pitch)}]] \
+        [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+}

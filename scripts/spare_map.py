@@ -19,7 +19,7 @@ GRIDS           = (4, 6)
 SPREAD_GRID     = 4
 SPREAD_FREE_PCT = 25.0
 SAMPLE_STEP_UM  = 10.0
-TILE            = re.compile(r"^spare_(\d+)_(\d+)_\d+$")
+TILE            = re.compile(r"^spare_(\d+|v)_(\d+)_\d+$")
 DEF_ORIENT      = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                    "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
 
