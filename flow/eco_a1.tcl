@@ -36,12 +36,15 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_centre {nets} {
+proc net_centre {nets {drivers_only 0}} {
     set x 0
     set y 0
     set count 0
     foreach net $nets {
         foreach iterm [$net getITerms] {
+            if {$drivers_only && ![$iterm isOutputSignal]} {
+                continue
+            }
             lassign [inst_centre [$iterm getInst]] ix iy
             incr x $ix
             incr y $iy
@@ -201,7 +204,10 @@ set eligible {}
 for {set w 0} {$w < 8} {incr w} {
     lappend eligible [find_net "u_victim.eligible_way\[$w\]"]
 }
-set victim_centre [net_centre $eligible]
+# The and2 of each way sits at the eligibility net's driver, so that the
+# driver sees a short stub and the and2 drives the way to the loads, which
+# can lie across the tag row.
+set victim_centre [net_centre $eligible 1]
 
 # Change 1 takes the tiles placed beside the victim logic. On the even grid
 # instead, its or4 drove eight nand4 gates in four tiles 200 um apart and
@@ -229,7 +235,7 @@ for {set w 0} {$w < 8} {incr w} {
     set masked [new_net "eco1_eligible_masked\[$w\]"]
 
     # The and2 sits on the late path, nearest to the eligibility net.
-    set and2 [take and2 [net_centre [list $eligible_net]] $change1_tiles]
+    set and2 [take and2 [net_centre [list $eligible_net] 1] $change1_tiles]
     move_loads $eligible_net $masked
     wire $and2 A $eligible_net
     wire $and2 X $masked
@@ -281,7 +287,7 @@ set reserved     [find_net u_regs.event_reserved]
 # the a21oi.
 set change2_centre [net_centre [list $reserved]]
 set change2_tile [nearest_tiles $change2_centre 1 [concat $change1_tiles $beside]]
-set quota_centre [net_centre [list $evict_strobe $quota_evict]]
+set quota_centre [net_centre [list $evict_strobe $quota_evict] 1]
 set quota_tile [nearest_tiles $quota_centre 1 [concat $change1_tiles $grid]]
 utl::info FLW 976 "change 2 uses tiles $change2_tile and $quota_tile"
 

@@ -151,7 +151,8 @@ proc plan_tile {x y} {
 
 # Change 1 of the respin puts an and2 on the late eligibility nets of the
 # victim loop, fed by or4, nor4 and nand4 gates of the same tiles, so its
-# tiles sit at the centre of the eligibility nets. On the even grid the
+# tiles sit at the drivers of the eligibility nets, whose loads can lie
+# across the tag row (trial ECO of run route-r30). On the even grid the
 # four nearest tiles lay up to 200 um apart, and the or4 took 3.2 ns to
 # reach its nand4 gates (trial ECO of run signoff-s4's layout). Change 2's
 # set term joins the eviction strobe and the install's quota flag, whose
@@ -229,7 +230,7 @@ if {$late} {
     for {set bit 0} {$bit < 8} {incr bit} {
         lappend eligible "u_victim.eligible_way\[$bit\]"
     }
-    set plans [late_plans [pins_centre $block $eligible] $::env(SPARE_CHANGE1_TILES) 0]
+    set plans [late_plans [pins_centre $block $eligible 1] $::env(SPARE_CHANGE1_TILES) 0]
     set plans [concat $plans [late_plans \
         [pins_centre $block {u_victim.evict_strobe u_victim.install_quota_evict} 1] \
         $::env(SPARE_CHANGE2_TILES) [llength $plans]]]
