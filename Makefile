@@ -39,18 +39,22 @@ signoff-bench:
 # A1's, rewired from it. The supply is fed where the SoC grid joins the
 # straps, which A1 keeps. Each level is judged by the sign-off command and
 # by the own checks of its netlist and layout.
-A0_CHECKS := scan-shift reset-x spare-map kept-nets measure clock-report victim-loop cell-classes crossings
-A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor eco-count a1-victim-loop a1-bench-netlist
+A0_CHECKS := scan-shift reset-x spare-map kept-nets measure clock-report victim-loop \
+             cell-classes cell-classes-bad crossings crossings-bad
+A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor xor-bad eco-count eco-count-bad \
+             a1-victim-loop a1-bench-netlist a1-bench-netlist-bad handoff handoff-bad
+
+# The two levels are judged side by side, each on half of the cores, since
+# DRC takes most of each run on few of them.
+SIGNOFF_JOBS ?= 7
 
 signoff: final a1-final a1-synth power-sources
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(A0_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(SIGNOFF) run signoff/$(TOP)_a1.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(A1_CHECKS); do \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a0.log 2>&1 & a0=$$!; \
+	$(SIGNOFF) run signoff/$(TOP)_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a1.log 2>&1 & a1=$$!; \
+	wait $$a0 || status=1; cat $(BUILD)/signoff_a0.log; \
+	wait $$a1 || status=1; cat $(BUILD)/signoff_a1.log; \
+	for check in $(A0_CHECKS) $(A1_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -244,7 +248,7 @@ bench-netlist-bad:
 A1_NETLIST    = $(LAYOUT_DIR)/results/sky130hd/mapcache/a1/6_final.v
 A1_CHECK_VARS = CHECK_NETLIST=$(A1_NETLIST) CHECKS_DIR=$(BUILD)/checks-a1
 
-.PHONY: a1-scan-shift a1-reset-x a1-kept-nets a1-victim-loop a1-bench-netlist
+.PHONY: a1-scan-shift a1-reset-x a1-kept-nets a1-victim-loop a1-bench-netlist a1-bench-netlist-bad
 
 a1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(A1_CHECK_VARS)
@@ -262,6 +266,11 @@ a1-victim-loop:
 
 a1-bench-netlist:
 	$(MAKE) --no-print-directory bench-netlist NETLIST=$(A1_NETLIST) NETLIST_REV=+rev=a1 \
+	    NETLIST_DIR=$(BUILD)/checks-a1/bench-netlist
+
+# The A1 netlist run with A0's expectations must fail.
+a1-bench-netlist-bad:
+	$(MAKE) --no-print-directory bench-netlist-bad NETLIST=$(A1_NETLIST) NETLIST_REV=+rev=a1 \
 	    NETLIST_DIR=$(BUILD)/checks-a1/bench-netlist
 
 # ------------------------------------------------------------------
