@@ -191,6 +191,57 @@ proc move_loads {from to} {
     }
 }
 
+# A tapped signal is taken from the point of its buffer tree nearest the
+# spare cell: the kept net itself or a net that a buffer of it drives. The
+# kept nets are large, and a branch from their held drivers out to a tile
+# broke the capacitance limit of the owner drivers (trial ECO of run
+# route-r31).
+proc buffer_tree {net} {
+    set tree [list $net]
+    set index 0
+    while {$index < [llength $tree]} {
+        set current [lindex $tree $index]
+        incr index
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] != "NULL" && [$out getNet] ni $tree} {
+                    lappend tree [$out getNet]
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+proc nearest_tap {net inst} {
+    set point [inst_centre $inst]
+    set best $net
+    set best_distance -1
+    foreach candidate [buffer_tree $net] {
+        set driver [$candidate getFirstOutput]
+        if {$driver == "NULL"} {
+            continue
+        }
+        set d [distance $point [inst_centre [$driver getInst]]]
+        if {$best_distance < 0 || $d < $best_distance} {
+            set best $candidate
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+proc tap {inst pin net} {
+    wire $inst $pin [nearest_tap $net $inst]
+}
+
 proc tie_high {inst} {
     regexp {^(spare_[0-9v]+_[0-9]+)_[0-9]+$} [$inst getName] -> tile
     return [find_net ${tile}_tie_high]
@@ -245,13 +296,13 @@ for {set w 0} {$w < 8} {incr w} {
     wire $nand4 Y $keep
     wire $and2 B $keep
     wire $nand4 A $requester_other
-    wire $nand4 C [find_net "u_victim.way_valid\[$w\]"]
+    tap $nand4 C [find_net "u_victim.way_valid\[$w\]"]
     wire $nand4 D [tie_high $nand4]
 
     set nor4 [take nor4 [inst_centre $nand4] $change1_tiles]
     set owner_zero [new_net "eco1_owner_zero\[$w\]"]
     foreach pin {A B C D} bit {0 1 2 3} {
-        wire $nor4 $pin [find_net "u_victim.way_owner\[[expr {4 * $w + $bit}]\]"]
+        tap $nor4 $pin [find_net "u_victim.way_owner\[[expr {4 * $w + $bit}]\]"]
     }
     wire $nor4 Y $owner_zero
     wire $nand4 B $owner_zero
@@ -266,7 +317,7 @@ foreach point $protected_points {
 }
 set or4 [take or4 [list [expr {$x / 8}] [expr {$y / 8}]] $change1_tiles]
 foreach pin {A B C D} bit {0 1 2 3} {
-    wire $or4 $pin [find_net "u_victim.request_function\[$bit\]"]
+    tap $or4 $pin [find_net "u_victim.request_function\[$bit\]"]
 }
 wire $or4 X $requester_other
 
@@ -281,15 +332,20 @@ set write_bit    [find_net "u_regs.write_data\[3\]"]
 set reserved     [find_net u_regs.event_reserved]
 
 # The flop drives the register read path, a spare flop of 1x drive, so the
-# grid tile nearest that path is taken, and its other inputs come from
-# strong drivers. The set term joins the strobe and the quota flag in the
-# tile placed between their drivers, and its and2 drives the long way to
-# the a21oi.
+# grid tile nearest that path is taken. The set term sits at the eviction
+# strobe's driver, which already carries the eviction counter's enable; the
+# install's quota flag has no other load, so its driver takes the long way.
+# Between the two drivers, the tag row leaves no room, and a tile at its
+# edge broke the strobe driver's capacitance limit (trial ECO of run
+# route-r31).
 set change2_centre [net_centre [list $reserved]]
 set change2_tile [nearest_tiles $change2_centre 1 [concat $change1_tiles $beside]]
-set quota_centre [net_centre [list $evict_strobe $quota_evict] 1]
-set quota_tile [nearest_tiles $quota_centre 1 [concat $change1_tiles $grid]]
-utl::info FLW 976 "change 2 uses tiles $change2_tile and $quota_tile"
+set quota_centre [net_centre [list $evict_strobe] 1]
+set quota_tile [lsearch -all -inline -not -exact [dict keys $tiles] $change2_tile]
+foreach tile $change1_tiles {
+    set quota_tile [lsearch -all -inline -not -exact $quota_tile $tile]
+}
+utl::info FLW 976 "change 2 uses tile $change2_tile"
 
 # The sticky bit's reset is the clk domain's, as on the other event bits.
 set event_flop [[find_net "u_regs.event_bits\[0\]"] getFirstOutput]
@@ -306,18 +362,19 @@ if {$reset_net == "NULL"} {
 
 set flop [take sdfrtp $change2_centre $change2_tile]
 set and2 [take and2 $quota_centre $quota_tile]
+utl::info FLW 981 "change 2's set term is [$and2 getName]"
 set nand2 [take nand2 $change2_centre $change2_tile]
 set a21oi [take a21oi $change2_centre $change2_tile]
 set inv [take inv $change2_centre $change2_tile]
 
 set quota_set [new_net eco2_quota_set]
-wire $and2 A $evict_strobe
+tap $and2 A $evict_strobe
 wire $and2 B $quota_evict
 wire $and2 X $quota_set
 
 set clear_n [new_net eco2_clear_n]
-wire $nand2 A $clear_pulse
-wire $nand2 B $write_bit
+tap $nand2 A $clear_pulse
+tap $nand2 B $write_bit
 wire $nand2 Y $clear_n
 
 set next_n [new_net eco2_next_n]
