@@ -80,7 +80,10 @@ last changed this file.
      - The miss waits in its MSHR without a way and retries when the set
        changes. WAY_WAIT reports it.
      - A1 testbench: function 0 hits on the port within 7 cycles
-     - open: the A1 testbench is not written
+     - closed: case 1 of the A1 run passes on the patched RTL and on the
+       routed A1 netlist (run signoff-s5: the sign-off bench of the A1
+       level and ``make a1-bench-netlist``), and shows the A0 behaviour on
+       A0
    * - DR-8
      - A read error leaves the dirty victim invalid, so an update is lost and
        a count drifts.
@@ -106,7 +109,11 @@ last changed this file.
        entry row north. At most 300 nets cross it.
      - flow run: global routing of the first floorplan, and the count of nets
        crossing each macro row
-     - open: 422 nets cross the entry row at placement (CI of commit 73d2b11) and 405 in the routed layout of run signoff-s3, against 300; the row routes without a violation
+     - open: 376 nets cross the entry row in the routed layout of run
+       signoff-s5, against 300; the row routes without a violation. About
+       260 are set by the RTL and the macro pin faces (runs/crossings-1.rst);
+       holding the replay queues under the row raised the count to 450 (run
+       route-r21), and the fences of runs place-a2 to place-b2 raised it too
    * - DR-11
      - With every MSHR busy, three back-to-back misses of one port lose two
        requests and hang the port.
@@ -124,11 +131,13 @@ last changed this file.
        both changes are counted.
      - check: the counts of the Map Cache Specification, section 11, and the
        kept nets found in the routed A0 netlist
-     - closed for A0: the cell counts stand in the specification, section
-       11, and ``make kept-nets`` finds every kept net with a driver in the
-       routed netlist. Before the flow held their drivers, five had lost their
-       names there and the driver of ``install_quota_evict`` had been removed
-       as unloaded (runs route-r10 and route-r14)
+     - closed: ``make eco-count`` counts 25 cells for change 1 and 5 cells
+       and one tie-off for change 2 from the difference of the routed A0 and
+       A1 netlists, as the specification's section 11 counts them, and
+       ``make kept-nets`` finds every kept net with a driver in both
+       (run signoff-s5). Before the flow held their drivers, five had lost
+       their names there and the driver of ``install_quota_evict`` had been
+       removed as unloaded (runs route-r10 and route-r14)
    * - DR-13
      - An update that parks for want of an MSHR keeps its order against
        requests of its line from other ports, but a hit of another line
@@ -180,7 +189,9 @@ last changed this file.
        function stays enabled, and retries the misses waiting there.
      - bench run ``review2``, case 4 (A0 part) and case 7 (EVICT), and the
        A1 testbench
-     - open: A0 part passes, the A1 testbench is not written
+     - closed: case 2 of the A1 run passes on the patched RTL and on the
+       routed A1 netlist, and case 4 of the review run checks the A1 rule
+       on A1 (run signoff-s5)
    * - DR-17
      - A miss waiting for a way is retried only when an install, write
        response or invalidation passes its set, so read errors that free

@@ -203,8 +203,12 @@ must add a lockup latch, as the block does inside.
 database of each revision, which ``make final`` (A0) and ``make a1-final``
 (A1) leave in the layout folder with the GDS. The spare map of A0 is made
 by ``make spare-map`` and that of A1 by ``make eco-count``, which the
-target runs first. No built file is kept in the repository. The files of
-each revision are given in the table below.
+target runs first. No built file is kept in the repository. In run
+signoff-s5 (commit 81e07f0) the views of both revisions were built and each
+set passed its 18 checks; the A1 views are those of a layout that did not
+pass sign-off (setup and electrical limits), so they serve the integration
+of its interface, not a tape-out. The files of each revision are given in
+the table below.
 
 =============================  ===============================================
 File                           Contents
@@ -273,34 +277,41 @@ Constraints            each mode's file, read alone at the slow corner, gives
 A0 carries spare tiles spread over the core for later metal-only changes
 (Map Cache Specification, section 10.2). The inputs of each spare are tied
 low to the tile's tie cell, except the flop's ``RESET_B``, which is tied
-high, and its outputs are open. The flop is a leaf of the clk tree and sits
-on a scan chain. A1 takes 30 spare cells and one tie-off for its two
-changes, from four tiles next to ``mc_victim`` for change 1 and one for
-change 2 (Map Cache Specification, sections 11.3 and 11.4). Every other
-tile is left whole. The cells of a tile and those that A1 uses are given in
-the table below.
+high, and its outputs are open. The grid tile's flop is a leaf of the clk
+tree and sits on a scan chain. Five more tiles of stronger cells and no flop
+(``spare_v_N``) sit beside the victim logic for the respin. A1 takes 30
+spare cells and one tie-off for its two changes: change 1 from four tiles
+beside the victim logic, change 2's set term from the and2 nearest the
+eviction strobe's driver, and the rest of change 2 from the grid tile
+nearest the register read path (Map Cache Specification, sections 11.3
+and 11.4). The cells of each kind of tile and
+those that A1 uses are given in the table below.
 
-============  ========  ===========  ===========
-Cell          Per tile  Change 1     Change 2
-============  ========  ===========  ===========
-inv_2         2                      1
-nand2_1       2                      1
+============  =========  ==========  ===========  ===========
+Cell          Grid tile  Tile ``v``  Change 1     Change 2
+============  =========  ==========  ===========  ===========
+inv_2         2          2                        1
+nand2_1       2                                   1
 nor2_1        2
-and2_1        2         8            1
-nand4_1       2         8
-nor4_1        2         8
+and2_1        2                                   1
+and2_4                   2           8
+nand4_1       2
+nand4_2                  2           8
+nor4_1        2
+nor4_2                   2           8
 or2_1         1
 and4_1        1
-or4_1         1         1
-a21oi_1       1                      1
+or4_1         1
+or4_4                    1           1
+a21oi_1       1                                   1
 o21ai_1       1
 a22oi_1       1
 xor2_1        1
 mux2_1        1
 mux4_1        1
-sdfrtp_1      1                      1
-conb_1        1         tie cell     tie cell
-============  ========  ===========  ===========
+sdfrtp_1      1                                   1
+conb_1        1          1           tie cell     tie cell
+============  =========  ==========  ===========  ===========
 
 The A1 map (``spare_map/spare_map_a1.csv``) lists each spare cell of A1
 with its tile and whether it is free or used by a change, and

@@ -48,3 +48,17 @@ route-r17,2026-12-20,73d2b11,routed (flow checks only),,,,,,,0,,,frozen die and 
 signoff-s3,2026-12-20,9bd095c,full sign-off from a clean checkout (FAIL),0.952,,,,0.118,,0,50501,550415,27 checks passed; electrical failed: 2 pins at 0.797 ns on one output buffer's net; DRC LVS goals clocks pass; one met4 hole filled; victim loop 1.434 ns (check run afterwards)
 signoff-s4,2026-12-20,b4d500f,full sign-off from a clean checkout (SIGNOFF PASS),0.953,,,,0.118,,0,50522,550616,28 of 28 checks passed; routed-layout repair ran its first round (21 cells added 18 resized); one met4 hole filled; own checks pass but the victim loop (1.073 ns into at_q[7] and 1.437 ns into the counters against 1.5 ns)
 route-r18,2026-12-20,af57ef6,global route (failed),,,,,,,,,,counters timed with 1.5 ns more setup uncertainty in the flow; global routing stopped on congestion (GRT-0232); change taken back
+route-r19,2026-12-20,uncommitted,routed (slack by the sign-off command),0.906,,,,0.106,,,54569,581006,victim loop registers held under stage C during global placement and five spare tiles beside them; loop 1.186 ns; entry row 381
+route-r20,2026-12-20,uncommitted,routed (slack by the sign-off command),0.631,,,,0.078,,,55005,580883,route-r19 with a 1 ns delay cell on the loop registers' clocks; loop 1.317 ns; entry row 381; A1 trial -9.224 ns (grid tiles) and -4.759 ns (tiles beside the registers)
+route-r21,2026-12-20,uncommitted,routed (flow checks only),,,,,,,,51429,567636,route-r20 with the replay queues held under the entry row; entry row 450; 24 pins over the slew limit after the routed repair; taken back
+route-r22,2026-12-20,uncommitted,routed (slack by the sign-off command; FAIL),-3.384,,,,0.095,,,,,route-r20 with a 0.45 ns delay cell and 1.5 ns more setup uncertainty on the loop in the flow; FTL request path missed; electrical failed; taken back
+route-r23,2026-12-20,uncommitted,routed (slack by the sign-off command; electrical FAIL),0.378,,,,0.066,,,53414,572625,tiles for change 1 at its nets and for change 2 at the strobe; loop 1.214 ns; one output port net over the slew limit; A1 trial -3.652 ns
+route-r24,2026-12-20,uncommitted,routed (not judged),,,,,,,,51523,551082,signoff-s4's flow with the tiles of route-r23; entry row 395
+route-r25,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),0.966,,,,0.095,,,52640,562078,route-r23 with change 2's tile at the event register and its far taps at 4x and 8x; loop 1.243 ns; entry row 432; tiles ended 560 um from their logic
+route-r26,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),0.448,,,,0.112,,,49493,548564,route-r25 without the region and delay cell; loop 1.098 ns; entry row 382
+route-r27,2026-12-20,uncommitted,routed (flow checks only),,,,,,,,,,route-r25 with the tiles placed after the last global placement; 30 pins over the slew limit after the routed repair; taken back
+route-r28,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),0.441,,,,0.118,,,50916,549937,route-r26 with the tiles placed after the last global placement; loop 0.643 ns; entry row 394; A1 trial -3.297 ns
+route-r29,2026-12-20,uncommitted,routed (slack by the sign-off command; FAIL),-0.090,,,,0.106,,,,,stronger cells in the tiles beside the logic and one for change 2's set term; one FTL request path missed by 90 ps; A1 trial -0.433 ns with 66 pins over the slew limit
+route-r30,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),1.187,,,,0.126,,,50067,547641,every tapped net's driver held at up to 4x; change 2's flop at the read path; setup repair in the routed repair; victim loop 1.890 ns (passes); entry row 374; A1 trial -1.664 ns with 122 pins over the slew limit
+route-r31,2026-12-20,f412c1f,routed (slack and electrical by the sign-off command),0.870,,,,0.126,,,48799,537085,change 1's tiles at the eligibility drivers; victim loop 1.445 ns; entry row 376; layout of run signoff-s5; A1 trials -2.783 ns (commit 81e07f0) and -1.541 ns (commit bcef118)
+signoff-s5,2026-12-20,81e07f0,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF FAIL),0.870,,,,0.126,,0,48799,537085,A0 28 of 28 checks; A1 27 passed with slack (-2.784 ns on 233 endpoints) and electrical failed; XOR empty; ECO 25 and 5 cells plus one tie-off; victim loop 1.445 ns; entry row 376; layout of route-r31

@@ -581,6 +581,20 @@ repair and the clock tree. Run place-c2 placed 70 tiles on a 198 um grid,
 2.90% of the placed cell area. The count is recomputed from the measured
 cell area at RTL freeze.
 
+Five more tiles serve the respin beside the victim logic. They hold two
+each of nor4_2, nand4_2, and2_4 and inv_2, one or4_4 and a conb_1
+(90.1 um2), and no flop, and are named ``spare_v_N``. They are placed after
+the last global placement, where the victim logic has settled: four
+nearest the drivers of the eligibility nets for change 1, whose loads can
+lie across the tag row, and one between the drivers of ``evict_strobe``
+and ``install_quota_evict``, which change 2's set term joins. On the even
+grid alone, the four nearest tiles lay up to 200 um apart, and the or4 of
+change 1 took 3.2 ns to reach its eight nand4 gates in the trial ECO of
+run signoff-s4's layout. Their cells are stronger than the grid's, since
+the and2 of change 1 drives the loads of the eligibility net. The drivers
+of every net that the respin taps are held at up to 4x, since the new wire
+out to the tiles broke the slew limit of their synthesized sizes.
+
 11 A1 Respin
 ============
 
@@ -659,7 +673,8 @@ Total                                25
 The change sits in the victim loop. Only the and2 lies on the late path from
 ``eligible_way``, and the others work from stage C registers, so the loop
 grows by one gate and the detour to the nearest spare tiles (section 13.1).
-The change uses four tiles next to ``mc_victim``.
+The change uses the four tiles placed beside the victim logic (section
+10.2).
 
 11.4 Change 2
 -------------
@@ -690,8 +705,9 @@ Total                                 5
 ``event_clear_pulse`` already carries the address select of EVENT. The flop's
 Q drives the net ``event_reserved`` in place of its tie cell, so the read path
 costs no cell. Both set-term inputs come from stage C registers through short
-logic, so the change lies outside the victim loop. It uses one tile next to
-``mc_victim``.
+logic, so the change lies outside the victim loop. Its set term takes the
+and2 nearest the driver of ``evict_strobe``, and the rest comes from the
+grid tile nearest the register read path (section 10.2).
 
 11.5 Tests
 ----------
@@ -752,8 +768,8 @@ Die                            2,916.82 x 1,830.51 um = 5.339 mm2,
 =============================  ===============================================
 
 The placed cells grow with scan, the clock trees, repair and the spare
-tiles; the routed design of run signoff-s4 fills 50.43% of the core with
-cells and macros (51.39% with taps). The flow is given this die and core
+tiles; the routed design of run signoff-s5 fills 50.17% of the core with
+cells and macros (51.13% with taps). The flow is given this die and core
 outright, so that cells which it keeps or removes cannot move them.
 
 12.2 Bands
@@ -791,7 +807,7 @@ leaves 24.84 um at each edge instead, wide enough for tapped rows: the outer
 tag macros have side pins facing the edge, and without rows there the
 antenna repair had nowhere to put diodes for them (seven antenna faults in
 run route-r3). The positions of
-run signoff-s4 are given in the table below (x in um from the die's lower left
+run signoff-s5 are given in the table below (x in um from the die's lower left
 corner).
 
 ============  ===============================  ==============================
@@ -826,10 +842,10 @@ route-r1), and with 100 um openings in the tag row it overflowed beside
 
 The entry row's openings are 164.2 um wide in all and give about 357 met2
 and 178 met4 tracks. The plan allows at most 300 signal nets across the
-entry row; the routed design of run signoff-s4 has 405, which is listed as
+entry row; the routed design of run signoff-s5 has 376, which is listed as
 open (DR-10). The tag row's openings and edge gaps are 497.7 um wide in all
 (about 1,082 met2 and 541 met4 tracks) and carry the AXI4 traffic, the
-even-way tags, the age word and the tag write path, 853 nets in the same
+even-way tags, the age word and the tag write path, 650 nets in the same
 run. Both rows routed without a violation.
 
 12.4 Pass-through corridor
@@ -901,37 +917,49 @@ up to those pins adds to it and is budgeted at the SoC.
 13.1 Victim loop
 ----------------
 
-The victim loop in stage C is the block's critical path. It runs from the
-occupancy counters and their registered flags through the over-quota select of
-each way, the victim priority, the owner of the chosen way and the increment
-and decrement, back to the counters, in one cycle. It must keep at least
+The victim loop in stage C is the block's critical path. Its paths start at
+stage C's registers (the LPN, the forwarding selects, the install and restore
+flags) and at the loop's own counters and flags. They run through the
+eligibility and owner of each way, the over-quota select, the victim
+priority, the owner of the chosen way and the increment and decrement, and
+end at the counters and flags, in one cycle. The loop must keep at least
 1.5 ns of setup slack at the slow corner in A0, so that change 1 and the
-loads of change 2 fit. The estimate at ss with 5% derate is given in the table
-below.
+loads of change 2 fit. The check of it (``make victim-loop``) times every
+path into the counters and flags with the sign-off extraction.
 
-===================================  ===========
-Step                                 ns
-===================================  ===========
-clk to Q of counters and flags       0.45
-over-quota flag of each way (16:1)   1.10
-class masks, oldest of each class    1.80
-class priority, chosen way           0.60
-owner of the chosen way (8:1)        0.60
-decode of owner and requester        0.40
-11-bit step and select               1.50
-wires                                0.50
-setup                                0.15
-Total                                7.10
-Available (13.333 - 0.4)             12.93
-A1 reserve                           1.50
-Slack left (estimate)                4.33
-===================================  ===========
+The plan estimated the loop from its own registers at 7.1 ns. As built, the
+tightest path starts at a stage C register, and its steps at the slow
+corner with the sign-off extraction (run route-r19, from the forwarding
+select ``c_forward_d`` to the counter of function 14) are given in the
+table below.
 
-Change 1 adds one and2 and about 2 x 250 um of wire to the nearest tile,
-about 0.7 ns (estimate), inside the reserve. Change 2 taps no net of the
-loop. The quota bit that it reads is formed in A0 from ``victim_owner`` and
-the requester's at-quota flag and ends at the MSHR flops, a shorter path than
-the counter step.
+=========================================  =========
+Step                                       ns
+=========================================  =========
+Clock edges apart, after the derate and    0.44
+the common-path credit
+Clock to Q of the stage C register         0.84
+Owner of each way after forwarding,        2.08
+buffered to the eight ways
+Over-quota select, class masks, oldest     4.33
+of each class, class priority, chosen way
+Owner of the chosen way, decode of owner   3.39
+and requester, 11-bit step and select
+Setup of the counter flop                  0.67
+Uncertainty                                0.40
+Total                                      12.15
+Period                                     13.33
+Slack                                      1.19
+=========================================  =========
+
+Change 1 adds one and2 on the eligibility of each way, fed by an or4,
+eight nor4 and eight nand4 gates that work from stage C registers, and the
+wire to the tiles beside the victim logic (section 10.2). Change 2 taps the
+eviction strobe, whose driver also feeds the eviction counter's clock-gate
+enable late in the cycle, so that driver is held at its strongest size.
+The quota bit that change 2 reads is formed in A0 from
+``victim_owner`` and the requester's at-quota flag and ends at the MSHR
+flops, a shorter path than the counter step.
 
 13.2 SRAM reads
 ---------------

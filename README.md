@@ -8,102 +8,106 @@ quotas, miss tracking with merging, an AXI4 master to DRAM, an AXI4-Lite
 register port, and a 144-bit pass-through bus on its own clock. It is built
 for sky130hd at 75 MHz with nine SRAM macros. The specification is
 `spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
+A1 is a metal-only respin of the same layout with two changes
+(specification, section 11), made by rewiring spare cells.
 
-![Routed layout, run signoff-s4](doc/mapcache_routed.png)
+![Routed layout of A0, run signoff-s5](doc/mapcache_routed.png)
 
-The sign-off command passes: run signoff-s4, a clean checkout of commit `b4d500f` built with `make signoff`, ended **SIGNOFF PASS** with 28 of 28 checks passed. Two targets of the specification that the command does not judge are not met: the victim loop's 1.5 ns reserve for the A1 change, and the bound of 300 nets across the entry row. Both are listed under State.
-
-## RTL freeze
-
-RTL freeze is declared at commit `0bae084` (Map Cache Specification,
-section 15). Synthesis of the frozen RTL gives 29,776 cells, 8,378 of them
-registers, and 321,334 um2 of cell area besides the 2,091,717 um2 of the
-nine SRAM macros. At 46% utilization of cells and macros over the core and
-an aspect of 1.6:1, the outline is a core of 2,896.62 x 1,808.80 um
-(5,239,406 um2) in a die of 2,916.82 x 1,830.51 um (5.339 mm2, aspect
-1.593). A later RTL change needs a reason from a report, a review finding
-or a failing test.
+Run signoff-s5, a clean checkout of commit `81e07f0` built with
+`make signoff SIGNOFF_ARGS=--record`, signed off A0 (`mapcache`) with
+**SIGNOFF PASS** (28 checks). The A1 level (`mapcache_a1`) ended **SIGNOFF FAIL** (27 checks passed): its
+ECO meets equivalence, the frozen-layout rules, the bench and DRC, LVS, antenna and routing,
+but misses setup and the slew and capacitance limits, so A1 is not signed
+off and release 1.0 has not been made. The figures below come from that
+run unless named.
 
 ## Targets and results
 
 The table below gives each target of the specification against its
-figure. Layout and sign-off figures are from run signoff-s4, a clean
-checkout of commit `b4d500f` built and signed off with
-`make signoff SIGNOFF_ARGS=--record` (`runs/signoff-s4.rst`), at the slow
-corner for setup and the fast corner for hold unless named. Bench figures
-are from the sign-off command's bench run of the same commit.
+figure, at the slow corner for setup and the fast corner for hold unless
+named. Run signoff-s5 ran the sign-off command on both levels and the
+project's own checks (`runs/signoff-s5.rst`); runs/signoff.csv holds its
+recorded figures.
 
-| Target | Specification | Result | Source |
+| Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) |
 |---|---|---|---|
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +0.953 ns worst, 45 of 45 slack items | signoff-s4 |
-| Hold, every corner | 50 ps uncertainty | +0.118 ns worst | signoff-s4 |
-| Victim-loop setup slack | at least 1.5 ns at the slow corner | **1.073 ns, missed** (1.437 ns into the counters) | signoff-s4, `make victim-loop` |
-| Hit latency | at most 7 cycles | 5 cycles | bench, every run |
-| Hit throughput | at least 99.5% | 100% | bench, workload run |
-| Pass-through latency | exactly 2 cycles | 2 cycles | bench, every run |
-| Placed cells | about 39,000 | 40,659 at placement (CI of commit 73d2b11); 50,522 after the trees and repair | CI; signoff-s4 |
-| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | signoff-s4 |
-| Die | 1.59 to 1.61 aspect; frozen outline | 2,916.82 x 1,830.51 um, aspect 1.593 | signoff-s4 |
-| Utilization | 46% at the start | 46.06% outline; 50.43% (51.39% with taps) routed | signoff-s4, `make measure` |
-| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | signoff-s4, `make scan-shift` |
-| Spare cells | at least 2% of cell area | 70 tiles, 2.31% of the standard-cell area | signoff-s4, `make spare-map` |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 75.3 ps; 0.244 ns | signoff-s4 |
-| Nets across the entry row | at most 300 | **405, missed** (DR-10) | signoff-s4, `make measure` |
-| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 108.0 mW (67.1 mW in the SRAMs); 0.42% drop | signoff-s4 |
-| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | signoff-s4 |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% (20 of 20) | signoff-s4 |
-| Coverage | 90% lines and branches | 100% lines, 99.49% branches | signoff-s4 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF FAIL**, 27 passed, slack and electrical failed |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +0.870 ns, 45 of 45 slack items | **-2.784 ns**, 233 endpoints |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 19 of 19 items | **11 of 19**: 281 pins over the slew limit, 12 over capacitance |
+| Victim-loop setup slack | at least 1.5 ns at the slow corner | **1.445 ns, missed** (1.890 ns in run route-r30) | not judged (A1 misses setup) |
+| Metal-only change | diff, poly, licon, li1 as A0; no cell added, moved or resized | - | XOR empty (`make xor`); frozen check 6 of 6 |
+| Cells of each change | at most 30 | - | 25 and 5 plus one tie-off (`make eco-count`) |
+| Equivalence | routed netlist equal to the RTL | pass | pass, to the resynthesized patched RTL |
+| Hit latency | at most 7 cycles | 5 cycles | 5 cycles |
+| Hit throughput | at least 99.5% | 100% | 100% |
+| Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
+| Placed cells | about 39,000 | 40,473 at placement; 48,799 routed | the same cells |
+| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | the same |
+| Die | frozen outline, 5,339,000 to 5,339,550 um2 | 2,916.82 x 1,830.51 um | the same |
+| Utilization | 46% at the start | 50.17% routed (51.13% with taps) | the same |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | the same, shifted through |
+| Spare cells | at least 2% of cell area | 70 grid tiles and 5 beside the victim logic | 1,555 spare cells left free |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 74.8 ps; 0.251 ns | 74.8 ps; 0.263 ns |
+| Nets across the entry row | at most 300 | **376, missed** (DR-10) | the same |
+| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 105.6 mW (67.1 mW in the SRAMs); 0.42% | 106.1 mW; 0.42% |
+| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | the same |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% | 90% (27 of 30), 100% |
+| Coverage | 90% lines and branches | 100% lines, 99.49% branches | 100% lines, 99.49% branches |
 
 ## State
 
 Closed:
 
 * Specification, interface document, integration notes and design-review
-  table (`doc/design_review.rst`, DR-1 to DR-18). The six cases of the
-  second review are answered there: two fixed in the RTL (DR-13, DR-18),
-  three found already handled by directed tests (DR-14, DR-15, DR-17), and
-  one that belongs to A1 (DR-16), for which A0 gained the EVICT command.
+  table (`doc/design_review.rst`, DR-1 to DR-18). DR-7, DR-12 and DR-16 are
+  closed by run signoff-s5.
 * Two Murphi models of the miss protocol and the pipeline (`make model`,
   outside CI); their six findings are fixed in the RTL and listed in the
   specification, section 14.
-* The RTL, frozen at commit `0bae084`.
-* The self-checking testbench with its reference model: twelve runs and
-  the seven second-review cases, all passing in the simulator and in
-  Verilator, with line and branch coverage and mutant runs above their
-  bars.
-* The layout flow from the RTL to GDS on the frozen outline: 8 scan
-  chains of 1,056 flops stitched by location, 70 spare tiles, clock trees
-  for clk, pclk and dclk with the pclk tree delayed to clk's latency,
-  routing on met1 to met5 with antenna repair, a last repair of the routed
-  layout against its worst-case extraction, small metal holes filled, and
-  the drivers of the nets that A1 taps held through the flow. Run records
-  are in `runs/` (`runs/runs.csv` lists every run).
-* The full sign-off, SIGNOFF PASS in run signoff-s4, and the project's own
-  checks on its routed netlist: scan shift through every chain, four-state
-  reset, spare-cell map, kept nets, utilization and macro-row crossings,
-  clock insertion per clock. Of these only the victim loop's margin
-  fails (below).
-* Hand-off views (`make views`).
+* The RTL, frozen at commit `0bae084`. The A1 change is the patch
+  `eco/mapcache_a1.patch`, applied by `make a1-rtl` to a copy of it, and
+  described by `design_a1.json`.
+* The self-checking testbench with its reference model: twelve runs on
+  each revision (`+rev=a1` selects A1), every case of the specification's
+  section 11.5, the review runs, all passing in the simulator and in
+  Verilator on both revisions, and on the routed A1 netlist
+  (`make a1-bench-netlist`).
+* Mutant survivor 5 is caught by the replay-entry probe
+  (`make bench-probe`, `make bench-probe-bad`), which reads inside the
+  design and so stays out of the sign-off bench (`runs/mutants-2.rst`).
+* The A0 layout flow from the RTL to GDS on the frozen outline, with the
+  drivers of the nets that A1 taps held at up to 4x, spare tiles on a grid
+  and five beside the victim logic, and a last repair of the routed layout
+  for slew, capacitance and setup against the worst-case extraction.
+* The A1 ECO stage (`make a1-final`, `flow/eco_a1.tcl`) on a copy of A0's
+  routed database: 30 spare cells and one tie-off rewired, no cell added,
+  moved or resized (the sign-off's frozen check), equivalence with the
+  resynthesized patched RTL, an empty XOR of diff, poly, licon and li1
+  against A0 (`make xor`, and `make xor-bad` on a moved cell), and the cell
+  count of each change from the netlist difference (`make eco-count`).
+* Hand-off views of both revisions (`make handoff`) and their checks.
+* The victim loop's causes were worked on in runs route-r19 to route-r31
+  (`runs/route-r19.rst`); the loop reached 1.890 ns in route-r30.
+* The cells added after placement, by class and step (`runs/cells-2.rst`).
 
-Open, each with its row in `signoff/pending` where a check reports it:
+Open, each with its row in `signoff/pending`:
 
-* The victim loop keeps 1.073 ns of setup slack into an at-quota flag and
-  1.437 ns into the counters, against the 1.5 ns that the A1 change needs
-  (specification, section 13.1). The paths start at stage C's LPN
-  register, not at the loop's own registers, where the slack is 6.3 ns.
-  Timing the counters with the reserve in the flow overflowed global
-  routing (`runs/signoff-s4.rst`).
-* 405 signal nets cross the entry row in the routed layout, against 300
-  (DR-10). The row routes through its middle opening without a violation,
-  but the plan's bound is not met.
-* The sign-off's DRC takes the SRAM macros as the kit's black boxes and
-  does not check metal density; LVS takes the macros as black boxes too.
-* Timing through the SRAM macros rests on their typical-corner views only,
-  so the sign-off calls those paths estimates.
-* Two mutants survive the bench (`runs/mutants-1.rst`); the case that they
-  change nothing at the ports rests on reading the RTL, not on a proof.
-* The A1 respin has not been started; its testbench (DR-16, specification
-  section 11.5) is not written.
+* A1 misses setup by 2.784 ns on 233 endpoints and the slew and capacitance limits at
+  281 pins. The nets that change 1 taps come from held drivers near
+  their capacitance limits, and the new branches out to the spare tiles
+  overload them. A later ECO script (commit `bcef118`) brought the miss to
+  1.541 ns on the same database (run route-r31). Release 1.0 waits for it.
+* The victim loop keeps 1.445 ns in the signed-off A0, against 1.5 ns.
+* 376 signal nets cross the entry row, against 300 (DR-10); about 260
+  are set by the RTL and the macro pin faces (`runs/crossings-1.rst`).
+* Mutant survivor 18 changes nothing at the ports, by an argument that no
+  tool has proved (`runs/mutants-2.rst`).
+* The clock tree's insertion delay was measured but not cut on purpose
+  (`runs/cells-2.rst`).
+* The sign-off's DRC and LVS take the SRAM macros as the kit's black boxes,
+  DRC does not check metal density, and timing through the SRAM macros
+  rests on their typical-corner views only.
 
 ## Building and testing
 
@@ -112,30 +116,28 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the flow from synthesis through placement with its placement gate,
-the equivalence proof of the placed netlist, the early sign-off on the
-placed layout, the floorplan check, the scan-shift, four-state reset,
+checks, the replay-entry probe and its failing copy, the A1 bench on the
+patched RTL, the flow from synthesis through placement with its placement
+gate, the equivalence proof of the placed netlist, the early sign-off on the
+placed layout, the floorplan check, and the scan-shift, four-state reset,
 spare-map and kept-net checks on the placed netlist, each gate also on a
 bad input that it must fail.
 
-The full sign-off is one command from a clean checkout:
+The full sign-off of both revisions is one command from a clean checkout:
 
     make signoff SIGNOFF_ARGS=--record
 
-It builds the routed layout and its GDS from the RTL, feeds the supply at
-the met5 strap ends where the SoC grid joins the block, runs the sign-off
-command in both modes (func and shift) with flat timing, and then the
-project's own checks on the routed netlist: the shift through every scan
-chain, the four-state reset run, the spare-cell map, the kept nets of the
-A1 change, the layout measurements (utilization, macro-row crossings), the
-clock-tree figures and the victim loop's setup margin.
-It takes about an hour on 15 cores, most of it in DRC.
-`make views` writes the hand-off views of the routed block (SPEF at three
-RC corners, abstract LEF, netlists, a timing model per corner and the SDC
-of each mode) into `build/views`. Other targets are `make bench`,
-`make synth`, `make place`, `make final`, `make equiv`, `make early`,
-`make check-floorplan` and `make model`. `build/` may be a link to a folder
-elsewhere.
+It builds A0's routed layout and GDS from the RTL, rewires A1 from a copy
+of it, resynthesizes the patched RTL, runs the sign-off command on both
+levels side by side, and then the own checks of each: scan shift,
+four-state reset, spare map, kept nets, layout measurements, clock-tree
+figures, the victim loop, cell classes and row crossings on A0; scan
+shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
+the victim loop and the gate-level bench on A1; and the hand-off views of
+both. It took about 1 hour 40 minutes on 15 cores. Other targets are `make bench`,
+`make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
+`make a1-final`, `make equiv`, `make early`, `make handoff` and
+`make model`. `build/` may be a link to a folder elsewhere.
 
 ## Tools
 
@@ -150,13 +152,14 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the A1 RTL change as a patch |
 | `tb/` | testbench, reference model, SRAM simulation models |
 | `model/murphi/` | protocol models |
 | `constraints/` | SDC for the func and shift modes, and the flow's SDC |
-| `flow/` | layout settings and hooks |
+| `flow/` | layout settings and hooks, and the A1 ECO script |
 | `tools/` | everything that names a team tool |
 | `scripts/` | own checks and measurements, CI steps |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of both levels, locked limits, pending list |
 | `spec/`, `doc/` | specification and block documents |
 | `runs/` | run table, run records and sign-off report excerpts |
 | `tests/cases/` | inputs that the checks must fail on |
