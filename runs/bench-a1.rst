@@ -285,3 +285,97 @@ These runs were made by hand and have no make target, so they are not
 repeated by ``make``. With this change, the failures of section 3 and the
 second open item of section 5 are closed. Case 6's stored quota flag is still
 checked only by ``make bench-kept``, which was not run.
+
+7 Requester's quota flag (survivor 20)
+======================================
+
+7.1 Cause
+---------
+
+The A1 mutant check left survivor 20, ``request_function == 4'(f)`` stuck at
+1 in the loop of ``mc_victim`` that forms ``request_at_quota``. The check
+mutates the RTL as synthesis reads it, where the loop is a chain of selects
+from function 15 down to function 0. In the check's mutated netlist the
+stuck comparison is that of function 3, so a requester of functions 0 to 3
+takes function 3's at-quota flag and functions 4 to 15 keep their own.
+Cases 4 to 8 all miss from function 3, whose flag is then still its own, so
+none of them could fail. With every comparison of the loop forced true, the
+flag is function 15's for every requester, and cases 5, 6 and 8 already fail
+on that copy.
+
+7.2 Case 9
+----------
+
+Case 9 is added to the A1 run. It starts from the setup of cases 4 to 7
+(sets 100 to 103 filled by function 5, function 3 at 3 lines of quota 4),
+gives function 0 three lines in sets 113 to 115, and then makes two misses
+of function 0, each over the oldest line of function 5 with its fill held.
+``quota_miss`` takes the requester as an optional last argument, which is 3
+for the existing cases. The steps and their expectations, from sections 5.2,
+5.3 and 11.4 of the Map Cache Specification, are given in the table below.
+
+=====================================================  ========  ================================
+Step                                                   AT_QUOTA  Expected in A1 (A0)
+=====================================================  ========  ================================
+QUOTA of function 0 set to 3                           0001
+Miss of function 0 to set 100                          0001      EVENT 0 while the fill is held,
+                                                                 QUOTA_EVICT after the install
+                                                                 (0), OCCUPANCY of function 0
+                                                                 is 4
+QUOTA_EVICT cleared                                              EVENT 0
+QUOTA 1024 for function 0, 0 for functions 3 and 15    8008
+Miss of function 0 to set 101                          8008      EVENT 0 while the fill is held
+                                                                 and after the install (the
+                                                                 same)
+=====================================================  ========  ================================
+
+The quotas of functions 3 and 15 are then set back to 1024, and occupancy
+and the counters are compared with the model. A stuck select for any
+function above 0 gives function 0 a flag that is 0 at the first miss, and
+one for function 3 or 15 gives it a flag that is 1 at the second miss.
+
+7.3 Runs
+--------
+
+The case was run alone (``+test=a1 +cases=9``) in the simulator on the A0
+and A1 RTL and on two scratch copies of the patched RTL. The results are
+given in the table below.
+
+=====================================================  ============  =========================
+Input                                                  Cases 1 to 8  Case 9
+=====================================================  ============  =========================
+A1 RTL, ``+rev=a1``                                    PASS          PASS
+A0 RTL                                                 PASS          PASS
+Every comparison of the loop forced true               5, 6, 8 fail  FAIL, both installs
+Function 3's comparison forced true (survivor 20)      PASS          FAIL, both installs
+=====================================================  ============  =========================
+
+Both mutated copies fail case 9 with the same two lines::
+
+    ERROR: 28855000 cycle 2165: case 9, function 0 at quota, victim of function 5, after the install: EVENT reads 00000000, expected 00000008 (a1)
+    ERROR: 30562000 cycle 2293: case 9, function 0 below quota, victim of function 5, after the install: EVENT reads 00000008, expected 00000000 (a1)
+
+Case 9 alone takes 2,705 clk cycles from reset. Every entry of ``make
+bench`` and ``make a1-bench`` passes, and case 9 passes in the entry
+``+test=quota,a1`` on both revisions, which now takes 47,757 cycles on A0
+and 48,955 on A1. The sign-off bench check (``--only lock,design,bench``)
+passes 12 of 12 runs on both levels, in 6.9 s of simulation for mapcache
+and 7.5 s for mapcache_a1.
+
+The A1 mutant check (``--only lock,design,bench,mutants`` on
+mapcache_a1) draws the same 30 mutants as before. Mutant 20 is now caught
+in the entry ``+test=quota,a1``, where cases 1 to 8 pass and case 9 fails
+on the same two checks as the scratch copies. The results are given in the
+table below.
+
+=====================  ==================  ==================
+Mutant check           Before              With case 9
+=====================  ==================  ==================
+All modules            27 of 30, 90.0%     28 of 30, 93.3%
+Control logic          20 of 20, 100%      20 of 20, 100%
+Survivors              5, 18, 20           5, 18
+=====================  ==================  ==================
+
+Survivors 5 and 18 are those of mutants-2 and are unchanged. The scratch
+copies have no make target, so they are not repeated by ``make``. The A1
+netlist was not run with case 9.

@@ -97,4 +97,6 @@ DRC and LVS take the SRAM macros as the kit's black boxes, DRC does not
 check metal density, and SRAM timing rests on typical-corner views. The
 mutant draw of A1 left a third survivor, ``request_function == 4'(f)``
 stuck at 1 in the at-quota select of ``mc_victim`` (survivor 20), which no
-A1 case catches; it is listed, and no test was added for it in this run.
+A1 case of this commit catches. Case 9 of the A1 run, added afterwards
+(runs/bench-a1.rst, section 7), catches it: the A1 mutant check then
+caught 28 of 30 (run by hand with ``--only lock,design,bench,mutants``).

@@ -445,22 +445,24 @@
     check_occupancy("QUOTA_EVICT cases, function 3 at 3 of 4");
   endtask
 
-  // One miss of function 3 whose fill is held until EVENT has been read
-  task automatic quota_miss(string name, bit [31:0] lpn, bit error, bit [31:0] event_held, bit [31:0] event_after);
+  // One miss, of function 3 unless told, whose fill is held until EVENT
+  // has been read
+  task automatic quota_miss(string name, bit [31:0] lpn, bit error, bit [31:0] event_held, bit [31:0] event_after,
+                            input int requester = 3);
     bit [39:0] address;
     int        id;
 
-    address = model.line_address(3, lpn);
+    address = model.line_address(4'(requester), lpn);
     u_dram.held_address[address] = 1'b1;
     u_dram.read_id_of.delete(address);
     if (error)
       u_dram.read_error[address] = RESP_SLVERR;
     serial = 1'b0;
-    id = issue(1, 1'b0, 3, lpn, error ? EXPECT_BUS_ERROR : EXPECT_FILLED);
+    id = issue(1, 1'b0, requester, lpn, error ? EXPECT_BUS_ERROR : EXPECT_FILLED);
     await_read(address);
     wait_cycles(8);
     event_is(event_held, {name, ", fill held"});
-    release_fill(3, lpn);
+    release_fill(requester, lpn);
     answered_within(id, 1000, name);
     wait_cycles(4);
     event_is(event_after, {name, ", after the install"});
@@ -678,6 +680,42 @@
   endtask
 
   // ==========================================================================
+  // Case 9: QUOTA_EVICT takes the requester's own flag
+  // ==========================================================================
+
+  // Function 0 misses over lines of function 5, first at its quota with
+  // every other function below, then below its quota with functions 3 and
+  // 15 at theirs. Quota 0 puts a function with no lines at quota. Only the
+  // requester's flag may decide the event, so a select that reads another
+  // function's flag fails one of the two installs.
+  task automatic a1_case9();
+    quota_setup();
+    for (int i = 0; i < 3; i++)
+      access(i, 1'b0, 0, make_lpn(2, 113 + i, 0), EXPECT_FILLED);
+    reg_write(reg_quota(0), 32'd3);
+    register_is(REG_AT_QUOTA, 32'h0001, "case 9: AT_QUOTA with function 0 at 3 of 3");
+
+    // requester at quota, functions 3 and 15 below
+    quota_miss("case 9, function 0 at quota, victim of function 5", make_lpn(60, 100, 0), 1'b0, 32'h0,
+               quota_evict_bit(1'b1), 0);
+    register_is(reg_occupancy(0), 32'd4, "case 9: OCCUPANCY of function 0 after the first install");
+    reg_write(REG_EVENT, 32'h1 << EVENT_QUOTA_EVICT);
+    event_is(32'h0, "case 9, QUOTA_EVICT cleared");
+
+    // requester below quota, functions 3 and 15 at quota
+    reg_write(reg_quota(0), 32'd1024);
+    reg_write(reg_quota(3), 32'd0);
+    reg_write(reg_quota(15), 32'd0);
+    register_is(REG_AT_QUOTA, 32'h8008, "case 9: AT_QUOTA with functions 3 and 15 at quota");
+    quota_miss("case 9, function 0 below quota, victim of function 5", make_lpn(61, 101, 0), 1'b0, 32'h0, 32'h0, 0);
+
+    reg_write(reg_quota(3), 32'd1024);
+    reg_write(reg_quota(15), 32'd1024);
+    check_occupancy("case 9, after both installs");
+    check_counters("case 9");
+  endtask
+
+  // ==========================================================================
   // A1 run
   // ==========================================================================
 
@@ -689,9 +727,9 @@
     a1_firmware_on      = 1'b0;
     model.firmware_rule = 1'b0;
     if (!$value$plusargs("cases=%s", cases))
-      cases = "12345678";
+      cases = "123456789";
     first = 1'b1;
-    for (int n = 1; n <= 8; n++) begin
+    for (int n = 1; n <= 9; n++) begin
       bit chosen;
       chosen = 1'b0;
       for (int i = 0; i < cases.len(); i++)
@@ -713,6 +751,7 @@
         6: a1_case6();
         7: a1_case7();
         8: a1_case8();
+        9: a1_case9();
         default: ;
       endcase
       u_dram.hold_reads  = 1'b0;

@@ -102,7 +102,9 @@ Open, each with its row in `signoff/pending`:
 * 376 signal nets cross the entry row, against 300 (DR-10); about 260
   are set by the RTL and the macro pin faces (`runs/crossings-1.rst`).
 * Mutant survivor 18 changes nothing at the ports, by an argument that no
-  tool has proved (`runs/mutants-2.rst`).
+  tool has proved (`runs/mutants-2.rst`). A1's draw in run signoff-s5 left
+  a third survivor (20), which case 9 of the A1 run, added after the run,
+  catches (`runs/bench-a1.rst`, section 7).
 * The clock tree's insertion delay was measured but not cut on purpose
   (`runs/cells-2.rst`).
 * The sign-off's DRC and LVS take the SRAM macros as the kit's black boxes,
