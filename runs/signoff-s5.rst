@@ -90,7 +90,17 @@ Hand-off views              pass: the views of both revisions built and passed
                             the slow library failed as it must
 ==========================  ====================================================
 
-5 Not checked
+5 Release run
+=============
+
+``signoff run --release`` ran on both levels of the same build (commit
+81e07f0 with the recorded ``runs/signoff.csv``), each on five jobs. A0 ended
+``SIGNOFF PASS mapcache: 29 passed``, the record check among them. A1 ended
+``SIGNOFF FAIL mapcache_a1 (not signed off): 28 passed; failed: slack,
+electrical``: the setup miss and the slew and capacitance limits of section
+2 keep it, and with it release 1.0, from passing.
+
+6 Not checked
 =============
 
 DRC and LVS take the SRAM macros as the kit's black boxes, DRC does not

@@ -97,7 +97,10 @@ Open, each with its row in `signoff/pending`:
   281 pins. The nets that change 1 taps come from held drivers near
   their capacitance limits, and the new branches out to the spare tiles
   overload them. A later ECO script (commit `bcef118`) brought the miss to
-  1.541 ns on the same database (run route-r31). Release 1.0 waits for it.
+  1.541 ns on the same database (run route-r31). `signoff run --release`
+  on the build of run signoff-s5 passed A0 (29 checks) and failed A1 on
+  the same two checks, so release 1.0 has not been made and there is no
+  `v1.0` tag.
 * The victim loop keeps 1.445 ns in the signed-off A0, against 1.5 ns.
 * 376 signal nets cross the entry row, against 300 (DR-10); about 260
   are set by the RTL and the macro pin faces (`runs/crossings-1.rst`).
