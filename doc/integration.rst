@@ -278,14 +278,15 @@ A0 carries spare tiles spread over the core for later metal-only changes
 (Map Cache Specification, section 10.2). The inputs of each spare are tied
 low to the tile's tie cell, except the flop's ``RESET_B``, which is tied
 high, and its outputs are open. The grid tile's flop is a leaf of the clk
-tree and sits on a scan chain. Five more tiles of stronger cells and no flop
-(``spare_v_N``) sit beside the victim logic for the respin. A1 takes 30
-spare cells and one tie-off for its two changes: change 1 from four tiles
-beside the victim logic, change 2's set term from the and2 nearest the
-eviction strobe's driver, and the rest of change 2 from the grid tile
-nearest the register read path (Map Cache Specification, sections 11.3
-and 11.4). The cells of each kind of tile and
-those that A1 uses are given in the table below.
+tree and sits on a scan chain. Six more tiles of stronger cells and no flop
+(``spare_v_N``) sit beside the victim logic for the respin. A1 takes 31
+spare cells and one tie-off for its two changes: change 1 from the four
+tiles beside the victim priority, change 2's set term from the tile at the
+eviction strobe's driver, its buf_8 repeater from the tile at the install's
+quota flag, and the rest of change 2 from the grid tile nearest the
+register read path (Map Cache Specification, sections 10.2, 11.3 and
+11.4). The cells of each kind of tile and those that A1 uses in run
+signoff-s6 are given in the table below.
 
 ============  =========  ==========  ===========  ===========
 Cell          Grid tile  Tile ``v``  Change 1     Change 2
@@ -293,8 +294,8 @@ Cell          Grid tile  Tile ``v``  Change 1     Change 2
 inv_2         2          2                        1
 nand2_1       2                                   1
 nor2_1        2
-and2_1        2                                   1
-and2_4                   2           8
+and2_1        2
+and2_4                   2           8            1
 nand4_1       2
 nand4_2                  2           8
 nor4_1        2
@@ -303,6 +304,7 @@ or2_1         1
 and4_1        1
 or4_1         1
 or4_4                    1           1
+buf_8                    1                        1
 a21oi_1       1                                   1
 o21ai_1       1
 a22oi_1       1

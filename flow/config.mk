@@ -119,12 +119,12 @@ export SPARE_TILE     = $(addprefix sky130_fd_sc_hd__, \
                         xor2_1 mux2_1 mux4_1 sdfrtp_1)
 
 # Tiles beside the victim logic for the respin, placed after the last
-# global placement, without a flop: four at the eligibility nets for
-# change 1, one between the drivers that change 2's set term joins
+# global placement, without a flop: four among the victim priority's
+# eligibility loads and the owner and valid drivers for change 1, and one
+# at each driver that change 2's set term joins (flow/spares.tcl)
 export SPARE_CHANGE1_TILES = 4
-export SPARE_CHANGE2_TILES = 1
 export SPARE_LATE_TILE     = $(addprefix sky130_fd_sc_hd__, \
-                             nor4_2 nor4_2 nand4_2 nand4_2 and2_4 and2_4 or4_4 inv_2 inv_2)
+                             nor4_2 nor4_2 nand4_2 nand4_2 and2_4 and2_4 or4_4 inv_2 inv_2 buf_8)
 
 # ------------------------------------------------------------------
 # Clock tree and timing repair

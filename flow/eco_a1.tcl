@@ -192,32 +192,45 @@ proc move_loads {from to} {
 }
 
 # A tapped signal is taken from the point of its buffer tree nearest the
-# spare cell: the kept net itself or a net that a buffer of it drives. The
-# kept nets are large, and a branch from their held drivers out to a tile
-# broke the capacitance limit of the owner drivers (trial ECO of run
-# route-r31).
+# spare cell: the kept net itself or a net that its buffers, or pairs of
+# its inverters, drive, whichever has a pin nearest the cell. The kept nets
+# are large, and a branch from their held drivers out to a tile broke the
+# capacitance limit of the owner drivers (trial ECO of run route-r31).
 proc buffer_tree {net} {
-    set tree [list $net]
+    set tree [list [list $net 0]]
+    set seen [list $net]
     set index 0
     while {$index < [llength $tree]} {
-        set current [lindex $tree $index]
+        lassign [lindex $tree $index] current inverted
         incr index
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                set flips 0
+            } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+                set flips 1
+            } else {
                 continue
             }
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] != "NULL" && [$out getNet] ni $tree} {
-                    lappend tree [$out getNet]
+                if {[$out isOutputSignal] && [$out getNet] != "NULL" && [$out getNet] ni $seen} {
+                    lappend seen [$out getNet]
+                    lappend tree [list [$out getNet] [expr {$inverted ^ $flips}]]
                 }
             }
         }
     }
-    return $tree
+    set same {}
+    foreach entry $tree {
+        if {![lindex $entry 1]} {
+            lappend same [lindex $entry 0]
+        }
+    }
+    return $same
 }
 
 proc nearest_tap {net inst} {
@@ -225,14 +238,15 @@ proc nearest_tap {net inst} {
     set best $net
     set best_distance -1
     foreach candidate [buffer_tree $net] {
-        set driver [$candidate getFirstOutput]
-        if {$driver == "NULL"} {
-            continue
-        }
-        set d [distance $point [inst_centre [$driver getInst]]]
-        if {$best_distance < 0 || $d < $best_distance} {
-            set best $candidate
-            set best_distance $d
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            set d [distance $point [inst_centre [$iterm getInst]]]
+            if {$best_distance < 0 || $d < $best_distance} {
+                set best $candidate
+                set best_distance $d
+            }
         }
     }
     return $best
@@ -251,18 +265,108 @@ proc tie_high {inst} {
 # Change 1: no eviction of function 0's valid lines by other functions
 # ------------------------------------------------------------------
 
-set eligible {}
-for {set w 0} {$w < 8} {incr w} {
-    lappend eligible [find_net "u_victim.eligible_way\[$w\]"]
+# The chain of an eligibility net: the nets from the kept net down the
+# buffers and inverters that carry all its loads (antenna diodes aside),
+# each with its polarity and the centre of its loads.
+proc mask_chain {net} {
+    set chain {}
+    set current $net
+    set inverted 0
+    while {1} {
+        set stages {}
+        set others 0
+        set loads {}
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__diode_[0-9]+$} $master]} {
+                continue
+            }
+            lappend loads [inst_centre $inst]
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                lappend stages [list $inst 0]
+            } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+                lappend stages [list $inst 1]
+            } else {
+                incr others
+            }
+        }
+        set x 0
+        set y 0
+        foreach point $loads {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        set count [expr {max(1, [llength $loads])}]
+        lappend chain [list $current $inverted [list [expr {$x / $count}] [expr {$y / $count}]]]
+        if {$others > 0 || [llength $stages] != 1} {
+            break
+        }
+        lassign [lindex $stages 0] inst flips
+        set next "NULL"
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+                set next [$out getNet]
+            }
+        }
+        if {$next == "NULL"} {
+            break
+        }
+        set inverted [expr {$inverted ^ $flips}]
+        set current $next
+    }
+    return $chain
 }
-# The and2 of each way sits at the eligibility net's driver, so that the
-# driver sees a short stub and the and2 drives the way to the loads, which
-# can lie across the tag row.
-set victim_centre [net_centre $eligible 1]
 
-# Change 1 takes the tiles placed beside the victim logic. On the even grid
-# instead, its or4 drove eight nand4 gates in four tiles 200 um apart and
-# took 3.2 ns (trial ECO of run signoff-s4's layout).
+# The mask point of a way: a net of its chain whose loads lie beside the
+# victim priority (within 300 um of change 1's tiles), so that the way's
+# long wire across the tag row keeps its A0 drivers and the late path
+# gains one gate and a short stub. Of those, the deepest that carries the
+# eligibility upright, else the deepest that feeds a single buffer or
+# inverter, else the last. Masked at the kept net's driver instead, above
+# the tag row, every owner bit crossed the row to the tiles (trial ECOs of
+# run route-r31, -2.784 and -1.541 ns); masked at the last net where it was
+# inverted, the inv that turned it back drove six loads to a 0.76 ns slew
+# (trial ECO of run route-r33).
+proc mask_point {net centre} {
+    set chain [mask_chain $net]
+    set reach [ord::microns_to_dbu 300]
+    set near {}
+    foreach entry $chain {
+        if {[distance [lindex $entry 2] $centre] <= $reach} {
+            lappend near $entry
+        }
+    }
+    if {$near eq {}} {
+        set near [list [lindex $chain end]]
+    }
+    set choice ""
+    foreach entry $near {
+        if {![lindex $entry 1]} {
+            set choice $entry
+        }
+    }
+    if {$choice eq ""} {
+        foreach entry [lrange $near 0 end] {
+            if {$entry ne [lindex $chain end]} {
+                set choice $entry
+            }
+        }
+    }
+    if {$choice eq ""} {
+        set choice [lindex $near end]
+    }
+    return [lrange $choice 0 1]
+}
+
+# Change 1 takes the tiles placed for it beside the victim logic, the
+# first of the tiles named spare_v_N, or else the grid tiles nearest the
+# ends of the eligibility chains. On the even grid, its or4 drove eight
+# nand4 gates in four tiles 200 um apart and took 3.2 ns (trial ECO of run
+# signoff-s4's layout).
 set beside {}
 set grid {}
 dict for {tile insts} $tiles {
@@ -272,26 +376,171 @@ dict for {tile insts} $tiles {
         lappend grid $tile
     }
 }
-if {[llength $beside] >= 4} {
-    set change1_tiles [nearest_tiles $victim_centre 4 $grid]
-} else {
-    set change1_tiles [nearest_tiles $victim_centre 4 {}]
+set eligible {}
+for {set w 0} {$w < 8} {incr w} {
+    lappend eligible [find_net "u_victim.eligible_way\[$w\]"]
+}
+set change1_tiles {}
+for {set i 0} {$i < $::env(SPARE_CHANGE1_TILES)} {incr i} {
+    if {"spare_v_$i" in $beside} {
+        lappend change1_tiles spare_v_$i
+    }
+}
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+if {[llength $change1_tiles] < 4} {
+    set ends {}
+    foreach net $eligible {
+        lappend ends [lindex [lindex [mask_chain $net] end] 2]
+    }
+    set change1_tiles [nearest_tiles [mean $ends] 4 {}]
 }
 utl::info FLW 975 "change 1 uses tiles $change1_tiles"
+set change1_centre [mean [lmap tile $change1_tiles {tile_centre $tile}]]
+
+set points {}
+set inversions {}
+for {set w 0} {$w < 8} {incr w} {
+    set net [lindex $eligible $w]
+    lassign [mask_point $net $change1_centre] point inverted
+    lappend points $point
+    lappend inversions $inverted
+    set steps [lmap entry [mask_chain $net] {
+        format "%s%s" [[lindex $entry 0] getName] [expr {[lindex $entry 1] ? " (inverted)" : ""}]
+    }]
+    utl::info FLW 982 "way $w is masked on net [$point getName][expr {$inverted ? ", inverted" : ""}]; chain [join $steps {, }]"
+}
+
+# nand4 and nor4 pairs, matched so that the longest nor4-to-nand4 stub
+# is as short as it can be: the nor4_2 output is the weakest of the change,
+# and a greedy pairing left one 44 um stub at a 0.90 ns slew (trial ECO of
+# run route-r33).
+set nand4s {}
+set nor4s {}
+foreach tile $change1_tiles {
+    foreach inst [dict get $tiles $tile] {
+        set master [[$inst getMaster] getName]
+        if {[string match *__nand4_* $master]} {
+            lappend nand4s $inst
+        } elseif {[string match *__nor4_* $master]} {
+            lappend nor4s $inst
+        }
+    }
+}
+
+proc augment {nand4 nor4s limit} {
+    foreach nor4 $nor4s {
+        if {$nor4 in $::match_seen
+            || [distance [inst_centre $nand4] [inst_centre $nor4]] > $limit} {
+            continue
+        }
+        lappend ::match_seen $nor4
+        if {![dict exists $::match_to $nor4]
+            || [augment [dict get $::match_to $nor4] $nor4s $limit]} {
+            dict set ::match_to $nor4 $nand4
+            return 1
+        }
+    }
+    return 0
+}
+
+proc match_pairs {nand4s nor4s limit} {
+    set ::match_to [dict create]
+    foreach nand4 $nand4s {
+        set ::match_seen {}
+        if {![augment $nand4 $nor4s $limit]} {
+            return {}
+        }
+    }
+    set pairs {}
+    dict for {nor4 nand4} $::match_to {
+        lappend pairs [list $nand4 $nor4]
+    }
+    return $pairs
+}
+
+set limits {}
+foreach nand4 $nand4s {
+    foreach nor4 $nor4s {
+        lappend limits [distance [inst_centre $nand4] [inst_centre $nor4]]
+    }
+}
+set ::pairs {}
+foreach limit [lsort -integer -unique $limits] {
+    set ::pairs [match_pairs $nand4s $nor4s $limit]
+    if {[llength $::pairs] == [llength $nand4s]} {
+        utl::info FLW 984 [format "nor4 to nand4 stubs of at most %.1f um" [ord::dbu_to_microns $limit]]
+        break
+    }
+}
+
+proc take_pair {point} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach pair $::pairs {
+        set d [distance $point [inst_centre [lindex $pair 0]]]
+        if {$best < 0 || $d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 983 "no free nand4 and nor4 pair in the tiles of change 1"
+    }
+    set pair [lindex $::pairs $best]
+    set ::pairs [lreplace $::pairs $best $best]
+    foreach inst $pair {
+        lappend ::used [$inst getName]
+        $inst setDoNotTouch false
+    }
+    return $pair
+}
 
 set requester_other [new_net eco1_requester_other]
 set protected_points {}
 for {set w 0} {$w < 8} {incr w} {
-    set eligible_net [lindex $eligible $w]
+    set point [lindex $points $w]
     set masked [new_net "eco1_eligible_masked\[$w\]"]
 
-    # The and2 sits on the late path, nearest to the eligibility net.
-    set and2 [take and2 [net_centre [list $eligible_net] 1] $change1_tiles]
-    move_loads $eligible_net $masked
-    wire $and2 A $eligible_net
-    wire $and2 X $masked
+    # The mask sits on the late path, at the centre of the mask point's
+    # net: an and2 of the point and the nand4. Where the point carries the
+    # eligibility inverted, an inv turns it for the and2 and another turns
+    # the masked way back for the loads. An or4 of the point and the
+    # protected flag was tried there and took 1.4 ns (trial ECO of run
+    # route-r32).
+    set centre [net_centre [list $point]]
+    set inverted [lindex $inversions $w]
+    set and2 [take and2 $centre $change1_tiles]
+    move_loads $point $masked
+    if {$inverted} {
+        set turn_in [take inv [inst_centre $and2] $change1_tiles]
+        set turn_out [take inv [inst_centre $and2] $change1_tiles]
+        set upright [new_net "eco1_eligible_upright\[$w\]"]
+        set result [new_net "eco1_masked_upright\[$w\]"]
+        wire $turn_in A $point
+        wire $turn_in Y $upright
+        wire $and2 A $upright
+        wire $and2 X $result
+        wire $turn_out A $result
+        wire $turn_out Y $masked
+    } else {
+        wire $and2 A $point
+        wire $and2 X $masked
+    }
 
-    set nand4 [take nand4 [inst_centre $and2] $change1_tiles]
+    # The nor4 and nand4 of a way are a pair picked beforehand, the nor4's
+    # output being the weakest (a 44 um stub reached a 0.96 ns slew, trial
+    # ECO of run route-r32).
+    lassign [take_pair [inst_centre $and2]] nand4 nor4
     set keep [new_net "eco1_way_kept\[$w\]"]
     wire $nand4 Y $keep
     wire $and2 B $keep
@@ -299,7 +548,6 @@ for {set w 0} {$w < 8} {incr w} {
     tap $nand4 C [find_net "u_victim.way_valid\[$w\]"]
     wire $nand4 D [tie_high $nand4]
 
-    set nor4 [take nor4 [inst_centre $nand4] $change1_tiles]
     set owner_zero [new_net "eco1_owner_zero\[$w\]"]
     foreach pin {A B C D} bit {0 1 2 3} {
         tap $nor4 $pin [find_net "u_victim.way_owner\[[expr {4 * $w + $bit}]\]"]
@@ -331,21 +579,27 @@ set clear_pulse  [find_net u_regs.event_clear_pulse]
 set write_bit    [find_net "u_regs.write_data\[3\]"]
 set reserved     [find_net u_regs.event_reserved]
 
-# The flop drives the register read path, a spare flop of 1x drive, so the
-# grid tile nearest that path is taken. The set term sits at the eviction
-# strobe's driver, which already carries the eviction counter's enable; the
-# install's quota flag has no other load, so its driver takes the long way.
-# Between the two drivers, the tag row leaves no room, and a tile at its
-# edge broke the strobe driver's capacitance limit (trial ECO of run
-# route-r31).
+# The set term joins the eviction strobe, late from the victim priority,
+# and the install's quota flag, formed beside the MSHRs across the tag row.
+# Its and2 sits at the strobe's driver, and a buf_8 at the quota flag's
+# driver drives the long way round the tag row to it. Without a repeater,
+# the set term hung the crossing on a held nand4_4 or on the strobe's
+# nor2_4, each over its capacitance limit (trial ECOs of run route-r31);
+# an and2_4 as the repeater reached a 0.97 ns slew over 850 um (trial ECO
+# of run route-r32). The other cells come from the grid tile nearest the register
+# read path, since the flop drives that path.
+set others {}
+foreach tile $beside {
+    if {$tile ni $change1_tiles} {
+        lappend others $tile
+    }
+}
+if {$others eq {}} {
+    set others $grid
+}
 set change2_centre [net_centre [list $reserved]]
 set change2_tile [nearest_tiles $change2_centre 1 [concat $change1_tiles $beside]]
-set quota_centre [net_centre [list $evict_strobe] 1]
-set quota_tile [lsearch -all -inline -not -exact [dict keys $tiles] $change2_tile]
-foreach tile $change1_tiles {
-    set quota_tile [lsearch -all -inline -not -exact $quota_tile $tile]
-}
-utl::info FLW 976 "change 2 uses tile $change2_tile"
+utl::info FLW 976 "change 2 uses tile $change2_tile and tiles $others"
 
 # The sticky bit's reset is the clk domain's, as on the other event bits.
 set event_flop [[find_net "u_regs.event_bits\[0\]"] getFirstOutput]
@@ -361,15 +615,20 @@ if {$reset_net == "NULL"} {
 }
 
 set flop [take sdfrtp $change2_centre $change2_tile]
-set and2 [take and2 $quota_centre $quota_tile]
-utl::info FLW 981 "change 2's set term is [$and2 getName]"
+set and2 [take and2 [net_centre [list $evict_strobe] 1] $others]
+set repeater [take buf [net_centre [list $quota_evict] 1] $others]
+utl::info FLW 981 "change 2's set term is [$and2 getName], its repeater [$repeater getName]"
 set nand2 [take nand2 $change2_centre $change2_tile]
 set a21oi [take a21oi $change2_centre $change2_tile]
 set inv [take inv $change2_centre $change2_tile]
 
+set quota_far [new_net eco2_quota_evict_far]
+wire $repeater A $quota_evict
+wire $repeater X $quota_far
+
 set quota_set [new_net eco2_quota_set]
 tap $and2 A $evict_strobe
-wire $and2 B $quota_evict
+wire $and2 B $quota_far
 wire $and2 X $quota_set
 
 set clear_n [new_net eco2_clear_n]

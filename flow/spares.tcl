@@ -149,18 +149,25 @@ proc plan_tile {x y} {
 # Tiles beside the victim logic
 # ------------------------------------------------------------------
 
-# Change 1 of the respin puts an and2 on the late eligibility nets of the
-# victim loop, fed by or4, nor4 and nand4 gates of the same tiles, so its
-# tiles sit at the drivers of the eligibility nets, whose loads can lie
-# across the tag row (trial ECO of run route-r30). On the even grid the
-# four nearest tiles lay up to 200 um apart, and the or4 took 3.2 ns to
-# reach its nand4 gates (trial ECO of run signoff-s4's layout). Change 2's
-# set term joins the eviction strobe and the install's quota flag, whose
-# drivers sit in the victim and miss logic, so one more tile sits between
-# them. These tiles hold stronger cells than the grid's: their and2 drives
-# the eligibility loads or the long way to the event register, where a
-# 1x gate reached a 2.6 ns slew (trial ECO of run route-r28).
-proc pins_centre {block names {drivers_only 0}} {
+# Change 1 of the respin puts an and2 on each eligibility net, where that
+# net reaches the victim priority (the last point of its buffer tree), fed
+# by nor4, nand4 and or4 gates from the owner, valid and requester nets,
+# whose drivers sit beside that logic. Its four tiles therefore sit at the
+# centre of the eligibility nets' loads and the owner and valid nets'
+# drivers. With the tiles at the eligibility nets' drivers above the tag
+# row instead, every owner bit crossed the row to them (trial ECOs of run
+# route-r31: -2.784 and -1.541 ns, 279 pins over the slew limit). On the
+# even grid the four nearest tiles lay up to 200 um apart, and the or4 took
+# 3.2 ns to reach its eight nand4 gates (trial ECO of run signoff-s4's
+# layout). Change 2's set term joins the eviction strobe, late from the
+# victim priority, and the install's quota flag, formed beside the MSHRs
+# across the tag row; one tile sits at each driver, so that the set term
+# is next to the strobe and the quota flag crosses the row from a strong
+# spare gate of its own. These tiles hold stronger cells than the grid's:
+# their and2 drives the eligibility loads or the long way to the event
+# register, where a 1x gate reached a 2.6 ns slew (trial ECO of run
+# route-r28).
+proc pins_centre {block names {which all}} {
     set x 0
     set y 0
     set count 0
@@ -170,7 +177,8 @@ proc pins_centre {block names {drivers_only 0}} {
             utl::error FLW 934 "net $name not found for the spare tiles beside the victim logic"
         }
         foreach iterm [$net getITerms] {
-            if {$drivers_only && ![$iterm isOutputSignal]} {
+            set output [$iterm isOutputSignal]
+            if {($which eq "drivers" && !$output) || ($which eq "loads" && $output)} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] ix iy
@@ -178,6 +186,9 @@ proc pins_centre {block names {drivers_only 0}} {
             incr y $iy
             incr count
         }
+    }
+    if {$count == 0} {
+        utl::error FLW 937 "no $which of nets $names for the spare tiles beside the victim logic"
     }
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
@@ -227,13 +238,33 @@ proc late_plans {centre count first} {
 
 if {$late} {
     set eligible {}
+    set sources {}
     for {set bit 0} {$bit < 8} {incr bit} {
         lappend eligible "u_victim.eligible_way\[$bit\]"
+        lappend sources "u_victim.way_valid\[$bit\]"
     }
-    set plans [late_plans [pins_centre $block $eligible 1] $::env(SPARE_CHANGE1_TILES) 0]
-    set plans [concat $plans [late_plans \
-        [pins_centre $block {u_victim.evict_strobe u_victim.install_quota_evict} 1] \
-        $::env(SPARE_CHANGE2_TILES) [llength $plans]]]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend sources "u_victim.way_owner\[$bit\]"
+    }
+    # The centre of the eligibility loads and of the owner and valid
+    # drivers, each pin counted once
+    lassign [pins_centre $block $eligible loads] lx ly
+    lassign [pins_centre $block $sources drivers] sx sy
+    set loads 0
+    foreach name $eligible {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+    }
+    set drivers [llength $sources]
+    set centre [list [expr {($lx * $loads + $sx * $drivers) / ($loads + $drivers)}] \
+                    [expr {($ly * $loads + $sy * $drivers) / ($loads + $drivers)}]]
+    set plans [late_plans $centre $::env(SPARE_CHANGE1_TILES) 0]
+    foreach name {u_victim.evict_strobe u_victim.install_quota_evict} {
+        set plans [concat $plans [late_plans [pins_centre $block [list $name] drivers] 1 [llength $plans]]]
+    }
 } else {
     # ------------------------------------------------------------------
     # Grid

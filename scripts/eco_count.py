@@ -26,13 +26,20 @@ CHANGES = {
         "spares":   {"or4":   (1, 0),
                      "nor4":  (8, 0),
                      "nand4": (8, 1),
-                     "and2":  (8, 0)},
+                     "and2":  (8, 0),
+                     "inv":   (0, 0)},
+        # a way whose loads take the eligibility inverted gains an inv on
+        # each side of its and2
+        "inverted_way": {"inv": 2},
+        "ways": 8,
         "tie_offs": {},
     },
     2: {
         "taps":     re.compile(r"^(u_victim\.evict_strobe|u_victim\.install_quota_evict"
                                r"|u_regs\.event_clear_pulse|u_regs\.write_data\[3\]|u_regs\.event_reserved)$"),
+        # the set term, and the quota flag's repeater
         "spares":   {"and2":   (1, 0),
+                     "buf":    (1, 0),
                      "nand2":  (1, 0),
                      "a21oi":  (1, 0),
                      "inv":    (1, 0),
@@ -51,6 +58,8 @@ KEYWORDS     = DECLARATIONS | {"module", "endmodule", "assign"}
 
 results = []
 failures = []
+# the specification's count that each change's cells matched, for the report
+WANTED = {}
 
 
 class CheckError(Exception):
@@ -588,6 +597,7 @@ def tied_inputs(graph, inst):
 
 def check_counts(g1, members, tie_offs):
     counts = {}
+    matched = {}
     for number, change in CHANGES.items():
         spares = sorted(members[number] - tie_offs, key=natural)
         ties = sorted(members[number] & tie_offs, key=natural)
@@ -598,11 +608,23 @@ def check_counts(g1, members, tie_offs):
                f"{total} of {LIMIT} cells ({plural(len(spares), 'spare')}, {plural(len(ties), 'tie-off')})")
 
         found = Counter(function(g1.masters[inst]) for inst in spares)
-        wanted = Counter({name: count for name, (count, _) in change["spares"].items()})
+        base = {name: count for name, (count, _) in change["spares"].items()}
+        wanted = Counter(base)
+        inverted_ways = 0
+        for ways in range(change.get("ways", 0) + 1 if "inverted_way" in change else 1):
+            option = Counter({name: base.get(name, 0) + ways * change.get("inverted_way", {}).get(name, 0)
+                              for name in set(base) | set(change.get("inverted_way", {}))})
+            if all(found[name] == option[name] for name in set(found) | set(option)):
+                wanted = option
+                inverted_ways = ways
+                break
+        matched[number] = wanted
         differences = [f"{name} {found[name]} (specification {wanted[name]})"
                        for name in sorted(set(found) | set(wanted)) if found[name] != wanted[name]]
-        report(not differences, f"change {number} spares",
-               "; ".join(differences) if differences else counted(found))
+        detail = "; ".join(differences) if differences else counted(found)
+        if "inverted_way" in change and not differences:
+            detail += f" ({plural(inverted_ways, 'way')} masked inverted)"
+        report(not differences, f"change {number} spares", detail)
 
         found_ties = Counter(function(g1.masters[inst]) for inst in ties)
         wanted_ties = Counter(change["tie_offs"])
@@ -622,6 +644,7 @@ def check_counts(g1, members, tie_offs):
         report(not wrong, f"change {number} ties",
                "; ".join(wrong[:4]) + (" ..." if len(wrong) > 4 else "") if wrong
                else "tied inputs as in the specification")
+    WANTED.update(matched)
     return counts
 
 
@@ -694,7 +717,7 @@ def write_report(path, args, g1, members, tie_offs, counts, tapped, others, move
         lines.append(f"Change {number}")
         lines.append("")
         lines.append(f"  {'master':<12} {'cells':>5} {'spec':>5}  kind")
-        wanted = {name: count for name, (count, _) in change["spares"].items()}
+        wanted = {name: count for name, count in WANTED.get(number, {}).items() if count}
         wanted.update(change["tie_offs"])
         for master in sorted(counts[number], key=natural):
             kind = "tie-off" if TIE_MASTER.search(CELL_PREFIX + master) else "spare"

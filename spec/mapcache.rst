@@ -581,19 +581,25 @@ repair and the clock tree. Run place-c2 placed 70 tiles on a 198 um grid,
 2.90% of the placed cell area. The count is recomputed from the measured
 cell area at RTL freeze.
 
-Five more tiles serve the respin beside the victim logic. They hold two
-each of nor4_2, nand4_2, and2_4 and inv_2, one or4_4 and a conb_1
-(90.1 um2), and no flop, and are named ``spare_v_N``. They are placed after
-the last global placement, where the victim logic has settled: four
-nearest the drivers of the eligibility nets for change 1, whose loads can
-lie across the tag row, and one between the drivers of ``evict_strobe``
-and ``install_quota_evict``, which change 2's set term joins. On the even
-grid alone, the four nearest tiles lay up to 200 um apart, and the or4 of
-change 1 took 3.2 ns to reach its eight nand4 gates in the trial ECO of
-run signoff-s4's layout. Their cells are stronger than the grid's, since
-the and2 of change 1 drives the loads of the eligibility net. The drivers
-of every net that the respin taps are held at up to 4x, since the new wire
-out to the tiles broke the slew limit of their synthesized sizes.
+Six more tiles serve the respin beside the victim logic. They hold two
+each of nor4_2, nand4_2, and2_4 and inv_2, one each of or4_4 and buf_8,
+and a conb_1 (105.1 um2), and no flop, and are named ``spare_v_N``. They
+are placed after the last global placement, where the victim logic has
+settled. Four sit at the centre of the eligibility nets' loads and the
+owner and valid nets' drivers, where change 1 masks each way as it
+reaches the victim priority. One sits at the driver of ``evict_strobe``
+and one at the driver of ``install_quota_evict``, which change 2's set
+term joins across the tag row. On the even grid alone, the four nearest
+tiles lay up to 200 um apart, and the or4 of change 1 took 3.2 ns to
+reach its eight nand4 gates in the trial ECO of run signoff-s4's layout;
+with the four tiles at the eligibility nets' drivers above the tag row,
+every owner bit crossed the row to them, and the trial ECO of run
+signoff-s5 missed setup by 2.78 ns and broke the slew limit on 281 pins.
+Their cells are stronger than the grid's, since the and2 of change 1
+drives the loads of the eligibility net and the buf_8 of change 2 drives
+the way round the tag row. The drivers of every net that the respin taps
+are held at up to 4x, since the new wire out to the tiles broke the slew
+limit of their synthesized sizes.
 
 11 A1 Respin
 ============
@@ -667,14 +673,30 @@ way owner is function 0       nor4   8      way_owner[4w+3:4w]
 protected way (active low)    nand4  8      the two above, way_valid[w], one
                                             input tied high
 masked eligibility            and2   8      eligible_way[w], the nand4
-Total                                25
+eligibility turned upright    inv    2 per  a way whose loads take the
+and back                             such   eligibility inverted
+                                     way
+Total                                25, +2
+                                     per
+                                     such
+                                     way
 ============================  =====  =====  =====================================
 
-The change sits in the victim loop. Only the and2 lies on the late path from
-``eligible_way``, and the others work from stage C registers, so the loop
-grows by one gate and the detour to the nearest spare tiles (section 13.1).
-The change uses the four tiles placed beside the victim logic (section
-10.2).
+The and2 of each way sits where the eligibility net reaches the victim
+priority: at the end of the chain of buffers and inverters that carries
+all its loads, which A0's repair builds across the tag row. The way's
+long wire so keeps its A0 drivers. Where that point carries the
+eligibility inverted, as an inverter of the logic can end up in the
+chain, an inv on each side of the and2 turns it upright and back; the
+ECO log names each way's point and polarity. The count stays within the
+30 cells of a change while at most two ways are inverted, and the ECO
+count check fails it otherwise.
+
+The change sits in the victim loop. Only the and2 (and the two inv of an
+inverted way) lie on the late path from ``eligible_way``, and the others
+work from stage C registers, so the loop grows by one gate and a short
+stub (section 13.1). The change uses the four tiles placed for it beside
+the victim logic (section 10.2).
 
 11.4 Change 2
 -------------
@@ -693,21 +715,26 @@ The cells are counted in the table below.
 ============================  ======  =====  ====================================
 Function                      Cell    Count  Inputs
 ============================  ======  =====  ====================================
-set term                      and2    1      evict_strobe, install_quota_evict
+quota flag across the tag     buf     1      install_quota_evict
+row
+set term                      and2    1      evict_strobe, the buf
 clear term (active low)       nand2   1      event_clear_pulse, write_data[3]
 next state, inverted          a21oi   1      flop Q, clear term, set term
 next state                    inv     1      the a21oi
 sticky bit                    sdfrtp  1      D from the inv, RESET_B to the clk
                                              domain reset
-Total                                 5
+Total                                 6
 ============================  ======  =====  ====================================
 
 ``event_clear_pulse`` already carries the address select of EVENT. The flop's
 Q drives the net ``event_reserved`` in place of its tie cell, so the read path
 costs no cell. Both set-term inputs come from stage C registers through short
-logic, so the change lies outside the victim loop. Its set term takes the
-and2 nearest the driver of ``evict_strobe``, and the rest comes from the
-grid tile nearest the register read path (section 10.2).
+logic, so the change lies outside the victim loop. The eviction strobe is
+formed beside the victim logic, the install's quota flag beside the MSHRs
+across the tag row, so the set term takes the and2 of the tile at the
+strobe's driver, and the buf_8 of the tile at the quota flag's driver drives
+the flag round the row to it. The rest comes from the grid tile nearest the
+register read path (section 10.2).
 
 11.5 Tests
 ----------
@@ -952,9 +979,10 @@ Period                                     13.33
 Slack                                      1.19
 =========================================  =========
 
-Change 1 adds one and2 on the eligibility of each way, fed by an or4,
-eight nor4 and eight nand4 gates that work from stage C registers, and the
-wire to the tiles beside the victim logic (section 10.2). Change 2 taps the
+Change 1 adds one and2 on the eligibility of each way where it reaches
+the victim priority (with an inv on each side where that point is
+inverted), fed by an or4, eight nor4 and eight nand4 gates that work from
+stage C registers in the tiles beside that logic (section 10.2). Change 2 taps the
 eviction strobe, whose driver also feeds the eviction counter's clock-gate
 enable late in the cycle, so that driver is held at its strongest size.
 The quota bit that change 2 reads is formed in A0 from
