@@ -167,6 +167,10 @@ export ECO_CUT_MODELS  = $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typic
 export ECO_SLEW_MARGIN  = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN   = $(CAP_MARGIN)
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# The victim loop's setup reserve in A0, 1.5 ns in the specification
+# (section 13.1), with 0.3 ns for the sign-off extraction's spread and
+# the repair's stop short of its aim (run route-r34)
+export VICTIM_RESERVE   = 1.8
 
 # Share of each layer's tracks that global routing leaves free for
 # detailed routing. Set at global routing only, so that placement keeps

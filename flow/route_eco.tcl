@@ -62,6 +62,46 @@ proc net_pins {net} {
 }
 
 # ------------------------------------------------------------------
+# The victim loop's reserve
+# ------------------------------------------------------------------
+
+# The victim loop must keep VICTIM_RESERVE of setup slack in A0, so that
+# the respin's change 1 fits (Map Cache Specification, section 13.1).
+# Its capture registers, the occupancy counters and at-quota flags, get
+# that much more setup uncertainty for one setup repair, so the repair
+# works on the loop's paths alone until they keep the reserve, and the
+# uncertainty is taken off again. Three endpoints of run route-r33 kept
+# 1.352 to 1.479 ns, one of them through a 0.35 ns slew buffer on its
+# data pin.
+proc loop_repair {} {
+    set clocks [get_pins -quiet -of_objects [get_cells -quiet {u_victim.count* u_victim.at_q*}] \
+        -filter "lib_pin_name==CLK"]
+    if {[llength $clocks] == 0} {
+        utl::error FLW 914 "no clock pins of the victim loop's registers found"
+    }
+    set ends [get_pins -of_objects [get_cells {u_victim.count* u_victim.at_q*}] -filter "lib_pin_name==D"]
+    set before [sta::worst_slack_cmd max]
+    set loop_before [get_property [lindex [find_timing_paths -to $ends -path_delay max] 0] slack]
+    # A pin's uncertainty may take the clock's place rather than add to
+    # it, so the shift is measured and the setting corrected once.
+    set extra [expr {$::env(VICTIM_RESERVE) - $::env(ECO_SETUP_MARGIN)}]
+    set_clock_uncertainty -setup $extra $clocks
+    set shift [expr {$loop_before - [get_property [lindex [find_timing_paths -to $ends -path_delay max] 0] slack]}]
+    set_clock_uncertainty -setup [expr {2 * $extra - $shift}] $clocks
+    set shifted [get_property [lindex [find_timing_paths -to $ends -path_delay max] 0] slack]
+    utl::info FLW 916 [format "victim loop seen at %.3f ns with its reserve as uncertainty" $shifted]
+    # A second pass starts from the first's result, with its prices
+    # reset: in run route-r34 one pass left the loop at 1.408 ns by the
+    # flow's extraction (1.496 ns by sign-off's).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    unset_clock_uncertainty -setup $clocks
+    set loop_after [get_property [lindex [find_timing_paths -to $ends -path_delay max] 0] slack]
+    utl::info FLW 915 [format "victim loop %.3f ns before its repair, %.3f ns after (reserve %.2f ns); worst setup %.3f ns before" \
+        $loop_before $loop_after $::env(VICTIM_RESERVE) $before]
+}
+
+# ------------------------------------------------------------------
 # One round: repair, legalize the new and resized cells with the others
 # held, then route the changed nets again
 # ------------------------------------------------------------------
@@ -87,6 +127,7 @@ proc eco_round {round} {
     # route-r29, where the estimate had met it.
     if {$round == 1} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        loop_repair
     }
 
     # New and resized cells are legalized; the others stay where they are.
