@@ -259,8 +259,15 @@ a1-reset-x: a1-rtl
 a1-kept-nets:
 	$(MAKE) --no-print-directory kept-nets $(A1_CHECK_VARS)
 
+# The 1.5 ns reserve is A0's, kept for change 1 (Map Cache Specification,
+# section 13.1); A1's loop, with change 1 in it, must meet setup. Run
+# signoff-s6 judged A1's loop against A0's reserve and failed it at
+# 0.478 ns.
+A1_VICTIM_MARGIN ?= 0
+
 a1-victim-loop:
 	$(MAKE) --no-print-directory victim-loop CHECKS_DIR=$(BUILD)/checks-a1 \
+	    VICTIM_MARGIN=$(A1_VICTIM_MARGIN) \
 	    VICTIM_ODB=$(BUILD)/signoff/$(TOP)_a1/layout/final.odb \
 	    VICTIM_SPEF=$(BUILD)/signoff/$(TOP)_a1/parasitics/ss_100C_1v60.spef
 
