@@ -81,9 +81,9 @@ last changed this file.
        changes. WAY_WAIT reports it.
      - A1 testbench: function 0 hits on the port within 7 cycles
      - closed: case 1 of the A1 run passes on the patched RTL and on the
-       routed A1 netlist (run signoff-s5: the sign-off bench of the A1
-       level and ``make a1-bench-netlist``), and shows the A0 behaviour on
-       A0
+       routed A1 netlist (runs signoff-s5 and signoff-s6: the sign-off
+       bench of the A1 level and ``make a1-bench-netlist``), and shows the
+       A0 behaviour on A0
    * - DR-8
      - A read error leaves the dirty victim invalid, so an update is lost and
        a count drifts.
@@ -109,8 +109,9 @@ last changed this file.
        entry row north. At most 300 nets cross it.
      - flow run: global routing of the first floorplan, and the count of nets
        crossing each macro row
-     - open: 376 nets cross the entry row in the routed layout of run
-       signoff-s5, against 300; the row routes without a violation. About
+     - open: 375 nets cross the entry row in the routed layout of run
+       signoff-s6 (376 in run signoff-s5), against 300; the row routes
+       without a violation. About
        260 are set by the RTL and the macro pin faces (runs/crossings-1.rst);
        holding the replay queues under the row raised the count to 450 (run
        route-r21), and the fences of runs place-a2 to place-b2 raised it too
@@ -131,11 +132,12 @@ last changed this file.
        both changes are counted.
      - check: the counts of the Map Cache Specification, section 11, and the
        kept nets found in the routed A0 netlist
-     - closed: ``make eco-count`` counts 25 cells for change 1 and 5 cells
+     - closed: ``make eco-count`` counts 25 cells for change 1 and 6 cells
        and one tie-off for change 2 from the difference of the routed A0 and
        A1 netlists, as the specification's section 11 counts them, and
        ``make kept-nets`` finds every kept net with a driver in both
-       (run signoff-s5). Before the flow held their drivers, five had lost
+       (run signoff-s6; 5 cells for change 2 in run signoff-s5, before its
+       repeater). Before the flow held their drivers, five had lost
        their names there and the driver of ``install_quota_evict`` had been
        removed as unloaded (runs route-r10 and route-r14)
    * - DR-13
@@ -191,7 +193,7 @@ last changed this file.
        A1 testbench
      - closed: case 2 of the A1 run passes on the patched RTL and on the
        routed A1 netlist, and case 4 of the review run checks the A1 rule
-       on A1 (run signoff-s5)
+       on A1 (runs signoff-s5 and signoff-s6)
    * - DR-17
      - A miss waiting for a way is retried only when an install, write
        response or invalidation passes its set, so read errors that free

@@ -204,11 +204,9 @@ database of each revision, which ``make final`` (A0) and ``make a1-final``
 (A1) leave in the layout folder with the GDS. The spare map of A0 is made
 by ``make spare-map`` and that of A1 by ``make eco-count``, which the
 target runs first. No built file is kept in the repository. In run
-signoff-s5 (commit 81e07f0) the views of both revisions were built and each
-set passed its 18 checks; the A1 views are those of a layout that did not
-pass sign-off (setup and electrical limits), so they serve the integration
-of its interface, not a tape-out. The files of each revision are given in
-the table below.
+signoff-s6 (commit 556614a) the views of both revisions were built from
+layouts that both passed sign-off, and each set passed its 18 checks. The
+files of each revision are given in the table below.
 
 =============================  ===============================================
 File                           Contents

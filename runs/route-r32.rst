@@ -119,4 +119,26 @@ ECO 5      ECO 4 on route-r35              A1: setup +0.467 ns, hold +0.126 ns,
 4 Result
 ========
 
-To be written from run route-r35 and the sign-off run after it.
+Masking each way where it reaches the victim priority took the A1 ECO
+from -2.784 ns and 281 pins over the slew limit (run signoff-s5) to
++0.467 ns with the electrical limits met (route-r35, ECO 5), with 25
+cells in change 1 and 6 cells and one tie-off in change 2. Holding the
+loop's registers to their reserve in the routed repair took the loop
+from 1.352 ns to 1.601 ns in A0, which meets the 1.5 ns of the Map Cache
+Specification, section 13.1. The A0 and A1 layouts of route-r35 equal
+those that run signoff-s6 built from a clean checkout of commit 556614a,
+byte for byte (the DEFs' SHA-256 agree).
+
+Only one way of the eight took its inverted branch in the trials (way 7
+in ECOs 2 and 3), and none in ECO 5, so the two inv gates of an inverted
+way were timed only in ECO 3. Which chain point the ECO finds depends on
+how A0's repair buffers each eligibility net; a layout where three or more
+ways end inverted would take change 1 over 30 cells, and the count check
+would fail it.
+
+5 Not checked
+=============
+
+Only slack, electrical limits and the loop were judged on these runs,
+and equivalence, frozen, antenna and structure on ECO 4; the other
+checks ran in run signoff-s6.

@@ -62,3 +62,8 @@ route-r29,2026-12-20,uncommitted,routed (slack by the sign-off command; FAIL),-0
 route-r30,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),1.187,,,,0.126,,,50067,547641,every tapped net's driver held at up to 4x; change 2's flop at the read path; setup repair in the routed repair; victim loop 1.890 ns (passes); entry row 374; A1 trial -1.664 ns with 122 pins over the slew limit
 route-r31,2026-12-20,f412c1f,routed (slack and electrical by the sign-off command),0.870,,,,0.126,,,48799,537085,change 1's tiles at the eligibility drivers; victim loop 1.445 ns; entry row 376; layout of run signoff-s5; A1 trials -2.783 ns (commit 81e07f0) and -1.541 ns (commit bcef118)
 signoff-s5,2026-12-20,81e07f0,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF FAIL),0.870,,,,0.126,,0,48799,537085,A0 28 of 28 checks; A1 27 passed with slack (-2.784 ns on 233 endpoints) and electrical failed; XOR empty; ECO 25 and 5 cells plus one tie-off; victim loop 1.445 ns; entry row 376; layout of route-r31
+route-r32,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),0.635,,,,0.126,,,,,change 1's tiles at the victim priority and change 2's at each driver; victim loop 1.195 ns; A1 trials -1.815 ns (ways masked at the kept net where their chain branches) and -0.173 ns (or4 masks)
+route-r33,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),1.018,,,,0.126,,,,,a buf_8 in each tile beside the victim logic; victim loop 1.352 ns; A1 trials +0.371 ns with 9 pins over the slew limit and +0.329 ns with the electrical limits met (commit 5ac4e75)
+route-r34,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),1.017,,,,0.126,,,,,the victim loop's reserve (1.6 ns) held for one setup repair of the routed layout; victim loop 1.496 ns
+route-r35,2026-12-20,556614a,routed (slack and electrical by the sign-off command),1.018,,,,0.126,,,,,reserve 1.8 ns and two repairs; victim loop 1.601 ns (passes); A1 trial +0.467 ns with the electrical limits met; the layouts of run signoff-s6
+signoff-s6,2026-12-20,556614a,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF PASS),1.018,,,,0.126,,0,47939,549930,A0 28 of 28 checks; A1 29 of 29 with setup +0.467 ns; XOR empty; ECO 25 and 6 cells plus one tie-off; victim loop 1.601 ns (A1 0.478 ns); entry row 375; make signoff exit 2 on the A1 loop check judged against A0's 1.5 ns reserve; layout of route-r35

@@ -795,8 +795,8 @@ Die                            2,916.82 x 1,830.51 um = 5.339 mm2,
 =============================  ===============================================
 
 The placed cells grow with scan, the clock trees, repair and the spare
-tiles; the routed design of run signoff-s5 fills 50.17% of the core with
-cells and macros (51.13% with taps). The flow is given this die and core
+tiles; the routed design of run signoff-s6 fills 50.42% of the core with
+cells and macros (51.38% with taps). The flow is given this die and core
 outright, so that cells which it keeps or removes cannot move them.
 
 12.2 Bands
@@ -834,7 +834,7 @@ leaves 24.84 um at each edge instead, wide enough for tapped rows: the outer
 tag macros have side pins facing the edge, and without rows there the
 antenna repair had nowhere to put diodes for them (seven antenna faults in
 run route-r3). The positions of
-run signoff-s5 are given in the table below (x in um from the die's lower left
+run signoff-s6 are given in the table below (x in um from the die's lower left
 corner).
 
 ============  ===============================  ==============================
@@ -869,10 +869,10 @@ route-r1), and with 100 um openings in the tag row it overflowed beside
 
 The entry row's openings are 164.2 um wide in all and give about 357 met2
 and 178 met4 tracks. The plan allows at most 300 signal nets across the
-entry row; the routed design of run signoff-s5 has 376, which is listed as
+entry row; the routed design of run signoff-s6 has 375, which is listed as
 open (DR-10). The tag row's openings and edge gaps are 497.7 um wide in all
 (about 1,082 met2 and 541 met4 tracks) and carry the AXI4 traffic, the
-even-way tags, the age word and the tag write path, 650 nets in the same
+even-way tags, the age word and the tag write path, 653 nets in the same
 run. Both rows routed without a violation.
 
 12.4 Pass-through corridor
@@ -988,6 +988,12 @@ enable late in the cycle, so that driver is held at its strongest size.
 The quota bit that change 2 reads is formed in A0 from
 ``victim_owner`` and the requester's at-quota flag and ends at the MSHR
 flops, a shorter path than the counter step.
+
+The flow's last repair of the routed layout gives the loop's capture
+registers 1.8 ns more setup uncertainty for two setup repairs, and takes
+it off again, so that the repair works on the loop's paths until they
+keep the reserve by the sign-off extraction: 1.352 ns before and 1.601 ns
+after, in runs route-r33 and route-r35.
 
 13.2 SRAM reads
 ---------------
