@@ -1,7 +1,6 @@
-===================================================================
-route-r32 to route-r35 : the A1 ECO at the victim priority, and the
-victim loop's reserve in the routed repair
-===================================================================
+=====================================================================
+route-r32 to route-r35 : the A1 ECO and the victim loop's reserve
+=====================================================================
 
 1 Start
 =======

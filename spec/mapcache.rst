@@ -673,13 +673,10 @@ way owner is function 0       nor4   8      way_owner[4w+3:4w]
 protected way (active low)    nand4  8      the two above, way_valid[w], one
                                             input tied high
 masked eligibility            and2   8      eligible_way[w], the nand4
-eligibility turned upright    inv    2 per  a way whose loads take the
-and back                             such   eligibility inverted
-                                     way
-Total                                25, +2
-                                     per
-                                     such
-                                     way
+turn upright and back         inv    2      the mask point and the and2, on
+                                            each way whose loads take the
+                                            eligibility inverted
+Total                                25     and 2 for each such way
 ============================  =====  =====  =====================================
 
 The and2 of each way sits where the eligibility net reaches the victim
@@ -715,8 +712,7 @@ The cells are counted in the table below.
 ============================  ======  =====  ====================================
 Function                      Cell    Count  Inputs
 ============================  ======  =====  ====================================
-quota flag across the tag     buf     1      install_quota_evict
-row
+quota flag across tag row     buf     1      install_quota_evict
 set term                      and2    1      evict_strobe, the buf
 clear term (active low)       nand2   1      event_clear_pulse, write_data[3]
 next state, inverted          a21oi   1      flop Q, clear term, set term
