@@ -67,3 +67,4 @@ route-r33,2026-12-20,uncommitted,routed (slack and electrical by the sign-off co
 route-r34,2026-12-20,uncommitted,routed (slack and electrical by the sign-off command),1.017,,,,0.126,,,,,the victim loop's reserve (1.6 ns) held for one setup repair of the routed layout; victim loop 1.496 ns
 route-r35,2026-12-20,556614a,routed (slack and electrical by the sign-off command),1.018,,,,0.126,,,,,reserve 1.8 ns and two repairs; victim loop 1.601 ns (passes); A1 trial +0.467 ns with the electrical limits met; the layouts of run signoff-s6
 signoff-s6,2026-12-20,556614a,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF PASS),1.018,,,,0.126,,0,47939,549930,A0 28 of 28 checks; A1 29 of 29 with setup +0.467 ns; XOR empty; ECO 25 and 6 cells plus one tie-off; victim loop 1.601 ns (A1 0.478 ns); entry row 375; make signoff exit 2 on the A1 loop check judged against A0's 1.5 ns reserve; layout of route-r35
+signoff-s7,2026-12-20,bce6c1b,full sign-off of both revisions from a clean checkout of tag v1.0 (A0 SIGNOFF PASS; A1 SIGNOFF PASS; make signoff exit 0),1.018,,,,0.126,,0,47939,549930,layouts and recorded figures equal to signoff-s6; A1 victim loop 0.478 ns against 0 ns; every own check passed

@@ -115,7 +115,18 @@ A1 ``SIGNOFF PASS mapcache_a1: 30 passed``, the record check among them
 on both; lock, rebuilt, levels and faults were not applicable (and frozen
 on A0). Release 1.0 was made from this build.
 
-6 Not checked
+6 Run signoff-s7
+================
+
+A clean clone of the release commit (tag ``v1.0``, commit bce6c1b, whose
+A1 victim-loop check judges against setup) ran ``make signoff
+SIGNOFF_ARGS=--record`` in 1 hour 22 minutes and ended with exit 0:
+SIGNOFF PASS on ``mapcache`` (28 checks) and ``mapcache_a1`` (29 checks),
+and every own check passed, the A1 victim loop at 0.478 ns against 0 ns.
+Its A0 and A1 DEFs equal those of this run byte for byte, and the
+figures that it recorded equal ``runs/signoff.csv`` of this run.
+
+7 Not checked
 =============
 
 DRC and LVS take the SRAM macros as the kit's black boxes, DRC does not

@@ -96,18 +96,19 @@ Closed:
   (`doc/integration.rst`, section 8).
 * The cells added after placement, by class and step (`runs/cells-2.rst`,
   and the counts of run signoff-s6 in `runs/signoff-s6.rst`).
+* `make signoff` in run signoff-s6 ended with exit 2 on one own check: the
+  A1 victim loop, judged then against A0's 1.5 ns reserve, kept 0.478 ns.
+  The specification sets that reserve for A0 only, and the check now
+  judges A1's loop against setup (`A1_VICTIM_MARGIN`). Run signoff-s7, a
+  clean checkout of the release commit (tag `v1.0`), ended `make signoff`
+  with exit 0, both levels SIGNOFF PASS, the same layouts byte for byte
+  and the same recorded figures (`runs/signoff-s6.rst`, section 6).
 
 Open:
 
 * 375 signal nets cross the entry row, against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
-* `make signoff` in run signoff-s6 ended with exit 2 on one own check: the
-  A1 victim loop, judged against A0's 1.5 ns reserve, kept 0.478 ns. The
-  specification sets that reserve for A0 only; the check now judges A1's
-  loop against setup (`A1_VICTIM_MARGIN`, after the run) and passes on
-  that run's extraction, but a clean `make signoff` with exit 0 has not
-  been run since.
 * Mutant survivor 18 changes nothing at the ports, by an argument that no
   tool has proved (`runs/mutants-2.rst`); survivor 5 is caught only by the
   probe outside the sign-off bench. Both draws of run signoff-s6 left
