@@ -21,6 +21,16 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# The clock gate edge check binds into the gate cell that the RTL
+# instantiates. The netlists hold resized gates, so the check stands in an
+# extra bench, which runs on the RTL and the mutated designs only.
+[[extra_bench]]
+top = "mapcache_tb"
+files = ["tb/mc_tb_gate_edges.sv", "tb/mc_ref_model.sv", "tb/mc_tb_dram.sv", "tb/mc_tb_axil.sv", "tb/mc_tb_passthru.sv", "tb/mapcache_tb.sv"]
+inc = ["tb"]
+defines = ["MC_TB_GATE_EDGES"]
+plusargs = ["+test=replay,review3 +rev=a1", "+test=workload +rev=a1", "+test=passthru +rev=a1"]
+
 # Synthesis, modes and constraints
 
 [files]

@@ -2919,6 +2919,14 @@ module mapcache_tb;
           fail($sformatf("pass-through latency %0d to %0d cycles", u_passthru.latency_best, u_passthru.latency_worst));
       end
     end
+`ifdef MC_TB_GATE_EDGES
+    if (mc_tb_gate_edges::rises == 0)
+      fail("the clock gate edge check saw no gated clock rise");
+    else if (mc_tb_gate_edges::faults > 0)
+      fail($sformatf("%0d gated clock edges away from their domain clock's edge", mc_tb_gate_edges::faults));
+    else
+      $display("CHECK: clock gates: %0d gated rises, all on their domain clock's rising edge", mc_tb_gate_edges::rises);
+`endif
     $display("CHECK: %0d requests, %0d hits timed, %0d cycles, %0d errors", handshakes, hits_measured, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
