@@ -130,3 +130,35 @@ bench-probe-bad:
 	grep -q 'e == 1 ? ~clk : clk' $(PROBE_DIR)/bad/rtl/mc_port.sv || { echo "mutation not applied"; exit 1; }; \
 	$(call sim_probe,$(addprefix $(PROBE_DIR)/bad/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(PROBE_DIR)/bad); \
 	test "$$last" != "BENCH PASS" && grep -q 'replay entry 1 of port 0 changed in the low half' $$log
+
+# ----------------------------------------------------------------------------
+# The clock gate edge check of the extra sign-off bench, bound into every
+# clock gate cell, on the replay run. The -bad target runs it on the copy of
+# the RTL whose replay entry 1 is clocked on the inverted clock (survivor 5)
+# and passes only when the check fails there.
+# ----------------------------------------------------------------------------
+
+EDGES_DIR := $(SIM_DIR)/edges
+
+define sim_edges
+mkdir -p $(2); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  tb/mc_tb_gate_edges.sv $(1) $(SIM_BENCH_FILES) > $(2)/mapcache.f; \
+log=$(2)/poppy.edges.log; \
+$(POPPY) sim -f $(2)/mapcache.f $(SIM_FLAGS) -DMC_TB_GATE_EDGES +test=replay,review3 \
+  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+code=$$?; echo "simulator exit $$code, log $$log"; grep -E 'clock gates|gated clock' $$log | head -5; \
+last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1)
+endef
+
+.PHONY: bench-edges bench-edges-bad
+bench-edges:
+	@$(call sim_edges,$(SIM_DESIGN_FILES),$(EDGES_DIR)); \
+	test $$code -eq 0 && test "$$last" = "BENCH PASS"
+
+bench-edges-bad:
+	@rm -rf $(EDGES_DIR)/bad && mkdir -p $(EDGES_DIR)/bad/rtl && cp $(SIM_DESIGN_FILES) $(EDGES_DIR)/bad/rtl/; \
+	sed -i 's/^\(      \.clk       \)(clk),$$/\1(e == 1 ? ~clk : clk),/' $(EDGES_DIR)/bad/rtl/mc_port.sv; \
+	grep -q 'e == 1 ? ~clk : clk' $(EDGES_DIR)/bad/rtl/mc_port.sv || { echo "mutation not applied"; exit 1; }; \
+	$(call sim_edges,$(addprefix $(EDGES_DIR)/bad/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(EDGES_DIR)/bad); \
+	test "$$last" != "BENCH PASS" && grep -q 'g_replay\[1\].u_gate.u_cell.* rose while its domain clock was low' $$log
