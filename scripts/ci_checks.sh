@@ -36,6 +36,11 @@ step bench-kept make bench-kept
 step bench-probe make bench-probe
 step bench-probe-bad make bench-probe-bad
 
+# The clock gate edge check of the extra sign-off bench, and its failure
+# on the same survivor
+step bench-edges make bench-edges
+step bench-edges-bad make bench-edges-bad
+
 # The A1 bench on the patched RTL
 step a1-bench make a1-bench
 
