@@ -132,11 +132,15 @@ export SPARE_LATE_TILE     = $(addprefix sky130_fd_sc_hd__, \
 
 # The tree step repairs nothing itself: its hook reads the constraints
 # again with the tree built, then repairs setup and hold at both corners.
-# The tree builder otherwise spends skew on data paths: the first tree
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+
+# Limit on the tree's skew, set through the router's own option (tools/).
+# Without it the tree builder spends skew on data paths: the first tree
 # (route-r2) clocked the SRAMs 1.9 ns before the flops that capture
 # their half-cycle reads, with 1.67 ns of skew on clk.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+export CTS_MAX_SKEW           = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
+# tools/ wraps this hook to add the router's skew option
 export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CTS_DELAY_CELL         = sky130_fd_sc_hd__clkdlybuf4s50_2
