@@ -25,6 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     MACRO_VIEWS=$(PNR_VIEWS) \
     LAYER_PARASITICS_FILE=$(abspath tools/layer_rc.tcl) \
     SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+    PRE_CTS_TCL=$(abspath tools/cts_hook.tcl) \
     -o $(PNR_RESULTS)/1_2_yosys.v \
     -o $(PNR_RESULTS)/1_2_yosys.sdc \
     $(PNR_VARS)
