@@ -14,7 +14,7 @@ export BUILD NUM_CORES
 
 .PHONY: all lint bench synth floorplan place early equiv check-floorplan \
         model signoff power-sources kept-nets kept-nets-bad victim-loop \
-        victim-loop-bad ci clean
+        victim-loop-bad formal formal-bad ci clean
 
 all: place
 
@@ -371,6 +371,14 @@ doc/mapcache_routed.png: $(BUILD)/layout/mapcache_final.def flow/picture.tcl
 
 model:
 	$(MAKE) -C model/murphi model
+
+# Proofs that survivor 18 of the mutant draw changes no output, and their
+# failure on bad claims and a bad design
+formal:
+	$(MAKE) --no-print-directory -C model/formal proof BUILD=$(abspath $(BUILD))
+
+formal-bad:
+	$(MAKE) --no-print-directory -C model/formal proof-bad BUILD=$(abspath $(BUILD))
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -1,5 +1,5 @@
 ==================================================================
-mutants-3 : clock gate edge check, and the park order survivor
+mutants-3 : clock gate edge check, and proofs on the park order
 ==================================================================
 
 1 Cause
@@ -86,8 +86,67 @@ The last row is the share that the design's own bench reaches without the
 extra bench, which is what binds at a release. Coverage stays at 100% of
 lines and 99.5% of branches.
 
-4 Open items
+4 Park order survivor
+=====================
+
+4.1 Proofs
+----------
+
+No test can kill survivor 18 if it changes no output, so two claims were
+proved from reset with SymbiYosys and Yices (k-induction) on the frozen
+RTL (``model/formal``, ``make formal``). The equivalence checker of the
+flow gave no answer on the mutant in two runs of 8 and 10 minutes, since
+it pairs registers and the mutant's entry 9 has no partner
+(``tools/logs/equiv-survivor18.txt``). The results are given in the table
+below.
+
+==============  ==============================================  ========  =========
+Claim           Statement                                       Result    Wall time
+==============  ==============================================  ========  =========
+``order``       ``order_count >= 11`` implies                   proved,   8 s
+                ``order[9] == order[10]``, with four            depth 3
+                invariants that make it inductive
+``reach``       a park order of twelve entries is reached       step 16   14 s
+``pair``        the original and the mutant drive every         proved,   53 s
+                output, every SRAM input pin and every pin of   depth 2
+                the pclk and dclk registers alike, with
+                ``scan_en`` low
+``order-bad``   ``order_count >= 10`` implies                   fails at  32 s
+                ``order[8] == order[9]`` (a false claim)        step 14
+``pair-bad``    the pair against a design whose tag             fails in  17 s
+                initialization counts by two                    base case
+==============  ==============================================  ========  =========
+
+In the pair, registers behind clock gates take the gate's enable, the
+registers of pclk and dclk, the SRAMs and the tie cell are cut to shared
+inputs whose pins are compared, and every register that the mutant can't
+disturb is shared with both next values compared. The park order entries,
+``slot_port`` and the port of stages R, C, D and O may differ, and must
+agree only while they are read (``model/formal/README.rst``, section 1).
+
+4.2 Argument of mutants-2
+-------------------------
+
+The proof corrects the argument of mutants-2, section 4. A port with two
+parked requests can be split by one request of another port granted
+between its two grants (an order of 2, 2, 2, 3, 3, 3, 0, 1, 0, 1 was seen in
+a counterexample of a false claim). A port with three parked requests is
+always contiguous, since its three grants are consecutive, and eleven or
+more parked requests need three such ports, so entries 9 and 10 never
+belong to two ports. The directed test of mutants-2 (``review3``, twelve
+and eleven parked requests) stays in the bench.
+
+5 Open items
 ============
 
-* The domain of each gate is taken from its instance path. A gate added
-  under a new name in the register file would be judged against clk.
+* Survivor 18 stays a survivor of the sign-off draw, which the sign-off's
+  own proof could not decide in its time. It is proved harmless in
+  functional mode only. With ``scan_en`` high an MSHR slot register loads a
+  stale port number, and whether that reaches an output was not checked.
+* The proofs cut the pclk and dclk domains and take one clock. Crossings
+  and a reset asserted again later are not covered.
+* A shared register of the pair takes its reset value from the original,
+  so the pair would not see a mutant of a reset value.
+* The domain of each gate of the edge check is taken from its instance
+  path. A gate added under a new name in the register file would be judged
+  against clk.

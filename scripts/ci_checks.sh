@@ -41,6 +41,10 @@ step bench-probe-bad make bench-probe-bad
 step bench-edges make bench-edges
 step bench-edges-bad make bench-edges-bad
 
+# Proofs on the park order, and their failure on bad inputs
+step formal make formal
+step formal-bad make formal-bad
+
 # The A1 bench on the patched RTL
 step a1-bench make a1-bench
 
