@@ -68,3 +68,13 @@ route-r34,2026-12-20,uncommitted,routed (slack and electrical by the sign-off co
 route-r35,2026-12-20,556614a,routed (slack and electrical by the sign-off command),1.018,,,,0.126,,,,,reserve 1.8 ns and two repairs; victim loop 1.601 ns (passes); A1 trial +0.467 ns with the electrical limits met; the layouts of run signoff-s6
 signoff-s6,2026-12-20,556614a,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF PASS),1.018,,,,0.126,,0,47939,549930,A0 28 of 28 checks; A1 29 of 29 with setup +0.467 ns; XOR empty; ECO 25 and 6 cells plus one tie-off; victim loop 1.601 ns (A1 0.478 ns); entry row 375; make signoff exit 2 on the A1 loop check judged against A0's 1.5 ns reserve; layout of route-r35
 signoff-s7,2026-12-20,bce6c1b,full sign-off of both revisions from a clean checkout of tag v1.0 (A0 SIGNOFF PASS; A1 SIGNOFF PASS; make signoff exit 0),1.018,,,,0.126,,0,47939,549930,layouts and recorded figures equal to signoff-s6; A1 victim loop 0.478 ns against 0 ns; every own check passed
+cts-t1,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,sink clusters of 20 and 100 um; clk latency 4.094-4.374 ns; 3167 tree cells; 942 hold buffers (runs/clock-1.rst)
+cts-t2,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t1 with 500 um between buffers; clk latency 4.980-5.302 ns; 1064 hold buffers
+cts-t3,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,skew limit 0; the baseline tree (3.700-3.872 ns); 811 hold buffers
+cts-t4,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,skew limit 0 with clusters of 24 and 150 um; 4.062-4.311 ns; 1021 hold buffers
+cts-t5,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,inverters only; 2.755-2.988 ns; 555 tree cells; 344 hold buffers; 272.8 ps slew at a register (built for 2.6 times the limits); not routed
+cts-t6,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,clkbuf_8/16 and clkinv_8/16 only; 3.804-4.034 ns; 1068 hold buffers
+cts-t7,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,slew aim 0.2 ns (0.25 the same); 4.376-4.579 ns; 823 hold buffers
+cts-t8,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,inverters with clkbuf_16 leaves; 3.527-3.941 ns; 650 hold buffers; 291.7 ps slew at a register (8 times the limits); not routed
+cts-t9,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,clkinv_4/8/16 with clkbuf_8/16; 3.829-4.077 ns; 990 hold buffers
+signoff-s8,2026-12-21,8540d74,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF PASS; make signoff exit 0),1.018,,,,0.126,,0,47939,549930,layouts equal to signoff-s6 byte for byte; mutants 29 of 30 on both levels with the clock gate edge check (survivor 18 left; 93.3% by the design's bench alone); every own check passed

@@ -11,23 +11,27 @@ for sky130hd at 75 MHz with nine SRAM macros. The specification is
 A1 is a metal-only respin of the same layout with two changes
 (specification, section 11), made by rewiring spare cells.
 
-![Routed layout of A0, run signoff-s6](doc/mapcache_routed.png)
+![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-Run signoff-s6, a clean checkout of commit `556614a` built with
+Run signoff-s8, a clean checkout of commit `8540d74` built with
 `make signoff SIGNOFF_ARGS=--record`, signed off both revisions with
 **SIGNOFF PASS**: A0 (`mapcache`, 28 checks) and the metal-only respin A1
-(`mapcache_a1`, 29 checks). The figures below come from that run unless
-named. `signoff run --release` on that build passed both levels, and
-release 1.0 (tag `v1.0`) was made from it.
+(`mapcache_a1`, 29 checks), and every own check passed. Its layouts equal
+those of run signoff-s6 (commit `556614a`) byte for byte, and so do its
+figures except the mutant check's. `signoff run --release` on the build
+of signoff-s6 passed both levels, and release 1.0 (tag `v1.0`) was made
+from it.
 
 ## Targets and results
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. Every figure comes from run signoff-s6 (commit `556614a`): the
+named. Every figure comes from run signoff-s8 (commit `8540d74`): the
 sign-off command on both levels and the project's own checks
-(`runs/signoff-s6.rst`, report lines in `runs/signoff-s6-report.txt`);
-`runs/signoff.csv` holds its recorded figures.
+(`runs/signoff-s8.rst`, report lines in `runs/signoff-s8-report.txt`).
+Run signoff-s6 (commit `556614a`) gave the same figures on the same
+layouts, except the mutants (`runs/signoff-s6.rst`); `runs/signoff.csv`
+holds the recorded figures, which both runs match.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) |
 |---|---|---|---|
@@ -52,7 +56,7 @@ sign-off command on both levels and the project's own checks
 | Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same |
 | Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 105.5 mW (67.1 mW in the SRAMs); 0.41% | 105.6 mW; 0.42% |
 | DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | the same |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 100% | 93% (28 of 30), 100% |
+| Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 100%; 93% by the design's bench alone | 97% (29 of 30), 100%; 93% by the design's bench alone |
 | Coverage | 90% lines and branches | 100% lines, 99.49% branches | 100% lines, 99.49% branches |
 
 ## State
@@ -73,9 +77,17 @@ Closed:
   section 11.5, the review runs, all passing in the simulator and in
   Verilator on both revisions, and on the routed A1 netlist
   (`make a1-bench-netlist`).
-* Mutant survivor 5 is caught by the replay-entry probe
-  (`make bench-probe`, `make bench-probe-bad`), which reads inside the
-  design and so stays out of the sign-off bench (`runs/mutants-2.rst`).
+* Mutant survivor 5 is caught in the sign-off mutant check of both
+  levels by a clock gate edge check, bound into every clock gate cell, in
+  an extra sign-off bench (`make bench-edges`, `make bench-edges-bad`,
+  `runs/mutants-3.rst`). The replay-entry probe of `runs/mutants-2.rst`
+  stays as a hand check.
+* Survivor 18 is proved to change no output in functional mode: from
+  reset, two entries 9 and 10 of the park order always belong to one port
+  when eleven or more requests are parked, and a paired model of the RTL
+  and the mutant drives every output and SRAM pin alike (`make formal`,
+  and `make formal-bad` on a false claim and a bad design;
+  `model/formal/README.rst`, `runs/mutants-3.rst`, section 4).
 * The A0 layout flow from the RTL to GDS on the frozen outline, with the
   drivers of the nets that A1 taps held at up to 4x, spare tiles on a grid
   and six beside the victim logic, and a last repair of the routed layout
@@ -96,6 +108,11 @@ Closed:
   (`doc/integration.rst`, section 8).
 * The cells added after placement, by class and step (`runs/cells-2.rst`,
   and the counts of run signoff-s6 in `runs/signoff-s6.rst`).
+* What sets the clk tree's insertion delay (`runs/clock-1.rst`): a trunk
+  through the core centre of 2.0 to 2.1 ns at the slow corner, and 1.1 to
+  1.4 ns of levels below it that keep the tree builder's slew aim. Nine
+  runs of the builder's settings at the tree step did not cut it within
+  the slew limit.
 * `make signoff` in run signoff-s6 ended with exit 2 on one own check: the
   A1 victim loop, judged then against A0's 1.5 ns reserve, kept 0.478 ns.
   The specification sets that reserve for A0 only, and the check now
@@ -109,12 +126,19 @@ Open:
 * 375 signal nets cross the entry row, against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
-* Mutant survivor 18 changes nothing at the ports, by an argument that no
-  tool has proved (`runs/mutants-2.rst`); survivor 5 is caught only by the
-  probe outside the sign-off bench. Both draws of run signoff-s6 left
-  these two.
-* The clock tree's insertion delay was measured but not cut on purpose
-  (`runs/cells-2.rst`).
+* Survivor 18 stays a survivor of the sign-off draw on both levels: no
+  test can catch it, and the sign-off command's own proof gives no
+  answer in its time. The project's proof covers functional mode only;
+  with `scan_en` high an MSHR slot register loads a stale port number,
+  and whether that reaches an output was not checked. The proofs cut the
+  pclk and dclk domains (`runs/mutants-3.rst`, section 5).
+* The mutant figure of 97% counts the extra bench, which does not count
+  at a release; the design's own bench alone catches 93% (28 of 30).
+* The clk tree's insertion delay (3.74 to 3.99 ns at the slow corner) was
+  not cut. The only trees with less insertion (inverters only, 2.76 to
+  2.99 ns at the tree step and 344 hold buffers against 805) broke the
+  clock slew limit, so the tree that was signed off stays
+  (`runs/clock-1.rst`).
 * Change 1 masks a way whose chain point carries the eligibility inverted
   with two more cells; with three or more such ways, which no run has
   shown, change 1 would exceed 30 cells (`runs/route-r32.rst`, section 4).
@@ -133,7 +157,10 @@ on that build gave **SIGNOFF PASS** on `mapcache` (29 checks) and on
 `mapcache_a1` (30 checks), the record check among them
 (`runs/signoff-s6.rst`, section 5). The hand-off views of both revisions
 are built by `make handoff` (`doc/integration.rst`, section 8); none is
-committed. The open items above go with the release.
+committed. The open items above go with the release. The commits after
+it add the clock gate edge check, the park order proofs and the router's
+hook for the tree's skew limit; run signoff-s8 signed them off with the
+same layouts.
 
 ## Building and testing
 
@@ -142,7 +169,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the replay-entry probe and its failing copy, the A1 bench on the
+checks, the replay-entry probe and the clock gate edge check with their
+failing copies, the park order proofs with their failing claim and
+design, the A1 bench on the
 patched RTL, the flow from synthesis through placement with its placement
 gate, the equivalence proof of the placed netlist, the early sign-off on the
 placed layout, the floorplan check, and the scan-shift, four-state reset,
@@ -160,10 +189,10 @@ four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took 1 hour 19 minutes on 15 cores in run signoff-s6. Other targets are `make bench`,
+both. It took 1 hour 18 minutes on 15 cores in run signoff-s8. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
-`make a1-final`, `make equiv`, `make early`, `make handoff` and
-`make model`. `build/` may be a link to a folder elsewhere.
+`make a1-final`, `make equiv`, `make early`, `make handoff`,
+`make formal` and `make model`. `build/` may be a link to a folder elsewhere.
 
 ## Tools
 
@@ -181,6 +210,7 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | `eco/` | the A1 RTL change as a patch |
 | `tb/` | testbench, reference model, SRAM simulation models |
 | `model/murphi/` | protocol models |
+| `model/formal/` | proofs on the park order of the issue arbiter |
 | `constraints/` | SDC for the func and shift modes, and the flow's SDC |
 | `flow/` | layout settings and hooks, and the A1 ECO script |
 | `tools/` | everything that names a team tool |
