@@ -73,19 +73,62 @@ largest slew at a register was 272.8 ps and 291.7 ps at the slow corner,
 against 117.0 ps in the baseline. The sign-off limit is 150 ps at the
 typical corner, and the routed leaves of run signoff-s1, built without the
 flow's clock-path limit, already reached 152.9 ps there. Neither tree can
-be signed off, so neither was routed. Every tree that kept the slew aim
-had at least the baseline's insertion.
+be signed off as built. Every tree that kept the slew aim had at least
+the baseline's insertion.
+
+2.1 The inverter tree, routed
+-----------------------------
+
+cts-t5 was taken through routing and the routed repair (flow of commit
+89a75b2, which equals 0101476 in the flow's files), and judged with
+``signoff run ... --only clocks,slack,electrical`` on its own build. The
+table below compares it with run signoff-s8.
+
+==============================  ======================  ======================
+Figure                          signoff-s8              cts-t5, routed
+==============================  ======================  ======================
+Setup, worst                    +1.018 ns               +1.690 ns
+Hold, worst                     +0.126 ns               +0.114 ns
+Clock slew at typical           67.9 ps                 262.0 ps, 73 of 8,450
+                                                        pins over 150 ps
+Electrical limits               19 of 19                17 of 19, two output
+                                                        pins at 0.766 ns
+==============================  ======================  ======================
+
+Timed with the flow's own extraction at the typical corner, 84 pins over
+the limit hang on twelve leaves. Most are clkinv_16 cells with two to
+five sinks far apart, up to 262 ps, and one leaf drives 43 sinks at up to
+165 ps. Three more runs tried to mend them from the tree
+step.
+
+=========  ============================================  ===================================
+Run        Change to cts-t5                              Result at the tree step
+=========  ============================================  ===================================
+cts-t10    ``repair_clock_nets -max_wire_length 200``    778 buffers in 258 clock nets, then
+           after the tree                                3,176 hold buffers; stopped
+cts-t11    the same at 120 um                            1,905 buffers in 429 clock nets,
+                                                         then 6,660 hold buffers; stopped
+cts-t12    ``-sink_clustering_size 12``                  the tree builder stopped with
+                                                         CTS-0900 (the pclk tree does not
+                                                         reach its root)
+=========  ============================================  ===================================
+
+The buffers of the clock-net repair unbalanced the tree, and the hold
+repair then needed four to eight times the baseline's buffers, so
+neither run was routed.
 
 3 Result
 ========
 
 The insertion is set by the trunk through the core centre (2.0 to 2.1 ns)
 and by the slew aim below it (1.1 to 1.4 ns), and no setting of the tree
-builder that the flow may use shortened it. The one tree with 0.9 ns less
-insertion, cts-t5, needed 344 hold buffers against 805, which shows that
-the insertion drives the hold buffering through the derates on the part of
-the tree that launch and capture do not share. That tree broke the clock
-slew limit, so the signed-off tree was kept. The loop's launch and capture
+builder that the flow may use shortened it within the slew limit. The one
+tree with 0.9 ns less insertion, cts-t5, needed 344 hold buffers against
+805 and gained 0.67 ns of routed setup slack, which shows that the
+insertion drives the hold buffering and the setup margin through the
+derates on the part of the tree that launch and capture do not share. That
+tree broke the clock slew limit at twelve leaves, and the clock-net repair
+that was tried on them unbalanced it, so the signed-off tree was kept. The loop's launch and capture
 registers, which sat 0.44 ns apart on the tree in run signoff-s4, are
 held to the victim-loop reserve by the routed repair instead
 (runs/route-r32.rst, sections 2 and 4).
@@ -98,8 +141,11 @@ signoff-s7.
 4 Not checked
 =============
 
-* The trees of cts-t1 to cts-t9 were judged at the tree step only. None was
-  routed or timed with the sign-off extraction.
+* The trees of cts-t1 to cts-t4 and cts-t6 to cts-t12 were judged at the
+  tree step only. Only cts-t5 was routed, and it was judged on slack,
+  electrical limits and clocks only.
+* Splitting or moving the twelve failing leaves of cts-t5 by hand, one net
+  at a time, was not tried.
 * The share of the 805 hold buffers that the derates cause was not
   measured path by path.
 * A hand-built trunk from the clk pin to the sink regions, which the

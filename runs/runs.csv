@@ -78,3 +78,7 @@ cts-t7,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,slew aim 0.
 cts-t8,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,inverters with clkbuf_16 leaves; 3.527-3.941 ns; 650 hold buffers; 291.7 ps slew at a register (8 times the limits); not routed
 cts-t9,2026-12-20,uncommitted,tree step (builder's figures),,,,,,,,,,clkinv_4/8/16 with clkbuf_8/16; 3.829-4.077 ns; 990 hold buffers
 signoff-s8,2026-12-21,8540d74,full sign-off of both revisions from a clean checkout (A0 SIGNOFF PASS; A1 SIGNOFF PASS; make signoff exit 0),1.018,,,,0.126,,0,47939,549930,layouts equal to signoff-s6 byte for byte; mutants 29 of 30 on both levels with the clock gate edge check (survivor 18 left; 93.3% by the design's bench alone); every own check passed
+cts-t5r,2026-12-21,uncommitted,routed (clocks; slack and electrical by the sign-off command),1.690,,,,0.114,,,,,cts-t5 routed: clock slew 262.0 ps at typical with 73 of 8450 pins over 150 ps; two output pins at 0.766 ns (runs/clock-1.rst section 2.1)
+cts-t10,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with repair_clock_nets at 200 um: 778 clock buffers added; 3176 hold buffers; stopped
+cts-t11,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with repair_clock_nets at 120 um: 1905 clock buffers added; 6660 hold buffers; stopped
+cts-t12,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with sink clusters of 12: tree builder error CTS-0900 on pclk

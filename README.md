@@ -110,9 +110,8 @@ Closed:
   and the counts of run signoff-s6 in `runs/signoff-s6.rst`).
 * What sets the clk tree's insertion delay (`runs/clock-1.rst`): a trunk
   through the core centre of 2.0 to 2.1 ns at the slow corner, and 1.1 to
-  1.4 ns of levels below it that keep the tree builder's slew aim. Nine
-  runs of the builder's settings at the tree step did not cut it within
-  the slew limit.
+  1.4 ns of levels below it that keep the tree builder's slew aim. Twelve
+  runs of the builder's settings did not cut it within the slew limit.
 * `make signoff` in run signoff-s6 ended with exit 2 on one own check: the
   A1 victim loop, judged then against A0's 1.5 ns reserve, kept 0.478 ns.
   The specification sets that reserve for A0 only, and the check now
@@ -136,8 +135,10 @@ Open:
   at a release; the design's own bench alone catches 93% (28 of 30).
 * The clk tree's insertion delay (3.74 to 3.99 ns at the slow corner) was
   not cut. The only trees with less insertion (inverters only, 2.76 to
-  2.99 ns at the tree step and 344 hold buffers against 805) broke the
-  clock slew limit, so the tree that was signed off stays
+  2.99 ns at the tree step, 344 hold buffers against 805, and +1.690 ns
+  of routed setup slack) broke the clock slew limit at twelve leaves
+  (262 ps at typical against 150 ps), and the clock-net repair tried on
+  them unbalanced the tree, so the tree that was signed off stays
   (`runs/clock-1.rst`).
 * Change 1 masks a way whose chain point carries the eligibility inverted
   with two more cells; with three or more such ways, which no run has
