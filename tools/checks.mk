@@ -14,7 +14,7 @@ PLACED_VIEWS      := $(CHECKS_DIR)/layout
 CHECK_NETLIST     ?= $(if $(wildcard $(CHECK_RESULTS)/6_final.v),$(CHECK_RESULTS)/6_final.v,$(PLACED_VIEWS)/3_place.v)
 CHECK_DEF         ?= $(if $(wildcard $(CHECK_RESULTS)/6_final.def),$(CHECK_RESULTS)/6_final.def,$(PLACED_VIEWS)/3_place.def)
 CHECK_ODB         ?= $(if $(wildcard $(CHECK_RESULTS)/6_final.odb),$(CHECK_RESULTS)/6_final.odb,$(CHECK_RESULTS)/3_place.odb)
-SCAN_REPORT       ?= $(LAYOUT_DIR)/reports/sky130hd/mapcache/base/scan_chains.rpt
+SCAN_REPORT       ?= $(LAYOUT_DIR)/reports/sky130hd/mapcache/$(PNR_VARIANT)/scan_chains.rpt
 RESET_NETLIST     ?= $(CHECK_NETLIST)
 
 CHECK_SIM_FLAGS   := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed 1 \
@@ -133,3 +133,13 @@ clock-report:
 	        scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^($$corner |corner |clock_report)" $$log; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Repair cells by net group and step
+# ----------------------------------------------------------------------------
+
+REPAIR_THREADS ?= 4
+REPAIR_LIBS    ?= $(CLOCK_LIBS_slow)
+REPAIR_RUN      = REPAIR_RC=tools/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+                  WORST_RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                  $(PNR_EXE) -exit -no_init -threads $(REPAIR_THREADS) scripts/repair_groups.tcl

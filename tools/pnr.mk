@@ -7,19 +7,22 @@ PNR_CORES    ?= 8
 PNR_NETLIST  ?= $(BUILD)/synth/mapcache.v
 PNR_SDC      ?= constraints/flow.sdc
 LAYOUT       ?= $(BUILD)/layout
+FLOW_CONFIG  ?= flow/config.mk
+PNR_VARIANT  ?= base
 PNR_VARS     ?=
 
 LAYOUT_DIR   := $(abspath $(LAYOUT))
-PNR_RESULTS  := $(LAYOUT_DIR)/results/sky130hd/mapcache/base
-PNR_VIEWS    := $(abspath $(BUILD))/layout/views
+PNR_RESULTS  := $(LAYOUT_DIR)/results/sky130hd/mapcache/$(PNR_VARIANT)
+PNR_VIEWS    := $(LAYOUT_DIR)/views
 PLACED_DEF   := $(LAYOUT_DIR)/mapcache_placed.def
 SRAM_MACROS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 # The netlist comes from synthesis, so the flow's own synthesis
 # targets are marked as made (-o) and never run.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
     WORK_HOME=$(LAYOUT_DIR) \
+    $(if $(filter-out base,$(PNR_VARIANT)),FLOW_VARIANT=$(PNR_VARIANT)) \
     OPENROAD_EXE=$(PNR_EXE) \
     NUM_CORES=$(PNR_CORES) \
     MACRO_VIEWS=$(PNR_VIEWS) \
@@ -48,7 +51,7 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	touch $@
 
 # Likewise a change in the content of any constraint file.
-PNR_SDC_FILES := $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
+PNR_SDC_FILES := $(sort $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc constraints/*.sdc))
 
 $(LAYOUT_DIR)/sdc.sha256: FORCE
 	mkdir -p $(@D)
