@@ -166,7 +166,7 @@ cell-classes-bad:
 # ------------------------------------------------------------------
 
 CROSSINGS_DEF ?= $(FINAL_DEF)
-CROSSINGS_GRT ?= $(dir $(CROSSINGS_DEF))results/sky130hd/$(TOP)/base/5_1_grt.odb
+CROSSINGS_GRT ?= $(dir $(CROSSINGS_DEF))results/sky130hd/$(TOP)/$(PNR_VARIANT)/5_1_grt.odb
 CROSSINGS_DIR := $(CHECKS_DIR)/crossings
 
 .PHONY: crossings crossings-bad
@@ -348,6 +348,140 @@ eco-count-bad:
 	    status=$$?; grep -E '^(FAIL|eco_count)' $(ECO_DIR)/bad/resized.log; \
 	    test $$status -eq 1 && grep -qE '^FAIL  cells +master of spare_[0-9v_]+ differs: A0 sky130_fd_sc_hd__and2_1, A1 sky130_fd_sc_hd__and2_2$$' \
 	        $(ECO_DIR)/bad/resized.log
+
+# ------------------------------------------------------------------
+# Repair cells by net group and step
+# ------------------------------------------------------------------
+
+REPAIR_DIR       ?= $(CHECKS_DIR)/repair_groups
+REPAIR_POWER     ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+REPAIR_FANOUT    ?= 32
+REPAIR_SDC_cts   ?= $(CELL_RESULTS)/4_cts.sdc
+REPAIR_SDC_final ?= $(CELL_RESULTS)/6_final.sdc
+REPAIR_SPEF      ?= $(CELL_RESULTS)/6_final.spef
+REPAIR_VARS       = REPAIR_DIR=$(REPAIR_DIR) REPAIR_STAGE_LISTS=$(CELL_DIR) REPAIR_POWER=$(REPAIR_POWER) \
+                    REPAIR_FANOUT=$(REPAIR_FANOUT)
+
+.PHONY: repair-groups repair-groups-bad
+
+# Reads the cell lists of cell-classes. The placed, tree and final
+# databases go in that order into one folder, since the later runs compare
+# the clock gates with the placed run's; the tree and final runs are timed.
+repair-groups:
+	mkdir -p $(REPAIR_DIR)
+	rm -f $(REPAIR_DIR)/*.log $(REPAIR_DIR)/*.txt $(REPAIR_DIR)/*.csv
+	$(REPAIR_VARS) REPAIR_STAGE=place REPAIR_DB=$(CELL_DB_place) \
+	    $(REPAIR_RUN) > $(REPAIR_DIR)/place.log 2>&1; \
+	    status=$$?; grep '^repair_groups' $(REPAIR_DIR)/place.log; \
+	    test $$status -eq 0 && tail -n 1 $(REPAIR_DIR)/place.log | grep -q '^repair_groups: PASS'
+	$(REPAIR_VARS) REPAIR_STAGE=cts REPAIR_DB=$(CELL_DB_cts) REPAIR_LIBS="$(REPAIR_LIBS)" \
+	    REPAIR_SDC=$(REPAIR_SDC_cts) $(REPAIR_RUN) > $(REPAIR_DIR)/cts.log 2>&1; \
+	    status=$$?; grep '^repair_groups' $(REPAIR_DIR)/cts.log; \
+	    test $$status -eq 0 && tail -n 1 $(REPAIR_DIR)/cts.log | grep -q '^repair_groups: PASS'
+	$(REPAIR_VARS) REPAIR_STAGE=final REPAIR_DB=$(CELL_DB_final) REPAIR_LIBS="$(REPAIR_LIBS)" \
+	    REPAIR_SDC=$(REPAIR_SDC_final) REPAIR_SPEF=$(REPAIR_SPEF) $(REPAIR_RUN) > $(REPAIR_DIR)/final.log 2>&1; \
+	    status=$$?; grep -vE '^(generated-by|read |\[INFO|\[WARNING)' $(REPAIR_DIR)/final.log; \
+	    test $$status -eq 0 && tail -n 1 $(REPAIR_DIR)/final.log | grep -q '^repair_groups: PASS'
+
+# A rule set of two groups must leave cells unassigned, and a missing
+# power table must fail, each on the check's own line.
+repair-groups-bad:
+	mkdir -p $(REPAIR_DIR)/bad
+	$(REPAIR_VARS) REPAIR_DIR=$(REPAIR_DIR)/bad REPAIR_DB=$(CELL_DB_final) REPAIR_GROUPS="scan passthru" \
+	    $(REPAIR_RUN) > $(REPAIR_DIR)/bad/partial.log 2>&1; \
+	    status=$$?; grep '^repair_groups' $(REPAIR_DIR)/bad/partial.log; \
+	    test $$status -eq 1 && tail -n 1 $(REPAIR_DIR)/bad/partial.log \
+	    | grep -qx 'repair_groups: FAIL group rules {scan passthru} leave [0-9]* repair cells unassigned'
+	$(REPAIR_VARS) REPAIR_DB=$(CELL_DB_final) REPAIR_POWER=$(REPAIR_DIR)/bad/instances.tsv \
+	    $(REPAIR_RUN) > $(REPAIR_DIR)/bad/missing.log 2>&1; \
+	    status=$$?; grep '^repair_groups' $(REPAIR_DIR)/bad/missing.log; \
+	    test $$status -eq 1 && tail -n 1 $(REPAIR_DIR)/bad/missing.log \
+	    | grep -qx 'repair_groups: FAIL missing input $(REPAIR_DIR)/bad/instances.tsv'
+
+# ------------------------------------------------------------------
+# B0 stepping: A1's function laid out anew in A0's outline
+# ------------------------------------------------------------------
+
+B0_LAYOUT  := $(BUILD)/layout_b0
+B0_NETLIST := build/a1/synth/mapcache.v
+B0_VARS     = LAYOUT=$(B0_LAYOUT) FLOW_CONFIG=flow/b0/config.mk PNR_VARIANT=b0 \
+              PNR_NETLIST=$(B0_NETLIST) PNR_SDC=constraints/b0/flow.sdc CHECKS_DIR=$(BUILD)/checks-b0
+B0_MAKE     = $(MAKE) --no-print-directory $(B0_VARS)
+
+.PHONY: b0-place b0-final power-sources-b0
+
+b0-place: a1-synth
+	$(B0_MAKE) place
+
+b0-final: a1-synth
+	$(B0_MAKE) final
+
+b0-pnr-%: a1-synth
+	$(B0_MAKE) pnr-$*
+
+# B0's own checks, each the A0 check on B0's layout and netlist, with its
+# results in build/checks-b0
+B0_CHECKS := scan-shift reset-x spare-map measure clock-report victim-loop cell-classes \
+             repair-groups crossings pins-compare pins-compare-bad bench-netlist bench-netlist-bad
+
+B0_CHECK_VARS = DESIGN=$(A1_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
+                NETLIST_DIR=$(BUILD)/checks-b0/bench-netlist VICTIM_MARGIN=0 \
+                VICTIM_ODB=$(BUILD)/signoff/$(TOP)_b0/layout/final.odb \
+                VICTIM_SPEF=$(BUILD)/signoff/$(TOP)_b0/parasitics/ss_100C_1v60.spef \
+                REPAIR_POWER=$(BUILD)/signoff/$(TOP)_b0/power/instances.tsv
+
+.PHONY: b0-checks b0-signoff
+
+b0-check-%: a1-rtl
+	$(B0_MAKE) $(B0_CHECK_VARS) $*
+
+b0-checks:
+	status=0; for check in $(B0_CHECKS); do \
+	    echo "== b0 $$check"; \
+	    $(MAKE) --no-print-directory b0-check-$$check || status=1; \
+	done; exit $$status
+
+b0-signoff: b0-final power-sources-b0
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_b0
+
+power-sources-b0: b0-final
+	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(B0_LAYOUT)/mapcache_final.def \
+	    --out signoff/power_sources_b0.toml | grep -v '^\[INFO'
+
+# ------------------------------------------------------------------
+# B0 stepping: abstract pins against A0
+# ------------------------------------------------------------------
+
+PINS_REFERENCE ?= $(BUILD)/handoff/a0/mapcache.lef
+PINS_LAYOUT    ?= $(BUILD)/handoff/b0/mapcache.lef
+PINS_DIR       := $(BUILD)/checks-b0/pins
+PINS_MOVE      ?= ftl0_req_valid
+PINS_REMOVE    ?= scan_out[3]
+PINS_RUN        = $(PYTHON_EXE) scripts/compare_pins.py --macro $(TOP) --reference $(PINS_REFERENCE)
+
+.PHONY: pins-compare pins-compare-bad
+
+# B0 drops into the SoC floorplan of A0, so its size, pins and supply
+# straps must match A0's exactly.
+pins-compare:
+	mkdir -p $(PINS_DIR)
+	$(PINS_RUN) --layout $(PINS_LAYOUT) > $(PINS_DIR)/compare_pins.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|compare_pins)' $(PINS_DIR)/compare_pins.log \
+	        || echo "compare_pins: FAIL exit $$status without a verdict"; \
+	    test $$status -eq 0 && tail -n 1 $(PINS_DIR)/compare_pins.log | grep -q '^compare_pins: PASS '
+
+# A copy of A0 with one pin moved by a site and another removed must fail
+# on exactly those two pins.
+pins-compare-bad:
+	mkdir -p $(PINS_DIR)/bad
+	$(PYTHON_EXE) tests/cases/move_pins.py $(PINS_REFERENCE) $(PINS_DIR)/bad/mapcache.lef \
+	    --move '$(PINS_MOVE)' --dx 0.46 --remove '$(PINS_REMOVE)'
+	$(PINS_RUN) --layout $(PINS_DIR)/bad/mapcache.lef > $(PINS_DIR)/bad/compare_pins.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|compare_pins)' $(PINS_DIR)/bad/compare_pins.log; \
+	    test $$status -eq 1 \
+	        && grep -qE '^FAIL  moved PIN $(PINS_MOVE) by dx 0\.46 dy 0 ' $(PINS_DIR)/bad/compare_pins.log \
+	        && grep -qF 'FAIL  missing PIN $(PINS_REMOVE) (' $(PINS_DIR)/bad/compare_pins.log \
+	        && tail -n 1 $(PINS_DIR)/bad/compare_pins.log | grep -qE '^compare_pins: FAIL 2 of [0-9]+ pins differ$$'
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout

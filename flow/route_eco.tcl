@@ -127,7 +127,9 @@ proc eco_round {round} {
     # route-r29, where the estimate had met it.
     if {$round == 1} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-        loop_repair
+        if {$::env(VICTIM_RESERVE) > 0} {
+            loop_repair
+        }
     }
 
     # New and resized cells are legalized; the others stay where they are.

@@ -1,0 +1,16 @@
+# ==============================================================================
+# flow.sdc
+# B0 constraints for the layout flow
+# ==============================================================================
+
+# The flow reads a copy of this file beside its databases, so the shared
+# constraints are found through SDC_FILE there.
+set b0_constraints [file dirname [file normalize [info script]]]
+if {![file exists $b0_constraints/../flow.sdc] && [info exists ::env(SDC_FILE)]} {
+    set b0_constraints [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source [file join $b0_constraints .. flow.sdc]
+
+# Clock slew aim of the tree at the slow corner, derived from sign-off's
+# 150 ps limit at the typical corner (Map Cache Specification, section 16.2).
+set_max_transition 0.25 -clock_path [all_clocks]

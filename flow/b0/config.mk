@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# config.mk : layout flow settings of the B0 stepping
+# ------------------------------------------------------------------
+
+# B0 lays out A1's function anew in A0's outline, with A0's floorplan,
+# pins, grid and scan, so it starts from A0's settings.
+B0_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(B0_DIR)/../config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/b0/flow.sdc
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Change 1 and change 2 are in the RTL, so no net is kept for a respin.
+export PRE_FLOORPLAN_TCL =
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# The even spare grid stays; the tiles beside the victim logic go.
+export POST_GLOBAL_PLACE_TCL = $(B0_DIR)/place_release.tcl
+
+# Widest cluster of registers behind one clock gate; a gate whose
+# registers spread wider is copied
+export CLOCK_GATE_SPAN       = 400
+export CLOCK_GATE_SINKS      = 1000
+
+# ------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------
+
+# Each tree is built by the flow's own script at computed points (Map
+# Cache Specification, section 16.2): a trunk from the pin to the logic's
+# centre, branches through the macro rows' openings to a driver in each
+# band column, clock gates and a tap buffer on each driver, and leaf
+# buffers over clusters of registers. The tree builder keeps it as built.
+export CTS_TOP_TCL          = $(B0_DIR)/clock_top.tcl
+export CLOCK_LEAVES         = own
+export CTS_KEEP_TREE        = 1
+export CLOCK_TOP_CLOCKS     = clk pclk dclk
+export CLOCK_MAIN           = clk
+export CLOCK_TOP_CELL       = sky130_fd_sc_hd__clkinv_16
+export CLOCK_INVERTER_CELL  = sky130_fd_sc_hd__clkinv_8
+export CLOCK_REGION_CELL    = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_TAP_CELL       = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_SEGMENT        = 600
+export CLOCK_COLUMN         = 200
+export CLOCK_REGION_MINIMUM = 8
+export CLOCK_REGION_GATES   = 12
+export CLOCK_LEAF_SINKS     = 32
+export CLOCK_LEAF_CELLS     = 12 clkbuf_4 26 clkbuf_8 32 clkbuf_16
+export CLOCK_LEAF_SPAN      = 200
+
+# Delay cells that balance regions, gates and taps after the tree
+export CLOCK_TRIM_CELL      = sky130_fd_sc_hd__clkbuf_1
+export CLOCK_TRIM_STRONG    = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TRIM_DELAY     = 0.25
+export CLOCK_TRIM_COARSE    = sky130_fd_sc_hd__clkdlybuf4s50_1
+export CLOCK_TRIM_COARSE_DELAY = 0.80
+export CLOCK_TRIM_SHARE     = 0.6
+export CLOCK_TRIM_WINDOW    = 0.20
+export CLOCK_TRIM_SIZES     = {sdlclkp_4 sdlclkp_2 sdlclkp_1} {clkbuf_2 clkbuf_1}
+export CLOCK_TRIM_ROUNDS    = 12
+export CLOCK_TRIM_PARASITICS = global_routing
+
+export POST_CTS_TCL        = $(B0_DIR)/cts_repair.tcl
+
+# Design repair works to the worst-case extraction throughout, so it aims
+# 10% under the limits (20% in A0), and the repair of the routed layout
+# keeps the same margin against its own extraction.
+export SLEW_MARGIN     = 10
+export CAP_MARGIN      = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN  = 10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(B0_DIR)/route_setup.tcl
+
+# No reserve is kept on the victim loop, which only has to meet setup.
+export VICTIM_RESERVE = 0
