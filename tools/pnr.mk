@@ -171,11 +171,17 @@ HANDOFF_MAP_a0    ?= $(addprefix $(CHECKS_DIR)/spare_map/spare_cells.,csv txt)
 HANDOFF_ODB_a1    ?= $(A1_RESULTS)/6_final.odb
 HANDOFF_GDS_a1    ?= $(A1_GDS)
 HANDOFF_MAP_a1    ?= $(addprefix $(CHECKS_DIR)/eco_count/spare_map_a1.,csv txt)
+HANDOFF_ODB_b0    ?= $(abspath $(BUILD))/layout_b0/results/sky130hd/mapcache/b0/6_final.odb
+HANDOFF_GDS_b0    ?= $(BUILD)/layout_b0/mapcache.gds
+HANDOFF_MAP_b0    ?= $(addprefix $(BUILD)/checks-b0/spare_map/spare_cells.,csv txt)
 HANDOFF_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
 # A1 keeps A0's scan chains, because it adds and moves no flop and leaves
 # every scan pin as it was.
 HANDOFF_SCAN      ?= $(SCAN_REPORT)
+HANDOFF_SCAN_a0   ?= $(HANDOFF_SCAN)
+HANDOFF_SCAN_a1   ?= $(HANDOFF_SCAN)
+HANDOFF_SCAN_b0   ?= $(BUILD)/layout_b0/reports/sky130hd/mapcache/b0/scan_chains.rpt
 
 VIEWS_CELLS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 VIEWS_SRAMS       := $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
@@ -193,17 +199,18 @@ VIEWS_DIR=$(1) VIEWS_ODB=$(2) $(4) $(PNR_EXE) -exit -no_init -threads $(HANDOFF_
     > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
-.PHONY: handoff handoff-a0 handoff-a1 handoff-bad
+.PHONY: handoff handoff-a0 handoff-a1 handoff-b0 handoff-bad
 
 handoff: handoff-a0 handoff-a1
 
 handoff-a0: spare-map
 handoff-a1: eco-count
+handoff-b0: b0-check-spare-map
 
 # Each timing model is written with its corner alone loaded, because with
 # several loaded the fast model takes the slow clock-to-output. The
 # constraints are read back at the slow corner, which they were not written at.
-handoff-a0 handoff-a1: handoff-%: $(PNR_VIEWS)/views.done
+handoff-a0 handoff-a1 handoff-b0: handoff-%: $(PNR_VIEWS)/views.done
 	test -f $(HANDOFF_ODB_$*)
 	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
 	mkdir -p $(HANDOFF_DIR)/$*/spare_map $(HANDOFF_DIR)/logs/$*
@@ -223,7 +230,7 @@ handoff-a0 handoff-a1: handoff-%: $(PNR_VIEWS)/views.done
 	        VIEWS_STEP=readback VIEWS_MODE=$$mode VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(VIEWS_SRAMS)"); \
 	done
 	cp $(HANDOFF_GDS_$*) $(HANDOFF_DIR)/$*/$(TOP).gds
-	cp $(HANDOFF_SCAN) $(HANDOFF_DIR)/$*/scan_chains.rpt
+	cp $(HANDOFF_SCAN_$*) $(HANDOFF_DIR)/$*/scan_chains.rpt
 	cp $(HANDOFF_MAP_$*) $(HANDOFF_DIR)/$*/spare_map/
 	$(if $(filter a1,$*),cp $(A1_ECO) $(HANDOFF_DIR)/$*/)
 	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)/$* --logs $(HANDOFF_DIR)/logs/$* --revision $* --gds \
