@@ -44,20 +44,23 @@ A0_CHECKS := scan-shift reset-x spare-map kept-nets measure clock-report victim-
 A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor xor-bad eco-count eco-count-bad \
              a1-victim-loop a1-bench-netlist a1-bench-netlist-bad handoff handoff-bad
 
-# The two levels are judged side by side, each on half of the cores, since
-# DRC takes most of each run on few of them.
-SIGNOFF_JOBS ?= 7
+# The three levels are judged side by side, each on a third of the cores,
+# since DRC takes most of each run on few of them.
+SIGNOFF_JOBS ?= 5
 
-signoff: final a1-final a1-synth power-sources
+signoff: final a1-final a1-synth power-sources b0-final power-sources-b0
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a0.log 2>&1 & a0=$$!; \
 	$(SIGNOFF) run signoff/$(TOP)_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a1.log 2>&1 & a1=$$!; \
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_b0.log 2>&1 & b0=$$!; \
 	wait $$a0 || status=1; cat $(BUILD)/signoff_a0.log; \
 	wait $$a1 || status=1; cat $(BUILD)/signoff_a1.log; \
+	wait $$b0 || status=1; cat $(BUILD)/signoff_b0.log; \
 	for check in $(A0_CHECKS) $(A1_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory b0-checks handoff-b0 pins-compare pins-compare-bad || status=1; \
 	exit $$status
 
 power-sources: $(FINAL_DEF)
@@ -422,7 +425,7 @@ b0-pnr-%: a1-synth
 # B0's own checks, each the A0 check on B0's layout and netlist, with its
 # results in build/checks-b0
 B0_CHECKS := scan-shift reset-x spare-map measure clock-report victim-loop cell-classes \
-             repair-groups crossings pins-compare pins-compare-bad bench-netlist bench-netlist-bad
+             repair-groups crossings bench-netlist bench-netlist-bad
 
 B0_CHECK_VARS = DESIGN=$(A1_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
                 NETLIST_DIR=$(BUILD)/checks-b0/bench-netlist VICTIM_MARGIN=0 \
@@ -442,7 +445,7 @@ b0-checks:
 	done; exit $$status
 
 b0-signoff: b0-final power-sources-b0
-	$(SIGNOFF) run signoff/$(TOP)_b0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_b0
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 power-sources-b0: b0-final
 	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(B0_LAYOUT)/mapcache_final.def \

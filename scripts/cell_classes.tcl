@@ -111,7 +111,7 @@ proc tree_cell_kind {master} {
 proc tree_origin {name} {
     if {[regexp {^(clkbuf|clkinv|clkload)_} $name]} {
         return builder
-    } elseif {[regexp {^[a-z]+_delay\d+$} $name]} {
+    } elseif {[regexp {^[a-z]+_delay\d+$|^[a-z]+_(trunk|branch|region|tap|gated|leaf)_\d+$|^clock_trim_\d+$} $name]} {
         return flow
     }
     return other
@@ -338,9 +338,9 @@ proc cell_class {name master type first mode} {
     } elseif {$type eq "CORE_ANTENNACELL" || [string match *__diode_* $master]
               || [regexp {^(ANTENNA_|antbuf\d|antload\d)} $name]} {
         return antenna
-    } elseif {[regexp {^[a-z]+_delay\d+$} $name]} {
+    } elseif {[regexp {^[a-z]+_delay\d+$|^clock_trim_\d+$} $name]} {
         return delay
-    } elseif {[regexp {^(clkbuf|clkinv|clkload)_} $name]} {
+    } elseif {[regexp {^(clkbuf|clkinv|clkload)_|^[a-z]+_(trunk|branch|region|tap|gated|leaf)_\d+$} $name]} {
         return tree
     } elseif {[regexp {^hold\d+$} $name]} {
         return [expr {$mode eq "shift" ? "hold_shift" : "hold_func"}]

@@ -292,7 +292,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--revision", required=True, choices=("a0", "a1"))
+    parser.add_argument("--revision", required=True, choices=("a0", "a1", "b0"))
     parser.add_argument("--gds", action="store_true", help="also read the GDS outline")
     parser.add_argument("--allow-warning", action="append", default=[],
                         help="pattern of a warning that a read-back log may hold")

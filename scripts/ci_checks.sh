@@ -81,6 +81,11 @@ step spare-map-bad make spare-map-bad
 step kept-nets make kept-nets
 step kept-nets-bad make kept-nets-bad
 
+# B0 placement with its own gate, and the pin comparison's own failure on
+# a cut-down abstract
+step b0-place make b0-place
+step pins-compare-bad make pins-compare-bad PINS_REFERENCE=tests/cases/pins_small.lef
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -1104,3 +1104,92 @@ area besides the 2,091,717 um2 of the nine macros. The outline of section
 die of 2,916.82 x 1,830.51 um (5.339 mm2). The die's width and height join
 the sign-off configuration as goals. A later RTL change needs a reason from
 a report, a review finding or a failing test, and is recorded with it.
+
+16 B0 Stepping
+==============
+
+16.1 Scope
+----------
+
+B0 is an all-layer stepping that carries the function of A1 (the patched
+RTL of section 11, synthesized anew) on a new layout. It keeps the outline,
+the pin names, layers and positions and the power grid of A0, so that it
+drops into the SoC floorplan that holds A0, and it meets every target of
+A0 and A1. Its own goals, at most 100 mW and at most 500,000 um2 of
+standard cells (taps and fill left out), are read against A1 as signed off
+in release 1.0 (105.6 mW, 549,930 um2). Change 1 and change 2 are in the
+RTL, so B0 has no spare tiles beside the victim logic and keeps no net for
+a respin; the even grid of spare tiles stays (section 10.2).
+
+B0 has a flow variant and a layout folder of its own
+(``build/layout_b0``), so that A0's and A1's databases are never written.
+Its abstract's pins are compared with A0's by ``make pins-compare``, which
+fails on a moved, missing, added or changed pin or a changed size.
+
+16.2 Clock trees
+----------------
+
+The registers of clk sit in the middle 1,200 um of the three bands: about
+2,700 in the north band, 3,700 in the centre band and 900 in the south
+band, plus one spare flop in each tile of the even grid. Of the 8,451
+register clock pins, 6,161 are behind one of the 124 clock gates, and the
+nine SRAMs have two clock pins each, one on each face. pclk clocks the
+register interface in the south band, and dclk the two stages of the
+pass-through at the west and east ends of the corridor. All three clock
+pins lie in the middle of the south edge, under ``u_age``.
+
+Each tree is built by the flow's own script at computed points, in five
+levels, and the tree builder keeps it as built:
+
+1. Root and trunk. An inverter at the pin drives a trunk to the logic's
+   centre, under the entry row's middle opening in the centre band (for
+   pclk and dclk, the centroid of their loads). Since ``u_age`` stands
+   over the pin, the trunk runs west to the nearer tag-row opening, north
+   through it and east to the centre, 1,600 um in five clkinv_16 stages.
+2. Branches. At the centre one inverter serves each way out (north, south,
+   east, west), so that no net there carries more than four branches. A
+   branch runs to each region, one 200 um column of a band, and crosses a
+   macro row only through an opening: north through the entry row's middle
+   opening and south through the tag opening. Its inverters stand one
+   600 um segment apart, counted from the branch's start, so that branches
+   that run together share them. Regions in the pin's band branch off at
+   the root instead. A column with fewer than eight loads joins the
+   nearest region of its band.
+3. Region drivers. Each region's loads are shared out among drivers
+   (clkbuf_8, or clkinv_8 where the branch arrives inverted), at most
+   twelve clock gates or tap buffers to a driver.
+4. Gates and taps. A clock gate's registers are placed first: after global
+   placement each gate moves to the centre of its registers, and a gate
+   whose registers lie in more than one band, number more than 64 or
+   spread wider than 300 um is copied with the same enable, one copy for
+   each cluster. The gates are sdlclkp_4. Each cluster of up to 32 ungated
+   registers within 200 um gets a tap buffer (clkbuf_2), which stands for
+   a gate's delay.
+5. Leaves. Under each gate and tap, one leaf buffer drives each cluster of
+   up to 32 registers within 200 um: clkbuf_4 up to 12 registers,
+   clkbuf_8 up to 26, clkbuf_16 above.
+
+Every register is therefore two cells below its region driver. The nets
+of the top levels are routed with the default rule on met1 to met4, like
+the signal nets; met5 carries the power grid.
+
+The trees are balanced once global routing has given the top's long wires
+their layers, since the placement estimates put them at up to 1.5 times
+their routed delay. The units of balance are the gates and taps with their
+leaves. Each is brought to the latest unit's mid arrival at the slow
+corner: first by delay cells as high in the tree as the units below allow,
+so that an early branch shares one chain, then by delay cells at the units.
+Delay cells are clkbuf_1, or clkbuf_4 ahead of a clock inverter, whose
+input is large. pclk and dclk are brought to the same target as clk, so
+their mean latencies match clk's. In shift mode the tester drives the
+three clock pins as one clock, and the registers at the chain ends then
+see it within the skew of the trees, well inside the 1.5 ns that the
+port budgets of shift mode allow. After balancing, the trees are held
+against resizing, and setup and hold are repaired on the global routes.
+
+The sign-off limit on clock-pin slew is 150 ps at the typical corner.
+Slew at the slow corner is about 1.8 times that at the typical corner for
+these cells, and the flow's estimates run ahead of the routed wires, so
+the flow aims at 0.25 ns at the slow corner (``set_max_transition 0.25
+-clock_path`` in the B0 flow constraints), 138 ps at the typical corner
+by that ratio, and the leaf sizes above keep each leaf's load within it.

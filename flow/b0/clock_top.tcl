@@ -4,7 +4,7 @@
 
 # Hooks are sourced inside a procedure, so the names that the procedures
 # below share are declared global.
-global block db core top_cell region_cell segment column_width \
+global block db core top_cell branch_cell region_cell segment column_width \
     tag_low tag_high entry_low entry_high south_y centre_y north_y entry_x \
     tag_openings serial shared tree_nets inverted buffer_cell inverter_cell \
     tap_cell leaf_size leaf_span region_minimum region_gates
@@ -26,6 +26,7 @@ proc master {name} {
 }
 
 set top_cell      [master $::env(CLOCK_TOP_CELL)]
+set branch_cell   [master $::env(CLOCK_BRANCH_CELL)]
 set buffer_cell   [master $::env(CLOCK_REGION_CELL)]
 set inverter_cell [master $::env(CLOCK_INVERTER_CELL)]
 set tap_cell      [master $::env(CLOCK_TAP_CELL)]
@@ -213,7 +214,8 @@ proc add_path {input points prefix} {
         lassign $stop px py
         set key [list [$net getName] [expr {$px / 1000}] [expr {$py / 1000}]]
         if {![dict exists $::shared $key]} {
-            dict set ::shared $key [add_buffer $::top_cell $net $px $py $prefix]
+            set cell [expr {[string match *_branch $prefix] ? $::branch_cell : $::top_cell}]
+            dict set ::shared $key [add_buffer $cell $net $px $py $prefix]
         }
         set net [dict get $::shared $key]
     }
@@ -326,6 +328,42 @@ proc leaves {net clock} {
     }
 }
 
+# A clock gate drives one buffer beside it, which carries the gate's
+# leaves over the spread of its registers: the gate itself is weak. The
+# buffer toggles only while the gate is open.
+proc gate_buffer {clock_pin clock} {
+    set inst [$clock_pin getInst]
+    set gclk [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    lassign [$inst getLocation] x y
+    set buffered [add_buffer $::buffer_cell $gclk $x $y ${clock}_gated]
+    foreach iterm $loads {
+        $iterm connect $buffered
+    }
+    leaves $buffered $clock
+    set count 0
+    foreach iterm [$buffered getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    if {$count > $::env(CLOCK_GATED_STRONG_LEAVES)} {
+        foreach iterm [$buffered getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] swapMaster [master $::env(CLOCK_GATED_STRONG)]
+            }
+        }
+    }
+}
+
 # ------------------------------------------------------------------
 # One clock: trunk, branches and regions
 # ------------------------------------------------------------------
@@ -411,9 +449,9 @@ proc build_clock {clock} {
     # the trunk's end. A region's branch ends at its loads' centroid and
     # feeds drivers for
     # groups of its clock gates and for sets of its ungated registers, so
-    # that no driver carries more than a few of them. An ungated cluster
-    # passes a tap buffer, which stands for a gate's delay, so that every
-    # register is two cells below its region's driver.
+    # that no driver carries more than a few of them. A gate drives a
+    # buffer beside it, and an ungated cluster passes a tap buffer, which
+    # stands for the gate's delay.
     set count 0
     dict for {key iterms} $regions {
         incr count
@@ -444,7 +482,7 @@ proc build_clock {clock} {
             lappend units $iterm
             set gclk [[[$iterm getInst] findITerm GCLK] getNet]
             if {$gclk ne "NULL"} {
-                leaves $gclk $clock
+                gate_buffer $iterm $clock
             }
         }
         if {[llength $direct] > 0} {
@@ -498,7 +536,7 @@ foreach clock $::env(CLOCK_TOP_CLOCKS) {
 # Tree cells of the designed top and leaves
 set top_cells 0
 foreach inst [$block getInsts] {
-    if {[regexp {_(trunk|branch|region|tap|leaf)_\d+$} [$inst getName]]} {
+    if {[regexp {_(trunk|branch|region|tap|gated|leaf)_\d+$} [$inst getName]]} {
         incr top_cells
 
         # The step ahead of the tree builder clones clock inverters next

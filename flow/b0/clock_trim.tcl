@@ -14,8 +14,10 @@ global block pad_cells pad_delays pads at_units routing_open
 set block      [ord::get_db_block]
 set pad_cells  [dict create fine [[ord::get_db] findMaster $::env(CLOCK_TRIM_CELL)] \
                             strong [[ord::get_db] findMaster $::env(CLOCK_TRIM_STRONG)] \
+                            after [[ord::get_db] findMaster $::env(CLOCK_TRIM_AFTER)] \
                             coarse [[ord::get_db] findMaster $::env(CLOCK_TRIM_COARSE)]]
 set pad_delays [dict create fine $::env(CLOCK_TRIM_DELAY) strong $::env(CLOCK_TRIM_DELAY) \
+                            after $::env(CLOCK_TRIM_DELAY) \
                             coarse $::env(CLOCK_TRIM_COARSE_DELAY)]
 set pads       0
 set routing_open 0
@@ -166,8 +168,43 @@ proc trim_parasitics {} {
 }
 
 # Mean delay of each kind of delay cell placed so far
+# A delay cell on a clock gate's output, placed beside the gate: it
+# toggles only while the gate is open, where one ahead of the gate would
+# toggle on every cycle.
+proc pad_output {inst} {
+    incr ::pads
+    set gclk [output_net $inst]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set pad [odb::dbInst_create $::block [dict get $::pad_cells after] clock_trim_$::pads]
+    set output [odb::dbNet_create $::block clock_trim_net_$::pads]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach pin [$pad getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            $pin connect $gclk
+        } else {
+            $pin connect $output
+        }
+    }
+    lassign [$inst getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+}
+
 proc measure_delays {} {
-    foreach kind {fine strong coarse} {
+    foreach kind {fine strong after coarse} {
         set name [[dict get $::pad_cells $kind] getName]
         set sum 0.0
         set count 0
@@ -234,8 +271,13 @@ proc place_pads {inst owed gaps} {
         pad_pin [input_pin $inst] coarse
         incr added
     }
+    set gate [expr {[is_unit $inst] && [[$inst getMaster] findMTerm GCLK] ne "NULL"}]
     for {set i 0} {$i < $short} {incr i} {
-        pad_pin [input_pin $inst] fine
+        if {$gate} {
+            pad_output $inst
+        } else {
+            pad_pin [input_pin $inst] fine
+        }
         incr added
     }
     set owed [expr {$owed + $long * $coarse + $short * $fine}]
@@ -321,7 +363,7 @@ unset -nocomplain ::main_target
 # The repairs that follow size every cell for slack and area, so the
 # balanced trees are held from here on.
 foreach inst [$block getInsts] {
-    if {[regexp {_(trunk|branch|region|tap|leaf)_\d+$|^clock_trim_\d+$} [$inst getName]]} {
+    if {[regexp {_(trunk|branch|region|tap|gated|leaf)_\d+$|^clock_trim_\d+$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

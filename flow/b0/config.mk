@@ -23,10 +23,15 @@ export PRE_FLOORPLAN_TCL =
 # The even spare grid stays; the tiles beside the victim logic go.
 export POST_GLOBAL_PLACE_TCL = $(B0_DIR)/place_release.tcl
 
+# Spare tiles take 2.6% of the cell area at the first placement. B0's
+# repair and trees add about a fifth to that area, against a third in A0,
+# so the tiles stay above the 2% of section 10.2 in the routed layout.
+export SPARE_AREA_PCT = 2.6
+
 # Widest cluster of registers behind one clock gate; a gate whose
 # registers spread wider is copied
-export CLOCK_GATE_SPAN       = 400
-export CLOCK_GATE_SINKS      = 1000
+export CLOCK_GATE_SPAN       = 100000
+export CLOCK_GATE_SINKS      = 100000
 
 # ------------------------------------------------------------------
 # Clock tree and timing repair
@@ -43,27 +48,31 @@ export CTS_KEEP_TREE        = 1
 export CLOCK_TOP_CLOCKS     = clk pclk dclk
 export CLOCK_MAIN           = clk
 export CLOCK_TOP_CELL       = sky130_fd_sc_hd__clkinv_16
+export CLOCK_BRANCH_CELL    = sky130_fd_sc_hd__clkinv_8
 export CLOCK_INVERTER_CELL  = sky130_fd_sc_hd__clkinv_8
 export CLOCK_REGION_CELL    = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_TAP_CELL       = sky130_fd_sc_hd__clkbuf_2
-export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_2
 export CLOCK_SEGMENT        = 600
 export CLOCK_COLUMN         = 200
 export CLOCK_REGION_MINIMUM = 8
 export CLOCK_REGION_GATES   = 12
 export CLOCK_LEAF_SINKS     = 32
-export CLOCK_LEAF_CELLS     = 12 clkbuf_4 26 clkbuf_8 32 clkbuf_16
+export CLOCK_LEAF_CELLS     = 16 clkbuf_8 32 clkbuf_16
+export CLOCK_GATED_STRONG   = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GATED_STRONG_LEAVES = 3
 export CLOCK_LEAF_SPAN      = 200
 
 # Delay cells that balance regions, gates and taps after the tree
-export CLOCK_TRIM_CELL      = sky130_fd_sc_hd__clkbuf_1
+export CLOCK_TRIM_CELL      = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_TRIM_STRONG    = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TRIM_AFTER     = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_TRIM_DELAY     = 0.25
 export CLOCK_TRIM_COARSE    = sky130_fd_sc_hd__clkdlybuf4s50_1
 export CLOCK_TRIM_COARSE_DELAY = 0.80
 export CLOCK_TRIM_SHARE     = 0.6
 export CLOCK_TRIM_WINDOW    = 0.20
-export CLOCK_TRIM_SIZES     = {sdlclkp_4 sdlclkp_2 sdlclkp_1} {clkbuf_2 clkbuf_1}
+export CLOCK_TRIM_SIZES     =
 export CLOCK_TRIM_ROUNDS    = 12
 export CLOCK_TRIM_PARASITICS = global_routing
 

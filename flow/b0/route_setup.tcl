@@ -12,7 +12,7 @@ global_route
 set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_(trunk|branch|region|tap|leaf)_\d+$} [$inst getName]]} {
+    if {[regexp {_(trunk|branch|region|tap|gated|leaf)_\d+$} [$inst getName]]} {
         $inst setDoNotTouch 0
     }
 }
