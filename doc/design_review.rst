@@ -10,7 +10,9 @@ requirements and the plan alone. The review worked concrete cases through the
 design and recomputed its budgets, and it reported twelve faults, each with a
 failing case. The architecture was then changed and fixed. A second review of
 the same documents reported six more cases (DR-13 to DR-18), each of which
-has a directed test against the RTL. Severity is high
+has a directed test against the RTL. The plan of the B0 stepping was
+reviewed in the same way, and its five findings (B0-1 to B0-5) are closed
+by runs or checks. Severity is high
 for wrong data, a hang or a missed tape-out requirement, and medium for lost
 visibility, wasted area or a risk to the respin. The findings are given in the
 table below. A finding stays open until its test or run has landed and
@@ -218,3 +220,49 @@ last changed this file.
      - bench run ``review2``, case 6, and ``make bench-kept`` with the
        kept-net probe
      - closed: case 6 passes, the probe matches at 3 installs
+   * - B0-1
+     - B0 laid out by A0's flow in A0's folder rewrites A0's databases,
+       so A1's frozen check and XOR and the rebuild of release 1.0 fail.
+     - high
+     - B0 has its own flow variant, settings and hooks (``flow/b0``) and
+       layout folder (``build/layout_b0``), which its configuration names.
+     - clean-checkout rebuild of A0 and A1 (run signoff-s9)
+     - closed: A0 and A1 DEFs equal those of run signoff-s8 byte for byte
+   * - B0-2
+     - The area baseline of release 1.0 (549,930 um2) leaves taps and fill
+       out, at 50.42% utilization with the macros, and a goal read another
+       way compares other figures.
+     - medium
+     - The goal is read as the sign-off figure ``cell_area_um2``, which
+       leaves taps, fill and decap out in both.
+     - the goals check of run signoff-s9
+     - closed: read the same way; the goal's result is in the README
+   * - B0-3
+     - Holding the replay queues under the entry row (run route-r21) raised
+       the nets across it to 450, since replayed requests return to the
+       arbiter in the north.
+     - medium
+     - The replay queues stay where placement puts them; the entry row is
+       counted again on B0 (``make b0-check-crossings``).
+     - ``runs/crossings-1.rst`` and the crossings check of run signoff-s9
+     - open: DR-10 stays listed with B0's count
+   * - B0-4
+     - Clock slew is judged at the typical corner; a slow-corner aim copied
+       as 150 ps or 115.5 ps keeps the leaves small and the tree-cell target
+       out of reach, and an H-tree's points fall on the tag and entry
+       macros.
+     - medium
+     - The tree's points follow the bands and openings (specification,
+       section 16.2), and each leaf's cluster is sized from its estimated
+       load against the typical-corner limit.
+     - the clocks check of run signoff-s9, ``runs/clock-2.rst``
+     - closed: see the README for the slew figure
+   * - B0-5
+     - A pending locked goal makes B0 SIGNOFF OPEN, and the release run
+       then fails, so a tag made on it would release an open level.
+     - high
+     - A missed goal stays on the pending list with its figure, the README
+       says B0 is not signed off, and no tag is made on an open level.
+     - the release runs after run signoff-s9
+     - closed: see the README for the verdicts
+

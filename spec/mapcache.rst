@@ -1135,61 +1135,68 @@ band, plus one spare flop in each tile of the even grid. Of the 8,451
 register clock pins, 6,161 are behind one of the 124 clock gates, and the
 nine SRAMs have two clock pins each, one on each face. pclk clocks the
 register interface in the south band, and dclk the two stages of the
-pass-through at the west and east ends of the corridor. All three clock
+pass-through at the west and east ends of the corridor. The three clock
 pins lie in the middle of the south edge, under ``u_age``.
 
-Each tree is built by the flow's own script at computed points, in five
-levels, and the tree builder keeps it as built:
+Each tree is built by the flow's own script at computed points, and the
+tree builder keeps it as built. Its levels are given in the table below.
 
-1. Root and trunk. An inverter at the pin drives a trunk to the logic's
-   centre, under the entry row's middle opening in the centre band (for
-   pclk and dclk, the centroid of their loads). Since ``u_age`` stands
-   over the pin, the trunk runs west to the nearer tag-row opening, north
-   through it and east to the centre, 1,600 um in five clkinv_16 stages.
-2. Branches. At the centre one inverter serves each way out (north, south,
-   east, west), so that no net there carries more than four branches. A
-   branch runs to each region, one 200 um column of a band, and crosses a
-   macro row only through an opening: north through the entry row's middle
-   opening and south through the tag opening. Its inverters stand one
-   600 um segment apart, counted from the branch's start, so that branches
-   that run together share them. Regions in the pin's band branch off at
-   the root instead. A column with fewer than eight loads joins the
-   nearest region of its band.
-3. Region drivers. Each region's loads are shared out among drivers
-   (clkbuf_8, or clkinv_8 where the branch arrives inverted), at most
-   twelve clock gates or tap buffers to a driver.
-4. Gates and taps. A clock gate's registers are placed first: after global
-   placement each gate moves to the centre of its registers, and a gate
-   whose registers lie in more than one band, number more than 64 or
-   spread wider than 300 um is copied with the same enable, one copy for
-   each cluster. The gates are sdlclkp_4. Each cluster of up to 32 ungated
-   registers within 200 um gets a tap buffer (clkbuf_2), which stands for
-   a gate's delay.
-5. Leaves. Under each gate and tap, one leaf buffer drives each cluster of
-   up to 32 registers within 200 um: clkbuf_4 up to 12 registers,
-   clkbuf_8 up to 26, clkbuf_16 above.
+==========  =====================================================  ==============
+Level       Placement                                              Cells
+==========  =====================================================  ==============
+Root        at the pin                                             clkinv_16
+Trunk       west to the nearer tag-row opening, north through it   clkinv_16
+            and east to the logic's centre under the entry row's
+            middle opening (pclk and dclk: their loads' centroid);
+            1,600 um in four stages
+Hub         one inverter at the centre for each way out, so that   clkinv_16
+            no net there carries more than four branches
+Branches    to each region, a 200 um column of a band, through the clkinv_8
+            openings only (north through the entry row's middle
+            opening, south through the tag opening), one 600 um
+            segment a stage counted from the branch's start, so
+            that branches running together share their cells;
+            regions in the pin's band branch off at the root; a
+            column with fewer than eight loads joins the nearest
+            region of its band
+Region      at most twelve gates or taps each, at their centroid   clkbuf_8 or
+drivers                                                            clkinv_8 by the
+                                                                   arriving edge
+Gates and   a gate drives one buffer beside it; each cluster of    sdlclkp_2,
+taps        ungated registers has a tap buffer, which stands for   clkbuf_8 or
+            a gate's delay                                         clkbuf_16;
+                                                                   clkbuf_2
+Leaves      one buffer over each cluster of at most 24 registers   clkbuf_16
+            within 100 um                                          (clkbuf_8 up to
+                                                                   3 registers)
+==========  =====================================================  ==============
 
-Every register is therefore two cells below its region driver. The nets
-of the top levels are routed with the default rule on met1 to met4, like
-the signal nets; met5 carries the power grid.
+After global placement each clock gate moves to the centre of its
+registers, ahead of the design repair that buffers its longer enable, and
+a gate whose registers lie in more than one band is copied, with the same
+enable, once for each further band (17 copies). The top's nets are routed
+with the default rule, like the signal nets; no non-default rule is
+applied, and met5 carries the power grid.
 
 The trees are balanced once global routing has given the top's long wires
-their layers, since the placement estimates put them at up to 1.5 times
-their routed delay. The units of balance are the gates and taps with their
-leaves. Each is brought to the latest unit's mid arrival at the slow
-corner: first by delay cells as high in the tree as the units below allow,
-so that an early branch shares one chain, then by delay cells at the units.
-Delay cells are clkbuf_1, or clkbuf_4 ahead of a clock inverter, whose
-input is large. pclk and dclk are brought to the same target as clk, so
-their mean latencies match clk's. In shift mode the tester drives the
-three clock pins as one clock, and the registers at the chain ends then
-see it within the skew of the trees, well inside the 1.5 ns that the
-port budgets of shift mode allow. After balancing, the trees are held
-against resizing, and setup and hold are repaired on the global routes.
+their layers, since the placement estimate puts them at up to 1.5 times
+their routed delay. The units of balance are the gates and taps with the
+registers below them. Each unit is brought to the latest unit's mid
+arrival at the slow corner, first by delay cells as high in the tree as
+the units below allow, so that an early branch shares one chain, then by
+delay cells at the units: on a gate's output, where they toggle only while
+the gate is open, and ahead of a tap. Delay cells are clkbuf_2, or
+clkbuf_4 ahead of a clock inverter, whose input is large. pclk and dclk
+are brought to the same target as clk, so their mean latencies match
+clk's. In shift mode the tester drives the three clock pins as one clock,
+and the registers at the chain ends then see it within the skew of the
+trees, well inside the 1.5 ns that the port budgets of shift mode allow.
+Once balanced, the trees are held against resizing, and setup and hold
+are repaired on the global routes.
 
-The sign-off limit on clock-pin slew is 150 ps at the typical corner.
-Slew at the slow corner is about 1.8 times that at the typical corner for
-these cells, and the flow's estimates run ahead of the routed wires, so
-the flow aims at 0.25 ns at the slow corner (``set_max_transition 0.25
--clock_path`` in the B0 flow constraints), 138 ps at the typical corner
-by that ratio, and the leaf sizes above keep each leaf's load within it.
+The sign-off limit on clock-pin slew is 150 ps at the typical corner. A
+clkbuf_16 leaf that drove 197 fF (27 registers over 200 um) gave 208 ps
+there, so a leaf takes at most 24 registers within 100 um, about 110 fF.
+The flow's own aim for the clock path, 0.25 ns at the slow corner with
+the worst-case extraction, serves the repairs only, since the leaves are
+sized by their clusters.

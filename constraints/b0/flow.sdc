@@ -11,6 +11,7 @@ if {![file exists $b0_constraints/../flow.sdc] && [info exists ::env(SDC_FILE)]}
 }
 source [file join $b0_constraints .. flow.sdc]
 
-# Clock slew aim of the tree at the slow corner, derived from sign-off's
-# 150 ps limit at the typical corner (Map Cache Specification, section 16.2).
+# Clock-path limit of the repairs at the slow corner. The leaves of the
+# trees are sized by their clusters against sign-off's 150 ps at the
+# typical corner (Map Cache Specification, section 16.2).
 set_max_transition 0.25 -clock_path [all_clocks]

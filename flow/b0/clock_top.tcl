@@ -7,7 +7,7 @@
 global block db core top_cell branch_cell region_cell segment column_width \
     tag_low tag_high entry_low entry_high south_y centre_y north_y entry_x \
     tag_openings serial shared tree_nets inverted buffer_cell inverter_cell \
-    tap_cell leaf_size leaf_span region_minimum region_gates
+    tap_cell leaf_size leaf_span leaf_load region_minimum region_gates
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -32,6 +32,7 @@ set inverter_cell [master $::env(CLOCK_INVERTER_CELL)]
 set tap_cell      [master $::env(CLOCK_TAP_CELL)]
 set leaf_size      $::env(CLOCK_LEAF_SINKS)
 set leaf_span      [um $::env(CLOCK_LEAF_SPAN)]
+set leaf_load      $::env(CLOCK_LEAF_LOAD)
 set region_minimum $::env(CLOCK_REGION_MINIMUM)
 set region_gates   $::env(CLOCK_REGION_GATES)
 set segment      [um $::env(CLOCK_SEGMENT)]
@@ -269,7 +270,8 @@ proc split_pins {iterms size span} {
     set ys [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $iterms] <= $size && max($width, $height) <= $span} {
+    if {[llength $iterms] <= $size && max($width, $height) <= $span
+        && [cluster_load [llength $iterms] $width $height] <= $::leaf_load} {
         return [list $iterms]
     }
     if {[llength $iterms] < 2} {
@@ -280,6 +282,14 @@ proc split_pins {iterms size span} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
                    [split_pins [lrange $sorted $half end] $size $span]]
+}
+
+# A cluster's load in fF: its clock pins, and a Steiner wire of about
+# the half perimeter times the root of the pin count over 1.6, at the
+# 0.16 fF/um that the routed leaves showed
+proc cluster_load {count width height} {
+    set wire [expr {[ord::dbu_to_microns [expr {$width + $height}]] * sqrt($count) / 1.6}]
+    return [expr {1.8 * $count + 0.16 * $wire}]
 }
 
 proc compare_axis {axis a b} {

@@ -58,10 +58,11 @@ export CLOCK_COLUMN         = 200
 export CLOCK_REGION_MINIMUM = 8
 export CLOCK_REGION_GATES   = 12
 export CLOCK_LEAF_SINKS     = 32
-export CLOCK_LEAF_CELLS     = 16 clkbuf_8 32 clkbuf_16
+export CLOCK_LEAF_CELLS     = 3 clkbuf_8 32 clkbuf_16
 export CLOCK_GATED_STRONG   = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATED_STRONG_LEAVES = 3
 export CLOCK_LEAF_SPAN      = 200
+export CLOCK_LEAF_LOAD      = 120
 
 # Delay cells that balance regions, gates and taps after the tree
 export CLOCK_TRIM_CELL      = sky130_fd_sc_hd__clkbuf_2
@@ -79,12 +80,13 @@ export CLOCK_TRIM_PARASITICS = global_routing
 export POST_CTS_TCL        = $(B0_DIR)/cts_repair.tcl
 
 # Design repair works to the worst-case extraction throughout, so it aims
-# 10% under the limits (20% in A0), and the repair of the routed layout
-# keeps the same margin against its own extraction.
+# 10% under the limits up to global routing (20% in A0). The repair of the
+# routed layout keeps A0's 20%: with 10% there, an input's antenna buffer
+# came out 2.5% over the slew limit in the sign-off extraction.
 export SLEW_MARGIN     = 10
 export CAP_MARGIN      = 10
-export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN  = 10
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN  = 20
 
 # ------------------------------------------------------------------
 # Routing
