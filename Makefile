@@ -502,6 +502,12 @@ doc/mapcache_routed.png: $(BUILD)/layout/mapcache_final.def flow/picture.tcl
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/layout/doc_routed.log
 	convert $(BUILD)/layout/doc_routed.png -resize 800x $@
 
+# The routed layout of B0
+doc/mapcache_b0_routed.png: $(BUILD)/layout_b0/mapcache_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/layout_b0/doc_routed.png WIDTH=1600 \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/layout_b0/doc_routed.log
+	convert $(BUILD)/layout_b0/doc_routed.png -resize 800x $@
+
 # ------------------------------------------------------------------
 # Protocol models (outside CI)
 # ------------------------------------------------------------------

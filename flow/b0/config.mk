@@ -23,10 +23,10 @@ export PRE_FLOORPLAN_TCL =
 # The even spare grid stays; the tiles beside the victim logic go.
 export POST_GLOBAL_PLACE_TCL = $(B0_DIR)/place_release.tcl
 
-# Spare tiles take 2.6% of the cell area at the first placement. B0's
-# repair and trees add about a fifth to that area, against a third in A0,
-# so the tiles stay above the 2% of section 10.2 in the routed layout.
-export SPARE_AREA_PCT = 2.6
+# Spare tiles take A0's 3% of the cell area at the first placement: at
+# 2.6% they came to 1.997% of B0's routed cell area in run signoff-s9,
+# under the 2% of section 10.2.
+export SPARE_AREA_PCT = 3
 
 # Widest cluster of registers behind one clock gate; a gate whose
 # registers spread wider is copied
@@ -82,11 +82,15 @@ export POST_CTS_TCL        = $(B0_DIR)/cts_repair.tcl
 # Design repair works to the worst-case extraction throughout, so it aims
 # 10% under the limits up to global routing (20% in A0). The repair of the
 # routed layout keeps A0's 20%: with 10% there, an input's antenna buffer
-# came out 2.5% over the slew limit in the sign-off extraction.
+# came out 2.5% over the slew limit in the sign-off extraction. Its setup
+# margin is 1 ns: in run signoff-s9 the path from ftl3_req_data[37] to a
+# tag macro's address met by the flow's extraction and missed by 0.309 ns
+# in the sign-off's, and the margin took it to +0.540 ns.
 export SLEW_MARGIN     = 10
 export CAP_MARGIN      = 10
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN  = 20
+export ECO_SETUP_MARGIN = 1.0
 
 # ------------------------------------------------------------------
 # Routing
