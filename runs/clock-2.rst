@@ -88,6 +88,8 @@ b-s6       one buffer beside each gate, no         101.14    499,490    9.22    
            after gates
 b-s7       delay cells clkbuf_2, branches          101.19    499,417    9.32       1,170       211.0, failed
            clkinv_8
+b-s8       leaves split until their estimated      102.50    508,051    10.44      1,271       135.3, passed
+           load is at most 120 fF
 =========  ======================================  ========  =========  =========  ==========  ================
 
 The clock and its gates drew 13.96 mW in release 1.0 and 9.2 to 10.3 mW in
@@ -95,8 +97,13 @@ these runs. The always-on part (trunk, branches, region drivers, taps and
 the delay cells ahead of the gates) drew 5.3 to 9.8 mW of it; each delay
 cell ahead of a gate toggles on every cycle, so from b-s6 on they go after
 the gates. The leaves that failed the 150 ps limit drove up to 197 fF
-(27 registers over 200 um) from a clkbuf_16; from b-s7 on a leaf takes at
-most 24 registers within 100 um.
+(27 registers over 200 um) from a clkbuf_16 and gave 208 ps. In b-s8 a
+cluster is split until its estimated load (its clock pins, and a Steiner
+wire of the half perimeter times the root of the pin count over 1.6, at
+0.16 fF/um) is at most 120 fF. The slew then passed at 135.3 ps, and the
+smaller leaves took 7,700 um2 and 1.1 mW more than in b-s7. Run b-s8 also
+had two pins on one input net 2.5% over the 0.75 ns limit, so the repair
+of the routed layout went back to A0's 20% margin.
 
 5 Not checked
 =============

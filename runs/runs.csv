@@ -82,3 +82,10 @@ cts-t5r,2026-12-21,uncommitted,routed (clocks; slack and electrical by the sign-
 cts-t10,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with repair_clock_nets at 200 um: 778 clock buffers added; 3176 hold buffers; stopped
 cts-t11,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with repair_clock_nets at 120 um: 1905 clock buffers added; 6660 hold buffers; stopped
 cts-t12,2026-12-21,uncommitted,tree step (builder's figures),,,,,,,,,,cts-t5 with sink clusters of 12: tree builder error CTS-0900 on pclk
+b-s2,2026-12-21,uncommitted,routed B0 (power and goals by the sign-off command),,,,,,,,,526618,tree-b10 balanced on global routes; 107.95 mW; clock and gates 16.17 mW; 367 hold buffers (runs/clock-2.rst)
+b-s3,2026-12-21,uncommitted,routed B0 (power by the sign-off command),,,,,,,,,502736,smaller region drivers taps leaves and delay cells; 101.29 mW; clock and gates 9.44 mW; 1185 hold buffers
+b-s5,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slack power clocks goals),0.245,,,,0.029,,,44205,500897,gate copies past 300 um or 64 registers; 102.09 mW; clock slew 307.7 ps at typical (failed)
+b-s6,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slack power clocks goals),0.510,,,,0.084,,,43832,499490,one buffer beside each gate; delay cells after gates; 101.14 mW; clock slew 203.2 ps (failed)
+b-s7,2026-12-21,uncommitted,routed B0 (sign-off groups electrical slack power clocks goals),,,,,,,,,499417,delay cells clkbuf_2 and branches clkinv_8; 101.19 mW; clock slew 211.0 ps (failed)
+b-s8,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slack power clocks goals),0.722,,,,0.080,,,44295,508051,leaves sized from estimated load (120 fF); 102.50 mW; clock slew 135.3 ps (passed); 2 input pins 2.5% over the slew limit with the routed repair at 10%
+signoff-s9,2026-12-21,4f09877,full sign-off of three levels from a clean checkout beside the lock (A0 SIGNOFF PASS; A1 SIGNOFF PASS; B0 SIGNOFF FAIL),1.018,,,,0.126,,0,47939,549930,A0 29 checks and A1 30 with the lock judged; A0 and A1 DEFs equal to signoff-s8; B0 setup -0.309 ns on one FTL path to a tag macro; B0 102.52 mW and 508826 um2 (goals open); B0 spares 1.997%; B0 44420 cells

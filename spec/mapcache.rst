@@ -1200,3 +1200,32 @@ there, so a leaf takes at most 24 registers within 100 um, about 110 fF.
 The flow's own aim for the clock path, 0.25 ns at the slow corner with
 the worst-case extraction, serves the repairs only, since the leaves are
 sized by their clusters.
+
+16.3 Repair plan
+----------------
+
+In release 1.0 the slew and capacitance repair and the setup repair
+added 10,906 buffers, and the setup repair at the tree step added most of
+its cells after every failing endpoint had met, in a pass that sizes and
+buffers the whole design for slack and area. Its failing endpoints were
+mostly enables of clock gates that the tree builder had moved up to
+1,070 um from their enable logic, sampled 1.2 to 2.1 ns before the
+registers that launch them (runs/repair-1.rst). B0 changes the repair at
+these causes:
+
+* The clock gates move to their registers after global placement, ahead
+  of the placement's design repair, so their longer enables are buffered
+  there and no tree step moves them again.
+* The tree step repairs nothing. Setup and hold are repaired once the
+  trees are balanced on global routes, against the skew that the layout
+  will have.
+* Design repair aims 10% under the limits up to global routing, since the
+  flow's wire estimates already follow the kit's worst-case extraction,
+  and the repair of the routed layout keeps A0's 20% against its own
+  extraction.
+
+The 0.75 ns design-wide slew limit, which also holds the SRAM address and
+mask pins whose own 0.04 ns limit no cell meets, stays, and with it most
+of the slew repair: about 4,700 nets of the placed netlist exceed it at the
+slow corner, on long wires from weak drivers across the bands and the
+pass-through corridor.

@@ -9,11 +9,27 @@ register port, and a 144-bit pass-through bus on its own clock. It is built
 for sky130hd at 75 MHz with nine SRAM macros. The specification is
 `spec/mapcache.rst`, and the port-level behaviour is in `doc/interface.rst`.
 A1 is a metal-only respin of the same layout with two changes
-(specification, section 11), made by rewiring spare cells.
+(specification, section 11), made by rewiring spare cells. B0 is an
+all-layer stepping that carries A1's function on a new layout in the same
+outline and pins, with clock trees that the flow designs (specification,
+section 16).
 
 ![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-Run signoff-s8, a clean checkout of commit `8540d74` built with
+![Routed layout of B0, run signoff-s9](doc/mapcache_b0_routed.png)
+
+Run signoff-s9, a clean checkout of commit `4f09877` built with
+`make signoff SIGNOFF_ARGS=--record` beside the lock, gave **SIGNOFF PASS**
+on A0 (29 checks) and A1 (30 checks), the lock check among them, with
+layouts equal to those of run signoff-s8 byte for byte, and every own
+check of both passed. **B0 is not signed off**: its first layout gave
+SIGNOFF FAIL, with one setup endpoint at -0.309 ns, and its power and cell
+area goals open (102.5 mW against 100; 508,826 um2 against 500,000), and
+its spare cells came to 1.997% against 2% (`runs/signoff-s9.rst`). Commit
+`2f1509d` mends the setup path and the spare cells; its B0 run is recorded
+when it has run. Release 1.1 is not made.
+
+Before it, run signoff-s8, a clean checkout of commit `8540d74` built with
 `make signoff SIGNOFF_ARGS=--record`, signed off both revisions with
 **SIGNOFF PASS**: A0 (`mapcache`, 28 checks) and the metal-only respin A1
 (`mapcache_a1`, 29 checks), and every own check passed. Its layouts equal
@@ -26,38 +42,54 @@ from it.
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. Every figure comes from run signoff-s8 (commit `8540d74`): the
-sign-off command on both levels and the project's own checks
-(`runs/signoff-s8.rst`, report lines in `runs/signoff-s8-report.txt`).
-Run signoff-s6 (commit `556614a`) gave the same figures on the same
-layouts, except the mutants (`runs/signoff-s6.rst`); `runs/signoff.csv`
-holds the recorded figures, which both runs match.
+named. The A0 and A1 figures come from runs signoff-s8 (commit `8540d74`)
+and signoff-s9 (commit `4f09877`), which gave the same figures on the same
+layouts; the B0 figures come from run signoff-s9, B0's first layout
+(`runs/signoff-s9.rst`). `runs/signoff.csv` holds the recorded figures.
 
-| Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) |
+| Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF FAIL**: slack; goals open |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | **-0.309 ns**, 1 of 17,401 endpoints |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.080 ns |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items |
+| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.111 ns |
+| Metal-only change | A1: base layers as A0 | - | XOR empty; frozen 6 of 6 | - |
+| Cells of each change | at most 30 | - | 25, and 6 plus one tie-off | in the RTL |
+| Equivalence | routed netlist equal to the RTL | pass | pass | pass |
+| Hit latency, throughput | at most 7 cycles; at least 99.5% | 5 cycles; 100% | 5 cycles; 100% | 5 cycles; 100% |
+| Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 39,550 placed; 44,420 routed |
+| Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; pin comparison not yet run |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains, shifted through |
+| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | **1.997%**, missed |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 135.6 ps; 0.272 ns |
+| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **389, missed** |
+| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | **102.5 mW, missed** |
+| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | **508,826 um2, missed** |
+| Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.41% |
+| DRC, LVS, antenna, routing | clean | pass | pass | pass |
+| Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
+| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | pass |
+
+The table below compares B0 with A1 as released in 1.0. The clock
+figures of the first rows come from the project's clock report on the
+routed layout at the slow corner (`make clock-report`), the cell counts
+from the cell-class check, and power and area from the sign-off command.
+The targets of the B0 plan are in the last column.
+
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s9) | B0 target |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns, 45 of 45 slack items | +0.467 ns, 45 of 45 slack items |
-| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns |
-| Electrical limits | slew 0.75 ns, Liberty capacitance | 19 of 19 items | 19 of 19 items |
-| Victim-loop setup slack | A0: at least 1.5 ns at the slow corner (section 13.1); A1: setup met | 1.601 ns (`make victim-loop`) | 0.478 ns with change 1 in the loop |
-| Metal-only change | diff, poly, licon, li1 as A0; no cell added, moved or resized | - | XOR empty (`make xor`); frozen check 6 of 6 |
-| Cells of each change | at most 30 | - | 25, and 6 plus one tie-off (`make eco-count`) |
-| Equivalence | routed netlist equal to the RTL | pass | pass, to the resynthesized patched RTL |
-| Hit latency | at most 7 cycles | 5 cycles | 5 cycles |
-| Hit throughput | at least 99.5% | 100% | 100% |
-| Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
-| Placed cells | about 39,000 | 40,527 at placement; 47,939 routed | the same cells |
-| SRAM macros | nine, 2,091,000 um2 | nine, 2,091,717 um2 | the same |
-| Die | frozen outline, 5,339,000 to 5,339,550 um2 | 2,916.82 x 1,830.51 um | the same |
-| Utilization | 46% at the start | 50.42% routed (51.38% with taps) | the same |
-| Scan | 8 chains within 1% | 8 chains of 1,056 flops, 0.00% apart | the same, shifted through |
-| Spare cells | at least 2% of cell area | 70 grid tiles and 6 beside the victim logic, 2.42% | 1,569 of 1,600 spare cells left free |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns |
-| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same |
-| Power and static IR drop | 4 mW per SRAM; drop at most 3% per rail | 105.5 mW (67.1 mW in the SRAMs); 0.41% | 105.6 mW; 0.42% |
-| DRC, LVS, antenna, routing | clean | DRC 3 of 3, LVS 11 of 11, antenna and routing pass | the same |
-| Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 100%; 93% by the design's bench alone | 97% (29 of 30), 100%; 93% by the design's bench alone |
-| Coverage | 90% lines and branches | 100% lines, 99.49% branches | 100% lines, 99.49% branches |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.545 to 4.000 ns | at most 2.5 ns, **missed** |
+| clk skew | 0.252 ns | 0.455 ns | at most 0.25 ns, **missed** |
+| Clock-pin slew at typical | 67.9 ps | 135.6 ps | at most 150 ps, met |
+| Clock tree cells, all clocks | 3,246 | 1,406 and 428 delay cells | half of 2,568 (clk), **missed** |
+| Hold buffers | 939 | 1,271 | at most 469, **missed** |
+| Clock and gate power | 13.96 mW | 10.57 mW | - |
+| Slew, capacitance and setup repair cells | 11,388 | 8,697 | - |
+| Power | 105.6 mW | 102.5 mW | at most 100 mW, **missed** |
+| Standard-cell area | 549,930 um2 | 508,826 um2 | at most 500,000 um2, **missed** |
+| Routed cells | 47,939 | 44,420 | - |
 
 ## State
 
@@ -120,8 +152,49 @@ Closed:
   with exit 0, both levels SIGNOFF PASS, the same layouts byte for byte
   and the same recorded figures (`runs/signoff-s6.rst`, section 6).
 
+* B0's lock: the limits of `mapcache_b0` and the testbench are in the
+  lock copy, and the lock check passes (run signoff-s9).
+* B0's flow variant (`flow/b0`, layout folder `build/layout_b0`) builds
+  A1's function anew without writing A0's folder; A0 and A1 still rebuild
+  byte for byte (run signoff-s9, DR review B0-1).
+* B0's clock trees are the project's own (specification, section 16.2):
+  a trunk by the openings to the logic's centre, branches through the
+  macro rows' openings, region drivers, gates moved to their registers
+  and copied across bands, taps and leaves sized from their load, and
+  delay cells that balance the trees on global routes (`flow/b0`,
+  `runs/clock-2.rst`). The clock and its gates draw 10.6 mW against
+  13.96 mW in release 1.0, with 1,834 cells against 3,246.
+* The repair breakdown of release 1.0 by net group and step, with area
+  and power (`make repair-groups`, `runs/repair-1.rst`), and the repair
+  plan of the specification, section 16.3: gates at their registers ahead
+  of design repair, no repair at the tree step, hold and setup repaired
+  after the trees are balanced, 10% margins up to global routing.
+* The pin comparison of B0's abstract against A0's (`make pins-compare`,
+  and `make pins-compare-bad` on a moved and a removed pin).
+* B0's own checks in `make signoff`: scan shift, four-state reset, spare
+  map, measurements, clock report, victim loop, cell classes, repair
+  groups, row crossings, the bench on the routed netlist, hand-off views
+  and the pin comparison.
+
 Open:
 
+* **B0 is not signed off.** Run signoff-s9's B0 missed setup on one FTL
+  path into a tag macro's address by 0.309 ns and its spare cells came to
+  1.997%; commit `2f1509d` mends both (a 1 ns setup margin in the routed
+  repair, spares back at 3%), and its B0 run has not been recorded yet.
+* B0's power and cell-area goals stay open (`signoff/pending`): 102.5 mW
+  against 100 and 508,826 um2 against 500,000 in run signoff-s9. The
+  SRAMs' 67.1 mW, the registers' 9.5 mW and 11.7 mW of slew repair on the
+  0.75 ns design-wide limit leave the clock about 8 mW; the trees came to
+  9.2 to 10.4 mW in five attempts, and the layouts under 500,000 um2 broke
+  the clock slew limit (`runs/clock-2.rst`).
+* B0's clock targets are missed: insertion 4.0 ns against 2.5 ns, skew
+  0.455 ns against 0.25 ns, 1,834 tree and delay cells against 1,284, and
+  1,271 hold buffers against 469. The trunk alone takes 1.1 ns through the
+  tag row's opening, and balancing by delay cells at the latest unit sets
+  the insertion (`runs/clock-2.rst`).
+* B0's hand-off views and pin comparison were not built in run signoff-s9,
+  whose own checks stopped at the spare map.
 * 375 signal nets cross the entry row, against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
@@ -163,6 +236,14 @@ it add the clock gate edge check, the park order proofs and the router's
 hook for the tree's skew limit; run signoff-s8 signed them off with the
 same layouts.
 
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) is not made: it needs SIGNOFF PASS on all three
+levels and a passing release run, and B0 is not signed off. The release
+runs of A0 and A1 on the build of run signoff-s9, with the lock in place,
+are recorded when they end; a release run of B0 cannot pass while its
+power and area goals are open.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -179,18 +260,20 @@ placed layout, the floorplan check, and the scan-shift, four-state reset,
 spare-map and kept-net checks on the placed netlist, each gate also on a
 bad input that it must fail.
 
-The full sign-off of both revisions is one command from a clean checkout:
+The full sign-off of all three levels is one command from a clean checkout:
 
     make signoff SIGNOFF_ARGS=--record
 
 It builds A0's routed layout and GDS from the RTL, rewires A1 from a copy
-of it, resynthesizes the patched RTL, runs the sign-off command on both
-levels side by side, and then the own checks of each: scan shift,
+of it, resynthesizes the patched RTL and lays B0 out from it, runs the
+sign-off command on the three levels side by side, and then the own checks
+of each (B0's with `make b0-checks`, `make handoff-b0` and
+`make pins-compare`). Those of A0 and A1 are: scan shift,
 four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took 1 hour 18 minutes on 15 cores in run signoff-s8. Other targets are `make bench`,
+both. It took 1 hour 51 minutes on 15 cores in run signoff-s9, with B0. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
 `make a1-final`, `make equiv`, `make early`, `make handoff`,
 `make formal` and `make model`. `build/` may be a link to a folder elsewhere.
