@@ -349,8 +349,8 @@ B0 carries A1's function on a new layout of every layer (Map Cache
 Specification, section 16). For the SoC nothing changes at the boundary:
 the die, the pin names, directions, layers and positions, and the met5
 strap ends of the supply are those of A0, which ``make pins-compare``
-checks on the abstracts (not yet run on a B0 layout). A B0 block drops
-into the place that holds A0 or A1, with the same clocks, resets, port budgets and
+checks on the abstracts (1,162 pins equal in run signoff-s10). A B0
+block drops into the place that holds A0 or A1, with the same clocks, resets, port budgets and
 scan chains' ports.
 
 What changes is inside. The clock trees are the flow's own (specification,
@@ -358,27 +358,28 @@ section 16.2), so the insertion delay and the registers' arrival at the
 ports differ from A0's: the SoC's clock balancing must use B0's timing
 models, not A0's. The views are built by ``make handoff-b0`` into
 ``build/handoff/b0``, from B0's routed database, and are checked in the same
-way as those of A0 and A1 (section 8). The figures of run signoff-s9 are
+way as those of A0 and A1 (section 8). The figures of run signoff-s10 are
 given in the table below.
 
-==========================  ==============================  ==============================
-Figure                      A1 (release 1.0)                B0 (run signoff-s9)
-==========================  ==============================  ==============================
-Power, SRAMs at 4 mW each      105.6 mW                        102.5 mW
-Clock and gate power            13.96 mW                        10.57 mW
-Static IR drop                  0.42%                           0.41%
-Standard-cell area              549,930 um2                     508,826 um2
-Routed cells                    47,939                          44,420
-clk insertion, slow corner      3.739 to 3.991 ns               3.545 to 4.000 ns
-Clock-pin slew, typical         67.9 ps                         135.6 ps
-Port skew                       0.135 ns                        0.272 ns
-Setup, hold                     +0.467 ns, +0.126 ns            -0.309 ns, +0.080 ns
-==========================  ==============================  ==============================
+============================  ======================  ======================
+Figure                        A1 (release 1.0)        B0 (run signoff-s10)
+============================  ======================  ======================
+Power, SRAMs at 4 mW each     105.6 mW                102.75 mW
+Clock and gate power          13.96 mW                11.00 mW
+Static IR drop                0.42%                   0.41%
+Standard-cell area            549,930 um2             510,422 um2
+Routed cells                  47,939                  44,567
+clk insertion, slow corner    3.739 to 3.991 ns       3.543 to 3.932 ns
+Clock-pin slew, typical       67.9 ps                 133.6 ps
+Port skew                     0.135 ns                0.161 ns
+Setup, hold                   +0.467 ns, +0.126 ns    +0.482 ns, +0.097 ns
+============================  ======================  ======================
 
-The spare cells of B0 are those of the even grid only: 56 tiles of 23 cells, one spare flop each on a clk leaf and a scan chain. Their
-map is ``spare_map/spare_cells.csv`` of B0's views, and no cell of it is
-used. The B0 layout of run signoff-s9 is not signed off: it missed setup on
-one FTL input path by 0.309 ns, its spare cells came to 1.997% against 2%,
-and its power and area goals are open. Its views are therefore not for
-integration; the layout of commit 2f1509d mends the first two.
+The spare cells of B0 are those of the even grid only: 70 tiles of 23
+cells, with one spare flop each on a clk leaf and a scan chain. Their map
+is ``spare_map/spare_cells.csv`` of B0's views, and no cell of it is used.
 
+B0 is not signed off: its power and cell-area goals are open (102.75 mW
+against 100, 510,422 um2 against 500,000), and every other sign-off check
+passes. Its views are for trial integration until a signed-off B0 is
+released.

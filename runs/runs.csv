@@ -89,3 +89,4 @@ b-s6,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slac
 b-s7,2026-12-21,uncommitted,routed B0 (sign-off groups electrical slack power clocks goals),,,,,,,,,499417,delay cells clkbuf_2 and branches clkinv_8; 101.19 mW; clock slew 211.0 ps (failed)
 b-s8,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slack power clocks goals),0.722,,,,0.080,,,44295,508051,leaves sized from estimated load (120 fF); 102.50 mW; clock slew 135.3 ps (passed); 2 input pins 2.5% over the slew limit with the routed repair at 10%
 signoff-s9,2026-12-21,4f09877,full sign-off of three levels from a clean checkout beside the lock (A0 SIGNOFF PASS; A1 SIGNOFF PASS; B0 SIGNOFF FAIL),1.018,,,,0.126,,0,47939,549930,A0 29 checks and A1 30 with the lock judged; A0 and A1 DEFs equal to signoff-s8; B0 setup -0.309 ns on one FTL path to a tag macro; B0 102.52 mW and 508826 um2 (goals open); B0 spares 1.997%; B0 44420 cells
+signoff-s10,2026-12-21,2f1509d,B0 from a clean checkout beside the lock (SIGNOFF OPEN on power and area goals); release runs of A0 and A1 on signoff-s9 (SIGNOFF PASS),0.482,,,,0.097,,0,44567,510422,B0 28 checks pass; 102.75 mW; clk 3.543-3.932 ns (0.388 ns); clock slew 133.6 ps; 1472 tree and 487 delay cells; 1173 hold buffers; pins equal to A0; A0 release 30 checks and A1 31

@@ -22,12 +22,13 @@ Run signoff-s9, a clean checkout of commit `4f09877` built with
 `make signoff SIGNOFF_ARGS=--record` beside the lock, gave **SIGNOFF PASS**
 on A0 (29 checks) and A1 (30 checks), the lock check among them, with
 layouts equal to those of run signoff-s8 byte for byte, and every own
-check of both passed. **B0 is not signed off**: its first layout gave
-SIGNOFF FAIL, with one setup endpoint at -0.309 ns, and its power and cell
-area goals open (102.5 mW against 100; 508,826 um2 against 500,000), and
-its spare cells came to 1.997% against 2% (`runs/signoff-s9.rst`). Commit
-`2f1509d` mends the setup path and the spare cells; its B0 run is recorded
-when it has run. Release 1.1 is not made.
+check of both passed. `signoff run --release` on that build, with the lock
+in place, gave **SIGNOFF PASS** on A0 (30 checks) and A1 (31 checks). Run
+signoff-s10, a clean checkout of commit `2f1509d`, built B0 and gave
+**SIGNOFF OPEN**: 28 checks pass, and the goals check is open on power
+(102.75 mW against 100) and cell area (510,422 um2 against 500,000), both
+listed in `signoff/pending`. **B0 is not signed off**, and release 1.1 is
+not made (`runs/signoff-s9.rst`, `runs/signoff-s10.rst`).
 
 Before it, run signoff-s8, a clean checkout of commit `8540d74` built with
 `make signoff SIGNOFF_ARGS=--record`, signed off both revisions with
@@ -44,29 +45,29 @@ The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
 named. The A0 and A1 figures come from runs signoff-s8 (commit `8540d74`)
 and signoff-s9 (commit `4f09877`), which gave the same figures on the same
-layouts; the B0 figures come from run signoff-s9, B0's first layout
-(`runs/signoff-s9.rst`). `runs/signoff.csv` holds the recorded figures.
+layouts; the B0 figures come from run signoff-s10 (commit `2f1509d`,
+`runs/signoff-s10.rst`). `runs/signoff.csv` holds the recorded figures.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF FAIL**: slack; goals open |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | **-0.309 ns**, 1 of 17,401 endpoints |
-| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.080 ns |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run 30 | **SIGNOFF PASS**, 30 checks; release run 31 | **SIGNOFF OPEN**: 28 checks; goals open |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.482 ns |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.097 ns |
 | Electrical limits | slew 0.75 ns, Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items |
-| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.111 ns |
+| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.243 ns |
 | Metal-only change | A1: base layers as A0 | - | XOR empty; frozen 6 of 6 | - |
 | Cells of each change | at most 30 | - | 25, and 6 plus one tie-off | in the RTL |
 | Equivalence | routed netlist equal to the RTL | pass | pass | pass |
 | Hit latency, throughput | at most 7 cycles; at least 99.5% | 5 cycles; 100% | 5 cycles; 100% | 5 cycles; 100% |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 39,550 placed; 44,420 routed |
-| Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; pin comparison not yet run |
+| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 39,881 placed; 44,567 routed |
+| Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's (`make pins-compare`) |
 | Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains, shifted through |
-| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | **1.997%**, missed |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 135.6 ps; 0.272 ns |
-| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **389, missed** |
-| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | **102.5 mW, missed** |
-| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | **508,826 um2, missed** |
+| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.49%, 70 tiles |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 133.6 ps; 0.161 ns |
+| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **384, missed** |
+| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | **102.75 mW, missed** |
+| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | **510,422 um2, missed** |
 | Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.41% |
 | DRC, LVS, antenna, routing | clean | pass | pass | pass |
 | Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
@@ -78,18 +79,18 @@ routed layout at the slow corner (`make clock-report`), the cell counts
 from the cell-class check, and power and area from the sign-off command.
 The targets of the B0 plan are in the last column.
 
-| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s9) | B0 target |
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s10) | B0 target |
 |---|---|---|---|
-| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.545 to 4.000 ns | at most 2.5 ns, **missed** |
-| clk skew | 0.252 ns | 0.455 ns | at most 0.25 ns, **missed** |
-| Clock-pin slew at typical | 67.9 ps | 135.6 ps | at most 150 ps, met |
-| Clock tree cells, all clocks | 3,246 | 1,406 and 428 delay cells | half of 2,568 (clk), **missed** |
-| Hold buffers | 939 | 1,271 | at most 469, **missed** |
-| Clock and gate power | 13.96 mW | 10.57 mW | - |
-| Slew, capacitance and setup repair cells | 11,388 | 8,697 | - |
-| Power | 105.6 mW | 102.5 mW | at most 100 mW, **missed** |
-| Standard-cell area | 549,930 um2 | 508,826 um2 | at most 500,000 um2, **missed** |
-| Routed cells | 47,939 | 44,420 | - |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.543 to 3.932 ns | at most 2.5 ns, **missed** |
+| clk skew | 0.252 ns | 0.388 ns | at most 0.25 ns, **missed** |
+| Clock-pin slew at typical | 67.9 ps | 133.6 ps | at most 150 ps, met |
+| Clock tree cells, all clocks | 3,246 | 1,472 and 487 delay cells | half of 2,568 (clk), **missed** |
+| Hold buffers | 939 | 1,173 | at most 469, **missed** |
+| Clock and gate power | 13.96 mW | 11.00 mW | - |
+| Slew, capacitance and setup repair cells | 11,388 | 8,345 | - |
+| Power | 105.6 mW | 102.75 mW | at most 100 mW, **missed** |
+| Standard-cell area | 549,930 um2 | 510,422 um2 | at most 500,000 um2, **missed** |
+| Routed cells | 47,939 | 44,567 | - |
 
 ## State
 
@@ -162,15 +163,17 @@ Closed:
   macro rows' openings, region drivers, gates moved to their registers
   and copied across bands, taps and leaves sized from their load, and
   delay cells that balance the trees on global routes (`flow/b0`,
-  `runs/clock-2.rst`). The clock and its gates draw 10.6 mW against
-  13.96 mW in release 1.0, with 1,834 cells against 3,246.
+  `runs/clock-2.rst`). The clock and its gates draw 11.0 mW against
+  13.96 mW in release 1.0, with 1,959 cells against 3,246.
 * The repair breakdown of release 1.0 by net group and step, with area
   and power (`make repair-groups`, `runs/repair-1.rst`), and the repair
   plan of the specification, section 16.3: gates at their registers ahead
   of design repair, no repair at the tree step, hold and setup repaired
   after the trees are balanced, 10% margins up to global routing.
 * The pin comparison of B0's abstract against A0's (`make pins-compare`,
-  and `make pins-compare-bad` on a moved and a removed pin).
+  and `make pins-compare-bad` on a moved and a removed pin): 1,162 pins
+  and 1,424 shapes equal in run signoff-s10, and B0's hand-off views pass
+  their 18 checks.
 * B0's own checks in `make signoff`: scan shift, four-state reset, spare
   map, measurements, clock report, victim loop, cell classes, repair
   groups, row crossings, the bench on the routed netlist, hand-off views
@@ -178,24 +181,23 @@ Closed:
 
 Open:
 
-* **B0 is not signed off.** Run signoff-s9's B0 missed setup on one FTL
-  path into a tag macro's address by 0.309 ns and its spare cells came to
-  1.997%; commit `2f1509d` mends both (a 1 ns setup margin in the routed
-  repair, spares back at 3%), and its B0 run has not been recorded yet.
-* B0's power and cell-area goals stay open (`signoff/pending`): 102.5 mW
-  against 100 and 508,826 um2 against 500,000 in run signoff-s9. The
-  SRAMs' 67.1 mW, the registers' 9.5 mW and 11.7 mW of slew repair on the
-  0.75 ns design-wide limit leave the clock about 8 mW; the trees came to
-  9.2 to 10.4 mW in five attempts, and the layouts under 500,000 um2 broke
-  the clock slew limit (`runs/clock-2.rst`).
-* B0's clock targets are missed: insertion 4.0 ns against 2.5 ns, skew
-  0.455 ns against 0.25 ns, 1,834 tree and delay cells against 1,284, and
-  1,271 hold buffers against 469. The trunk alone takes 1.1 ns through the
-  tag row's opening, and balancing by delay cells at the latest unit sets
+* **B0 is not signed off**: run signoff-s10 gave SIGNOFF OPEN on its power
+  and cell-area goals (`signoff/pending`), 102.75 mW against 100 and
+  510,422 um2 against 500,000. The SRAMs' 67.1 mW, the registers' 9.6 mW
+  and 11.6 mW of slew repair on the 0.75 ns design-wide limit leave the
+  clock about 8 mW; the trees came to 9.2 to 11.0 mW in the attempts of
+  `runs/clock-2.rst`, and the layouts under 500,000 um2 broke the clock
+  slew limit. No `signoff run --release` was made on B0, since it cannot
+  pass with open goals.
+* B0's clock targets are missed: insertion 3.93 ns against 2.5 ns, skew
+  0.388 ns against 0.25 ns, 1,959 tree and delay cells against 1,284, and
+  1,173 hold buffers against 469. The trunk alone takes 1.1 ns through the
+  tag row's opening, and balancing by delay cells to the latest unit sets
   the insertion (`runs/clock-2.rst`).
-* B0's hand-off views and pin comparison were not built in run signoff-s9,
-  whose own checks stopped at the spare map.
-* 375 signal nets cross the entry row, against 300 (DR-10, its row in
+* B0's first layout (run signoff-s9) missed setup on one FTL path into a
+  tag macro by 0.309 ns and its spares came to 1.997%; commit `2f1509d`
+  mended both, and run signoff-s10 is that layout.
+* 375 signal nets cross the entry row of A0 and A1 (384 in B0), against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
 * Survivor 18 stays a survivor of the sign-off draw on both levels: no
@@ -241,8 +243,8 @@ same layouts.
 Release 1.1 (tag `v1.1`) is not made: it needs SIGNOFF PASS on all three
 levels and a passing release run, and B0 is not signed off. The release
 runs of A0 and A1 on the build of run signoff-s9, with the lock in place,
-are recorded when they end; a release run of B0 cannot pass while its
-power and area goals are open.
+gave SIGNOFF PASS (30 and 31 checks); a release run of B0 cannot pass
+while its power and area goals are open, and none was made.
 
 ## Building and testing
 
