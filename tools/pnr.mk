@@ -10,6 +10,7 @@ LAYOUT       ?= $(BUILD)/layout
 FLOW_CONFIG  ?= flow/config.mk
 PNR_VARIANT  ?= base
 PNR_VARS     ?=
+MACRO_PIN_SLEW ?=
 
 LAYOUT_DIR   := $(abspath $(LAYOUT))
 PNR_RESULTS  := $(LAYOUT_DIR)/results/sky130hd/mapcache/$(PNR_VARIANT)
@@ -40,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ------------------------------------------------------------------
 
 $(PNR_VIEWS)/views.done: flow/macro_views.tcl
-	tclsh flow/macro_views.tcl $(PNR_VIEWS) $(SRAM_MACROS)
+	MACRO_PIN_SLEW=$(MACRO_PIN_SLEW) tclsh flow/macro_views.tcl $(PNR_VIEWS) $(SRAM_MACROS)
 	touch $@
 
 # A changed netlist or SDC restarts the flow from its first database.

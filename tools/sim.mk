@@ -162,3 +162,136 @@ bench-edges-bad:
 	grep -q 'e == 1 ? ~clk : clk' $(EDGES_DIR)/bad/rtl/mc_port.sv || { echo "mutation not applied"; exit 1; }; \
 	$(call sim_edges,$(addprefix $(EDGES_DIR)/bad/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(EDGES_DIR)/bad); \
 	test "$$last" != "BENCH PASS" && grep -q 'g_replay\[1\].u_gate.u_cell.* rose while its domain clock was low' $$log
+
+# ----------------------------------------------------------------------------
+# The gated macro clock check of the B0 stepping (Map Cache Specification,
+# section 16.4), bound into every 512x32 SRAM model from outside the locked
+# bench, on the runs of design.json that reach the cache. A run passes when
+# the simulator exits with 0, BENCH PASS is the last line that the bench printed and the check
+# printed its PASS line with nonzero counts. The -bad target runs it on three
+# copies of the RTL, one with an entry bank's read-port gate held shut, one
+# whose write-port gates stop right after a write and one whose read-port
+# gates stop right after a read, and passes only when each fails on its own
+# rule; it also runs the bench alone on both copies,
+# for the record. The -netlist target runs it on NETLIST with the kit's cell
+# models, as sim_netlist_runs does.
+# ----------------------------------------------------------------------------
+
+MACRO_CLOCKS_DIR      ?= $(or $(BUILD),build)/macro-clocks
+MACRO_CLOCKS_CHECK    := tests/mc_tb_macro_clocks.sv
+MACRO_CLOCKS_PASS     := ^MACRO CLOCKS PASS [1-9][0-9]* selected cycles, [1-9][0-9]* stopped cycles
+# The runs of design.json but those of the tests in MACRO_CLOCKS_SKIP: the
+# pass-through run sends no request to the cache, so no entry bank port is
+# ever selected and it has no cycle for rule 1 (0 selected cycles)
+MACRO_CLOCKS_SKIP     ?= passthru
+MACRO_CLOCKS_PLUSARGS  = python3 -c 'import json, sys; skip = ["+test=" + t for t in sys.argv[1:]]; \
+                         [print(r) for r in json.load(open("$(DESIGN)"))["bench"]["plusargs"] \
+                          if not any(a in skip for a in r.split())]' $(MACRO_CLOCKS_SKIP)
+# Runs of the -netlist target separated by ';', as above if empty
+MACRO_CLOCKS_NETLIST_RUNS ?=
+
+# $(1) sources, $(2) folder: the file list $(2)/mapcache.f
+define macro_clocks_list
+mkdir -p $(2) && \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(1) $(SIM_BENCH_FILES) > $(2)/mapcache.f
+endef
+
+# Runs read from standard input, as in sim_runs: $(1) file list, $(2) log
+# folder, $(3) more options
+define sim_macro_clock_runs
+{ failed=0; \
+  while read -r args; do \
+    name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); \
+    log=$(2)/poppy.$$name.log; \
+    start=$$(date +%s); \
+    $(POPPY) sim -f $(1) $(SIM_FLAGS) $(3) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+    code=$$?; \
+    last=$$(grep -v -E '^(FIGURE |poppy: |MACRO CLOCKS )|: warning: |^ *$$' $$log | tail -n 1); \
+    check=$$(grep -E '^MACRO CLOCKS (PASS|FAIL)' $$log | tail -n 1 | sed 's/ (.*//'); \
+    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '$(MACRO_CLOCKS_PASS)' $$log; \
+    then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+    printf '%-5s %-30s %4ss  exit %s, %s, %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
+      $$code "$${last:-no bench verdict}" "$${check:-MACRO CLOCKS no verdict}"; \
+  done; \
+  exit $$failed; }
+endef
+
+.PHONY: macro-clocks macro-clocks-bad macro-clocks-netlist
+macro-clocks:
+	@$(call macro_clocks_list,$(MACRO_CLOCKS_CHECK) $(SIM_DESIGN_FILES),$(MACRO_CLOCKS_DIR)); \
+	$(MACRO_CLOCKS_PLUSARGS) | $(call sim_macro_clock_runs,$(MACRO_CLOCKS_DIR)/mapcache.f,$(MACRO_CLOCKS_DIR),)
+
+macro-clocks-netlist:
+	@test -s "$(NETLIST)" || { echo "no netlist at '$(NETLIST)'"; exit 1; }; \
+	$(call macro_clocks_list,$(MACRO_CLOCKS_CHECK) $(abspath $(NETLIST)),$(MACRO_CLOCKS_DIR)/netlist); \
+	if [ -n "$(MACRO_CLOCKS_NETLIST_RUNS)" ]; then echo "$(MACRO_CLOCKS_NETLIST_RUNS)" | tr ';' '\n'; \
+	else $(MACRO_CLOCKS_PLUSARGS); fi | sed -e '/^ *$$/d' | \
+	$(call sim_macro_clock_runs,$(MACRO_CLOCKS_DIR)/netlist/mapcache.f,$(MACRO_CLOCKS_DIR)/netlist,-nospecify)
+
+# The two bad copies, each made by one sed substitution that must change
+# exactly one line of one file into the given line, else the target stops.
+MACRO_CLOCKS_SHUT_FILE := mapcache.sv
+MACRO_CLOCKS_SHUT_SED   = "s/^\(    \.p1_clock_enable (\)ent_p1_clock_enable\[1\]),\$$/\11'b0),/"
+MACRO_CLOCKS_SHUT_LINE  = "    .p1_clock_enable (1'b0),"
+MACRO_CLOCKS_STOP_FILE := mc_lookup.sv
+MACRO_CLOCKS_STOP_SED   = "s/^\(  assign ent_p0_clock_enable = ent_p0_enable\) | ent_p0_selected;\$$/\1;/"
+MACRO_CLOCKS_STOP_LINE  = "  assign ent_p0_clock_enable = ent_p0_enable;"
+MACRO_CLOCKS_HOLD_FILE := mc_lookup.sv
+MACRO_CLOCKS_HOLD_SED   = "s/^\(  assign ent_p1_clock_enable = c_read_early\) | ent_p1_selected;\$$/\1;/"
+MACRO_CLOCKS_HOLD_LINE  = "  assign ent_p1_clock_enable = c_read_early;"
+
+# $(1) folder, $(2) file, $(3) sed expression, $(4) the line that it leaves
+define macro_clocks_mutant
+rm -rf $(1) && mkdir -p $(1)/rtl && cp $(SIM_DESIGN_FILES) $(1)/rtl/ && \
+sed -i -e $(3) $(1)/rtl/$(2) && \
+changed=$$(diff $(filter %/$(2),$(SIM_DESIGN_FILES)) $(1)/rtl/$(2) | grep -c '^>'); \
+if [ "$$changed" != 1 ] || [ "$$(grep -c -x -F -e $(4) $(1)/rtl/$(2))" != 1 ]; then \
+  echo "MUTATION NOT APPLIED: $(1)/rtl/$(2), $$changed lines changed"; exit 1; fi; \
+diff $(filter %/$(2),$(SIM_DESIGN_FILES)) $(1)/rtl/$(2) | sed 's/^/  /'
+endef
+
+# $(1) folder of a bad copy: its runs with the check in $(1), the bench alone
+# in $(1)/bench; sets checked (0 when every run passed the check) and alone
+# (the number of runs that the bench alone fails)
+define macro_clocks_bad_runs
+$(call macro_clocks_list,$(MACRO_CLOCKS_CHECK) $(addprefix $(1)/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(1)); \
+$(call macro_clocks_list,$(addprefix $(1)/rtl/,$(notdir $(SIM_DESIGN_FILES))),$(1)/bench); \
+echo "with the check:"; \
+$(MACRO_CLOCKS_PLUSARGS) | $(call sim_macro_clock_runs,$(1)/mapcache.f,$(1),); checked=$$?; \
+echo "the bench alone:"; \
+$(MACRO_CLOCKS_PLUSARGS) | $(call sim_runs,$(1)/bench/mapcache.f,$(1)/bench,) | tee $(1)/bench/runs.txt; \
+alone=$$(grep -c '^FAIL ' $(1)/bench/runs.txt); \
+runs=$$(grep -c . $(1)/bench/runs.txt)
+endef
+
+macro-clocks-bad:
+	@status=0; \
+	echo "== bad-shut: entry bank 1's read-port gate held shut"; \
+	$(call macro_clocks_mutant,$(MACRO_CLOCKS_DIR)/bad-shut,$(MACRO_CLOCKS_SHUT_FILE),$(MACRO_CLOCKS_SHUT_SED),$(MACRO_CLOCKS_SHUT_LINE)); \
+	$(call macro_clocks_bad_runs,$(MACRO_CLOCKS_DIR)/bad-shut); \
+	errors=$$(cat $(MACRO_CLOCKS_DIR)/bad-shut/poppy.*.log | grep '^MACRO CLOCKS ERROR ' | grep -v ': more failures of this kind'); \
+	if [ $$checked -ne 0 ] \
+	   && echo "$$errors" | grep -q '^MACRO CLOCKS ERROR rule 1: .* mapcache_tb\.dut\.u_ent1\.u_macro\.u_macro_clocks\.u_port1 port 1: chip select csb1 low at the free clock' \
+	   && ! echo "$$errors" | grep -v -q 'mapcache_tb\.dut\.u_ent1\.u_macro\.u_macro_clocks\.u_port1 port 1: '; \
+	then echo "MACRO CLOCKS BAD bad-shut PASS: the check fails on rule 1 at u_ent1 port 1, and on no other port; the bench alone fails $$alone of $$runs runs"; \
+	else echo "MACRO CLOCKS BAD bad-shut FAIL: no rule 1 failure of u_ent1 port 1 alone; the bench alone fails $$alone of $$runs runs"; status=1; fi; \
+	echo "== bad-stop: write-port gates that stop right after a write"; \
+	$(call macro_clocks_mutant,$(MACRO_CLOCKS_DIR)/bad-stop,$(MACRO_CLOCKS_STOP_FILE),$(MACRO_CLOCKS_STOP_SED),$(MACRO_CLOCKS_STOP_LINE)); \
+	$(call macro_clocks_bad_runs,$(MACRO_CLOCKS_DIR)/bad-stop); \
+	errors=$$(cat $(MACRO_CLOCKS_DIR)/bad-stop/poppy.*.log | grep '^MACRO CLOCKS ERROR ' | grep -v ': more failures of this kind'); \
+	if [ $$checked -ne 0 ] \
+	   && echo "$$errors" | grep -q '^MACRO CLOCKS ERROR rule 2: .* port 0: clk0 stopped while the macro holds the write of row ' \
+	   && ! echo "$$errors" | grep -v -q '^MACRO CLOCKS ERROR rule 2: .* port 0: clk0 stopped '; \
+	then echo "MACRO CLOCKS BAD bad-stop PASS: the check fails on rule 2 at a held write of port 0, and on no other rule or port; the bench alone fails $$alone of $$runs runs"; \
+	else echo "MACRO CLOCKS BAD bad-stop FAIL: no rule 2 failure of a held write on port 0 alone; the bench alone fails $$alone of $$runs runs"; status=1; fi; \
+	echo "== bad-hold: read-port gates that stop right after a read"; \
+	$(call macro_clocks_mutant,$(MACRO_CLOCKS_DIR)/bad-hold,$(MACRO_CLOCKS_HOLD_FILE),$(MACRO_CLOCKS_HOLD_SED),$(MACRO_CLOCKS_HOLD_LINE)); \
+	$(call macro_clocks_bad_runs,$(MACRO_CLOCKS_DIR)/bad-hold); \
+	errors=$$(cat $(MACRO_CLOCKS_DIR)/bad-hold/poppy.*.log | grep '^MACRO CLOCKS ERROR ' | grep -v ': more failures of this kind'); \
+	if [ $$checked -ne 0 ] \
+	   && echo "$$errors" | grep -q '^MACRO CLOCKS ERROR rule 2: .* port 1: clk1 stopped while the macro holds the read of row ' \
+	   && ! echo "$$errors" | grep -v -q '^MACRO CLOCKS ERROR rule 2: .* port 1: clk1 stopped '; \
+	then echo "MACRO CLOCKS BAD bad-hold PASS: the check fails on rule 2 at a held read of port 1, and on no other rule or port; the bench alone fails $$alone of $$runs runs"; \
+	else echo "MACRO CLOCKS BAD bad-hold FAIL: no rule 2 failure of a held read on port 1 alone; the bench alone fails $$alone of $$runs runs"; status=1; fi; \
+	exit $$status
