@@ -48,7 +48,7 @@ A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor xor-bad eco-count eco-cou
 # since DRC takes most of each run on few of them.
 SIGNOFF_JOBS ?= 5
 
-signoff: final a1-final a1-synth power-sources b0-final power-sources-b0
+signoff: final a1-final a1-synth power-sources b0-synth b0-final power-sources-b0
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a0.log 2>&1 & a0=$$!; \
 	$(SIGNOFF) run signoff/$(TOP)_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_a1.log 2>&1 & a1=$$!; \
@@ -60,7 +60,11 @@ signoff: final a1-final a1-synth power-sources b0-final power-sources-b0
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory b0-checks handoff-b0 pins-compare pins-compare-bad || status=1; \
+	for check in b0-checks handoff-b0 pins-compare pins-compare-bad b0-macro-clocks b0-macro-clocks-bad \
+	             b0-macro-clocks-routed b0-equiv b0-equiv-bad; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 power-sources: $(FINAL_DEF)
@@ -405,21 +409,53 @@ repair-groups-bad:
 # B0 stepping: A1's function laid out anew in A0's outline
 # ------------------------------------------------------------------
 
+# B0's RTL is A1's patched RTL with one further patch, the gated clocks of
+# the entry banks' ports (Map Cache Specification, section 16.4). A0 and A1
+# do not take it.
+B0_DESIGN    := design_b0.json
+B0_RTL_DIR   := build/b0/rtl
+B0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN)"))["files"]))')
+B0_RTL_MAKE   = $(MAKE) --no-print-directory BUILD=build/b0 DESIGN=$(B0_DESIGN)
+
+.PHONY: b0-rtl b0-synth b0-bench
+
+b0-rtl: $(B0_RTL_DIR)/patched
+
+build/b0/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum eco/mapcache_a1.patch eco/mapcache_b0.patch $(A0_RTL_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(B0_RTL_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
+	rm -rf $(B0_RTL_DIR)
+	mkdir -p $(B0_RTL_DIR)
+	cp $(A1_RTL_FILES) $(B0_RTL_DIR)/
+	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
+	touch $@
+
+$(B0_RTL_FILES): $(B0_RTL_DIR)/patched
+
+b0-synth: b0-rtl
+	$(B0_RTL_MAKE) synth
+
+b0-bench: b0-rtl
+	$(B0_RTL_MAKE) bench
+
 B0_LAYOUT  := $(BUILD)/layout_b0
-B0_NETLIST := build/a1/synth/mapcache.v
-B0_VARS     = LAYOUT=$(B0_LAYOUT) FLOW_CONFIG=flow/b0/config.mk PNR_VARIANT=b0 \
+B0_NETLIST := build/b0/synth/mapcache.v
+B0_VARS     = LAYOUT=$(B0_LAYOUT) FLOW_CONFIG=flow/b0/config.mk PNR_VARIANT=b0 MACRO_PIN_SLEW=0.75 \
               PNR_NETLIST=$(B0_NETLIST) PNR_SDC=constraints/b0/flow.sdc CHECKS_DIR=$(BUILD)/checks-b0
 B0_MAKE     = $(MAKE) --no-print-directory $(B0_VARS)
 
 .PHONY: b0-place b0-final power-sources-b0
 
-b0-place: a1-synth
+b0-place: b0-synth
 	$(B0_MAKE) place
 
-b0-final: a1-synth
+b0-final: b0-synth
 	$(B0_MAKE) final
 
-b0-pnr-%: a1-synth
+b0-pnr-%: b0-synth
 	$(B0_MAKE) pnr-$*
 
 # B0's own checks, each the A0 check on B0's layout and netlist, with its
@@ -427,7 +463,7 @@ b0-pnr-%: a1-synth
 B0_CHECKS := scan-shift reset-x spare-map measure clock-report victim-loop cell-classes \
              repair-groups crossings bench-netlist bench-netlist-bad
 
-B0_CHECK_VARS = DESIGN=$(A1_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
+B0_CHECK_VARS = DESIGN=$(B0_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
                 NETLIST_DIR=$(BUILD)/checks-b0/bench-netlist VICTIM_MARGIN=0 \
                 VICTIM_ODB=$(BUILD)/signoff/$(TOP)_b0/layout/final.odb \
                 VICTIM_SPEF=$(BUILD)/signoff/$(TOP)_b0/parasitics/ss_100C_1v60.spef \
@@ -435,7 +471,7 @@ B0_CHECK_VARS = DESIGN=$(A1_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_fin
 
 .PHONY: b0-checks b0-signoff
 
-b0-check-%: a1-rtl
+b0-check-%: b0-rtl
 	$(B0_MAKE) $(B0_CHECK_VARS) $*
 
 b0-checks:
@@ -450,6 +486,29 @@ b0-signoff: b0-final power-sources-b0
 power-sources-b0: b0-final
 	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(B0_LAYOUT)/mapcache_final.def \
 	    --out signoff/power_sources_b0.toml | grep -v '^\[INFO'
+
+# ------------------------------------------------------------------
+# B0 stepping: gated macro clocks (Map Cache Specification, section 16.4)
+# ------------------------------------------------------------------
+
+# The check of tests/mc_tb_macro_clocks.sv on B0's RTL, on every bench run
+# but the pass-through run, which selects no entry bank (MACRO_CLOCKS_SKIP),
+# results in build/b0/macro-clocks; -bad on three copies of it with broken
+# gates; -netlist on a gate-level netlist of B0 given as NETLIST=path.
+.PHONY: b0-macro-clocks b0-macro-clocks-bad b0-macro-clocks-netlist b0-macro-clocks-routed
+
+b0-macro-clocks: b0-rtl
+	$(B0_RTL_MAKE) macro-clocks
+
+b0-macro-clocks-bad: b0-rtl
+	$(B0_RTL_MAKE) macro-clocks-bad
+
+b0-macro-clocks-netlist:
+	$(B0_RTL_MAKE) macro-clocks-netlist NETLIST=$(NETLIST)
+
+# The same check on B0's routed netlist
+b0-macro-clocks-routed: b0-rtl
+	$(B0_RTL_MAKE) macro-clocks-netlist NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v
 
 # ------------------------------------------------------------------
 # B0 stepping: abstract pins against A0

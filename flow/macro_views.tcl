@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # macro_views.tcl : run-time LEF and Liberty copies of the SRAMs
 # ------------------------------------------------------------------
-# tclsh flow/macro_views.tcl OUT_DIR MACRO ...
+# [MACRO_PIN_SLEW=NS] tclsh flow/macro_views.tcl OUT_DIR MACRO ...
 
 set out_dir [lindex $argv 0]
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -42,14 +42,17 @@ foreach macro [lrange $argv 1 end] {
 
     # Liberty without the 0.04 ns pin transition limit
     # No standard cell drives the address and mask pins that fast, so repair
-    # would stop on them. The SDC sets the transition limit that holds there.
+    # would stop on them. The SDC sets the transition limit that holds there,
+    # or, where MACRO_PIN_SLEW gives one, the copy itself.
     set liberty [glob $sram_dir/lib/${macro}_TT_1p8V_25C.lib]
     set text [read_text $liberty]
-    set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text "" text]
+    set pin_limit [expr {[info exists ::env(MACRO_PIN_SLEW)] && $::env(MACRO_PIN_SLEW) ne "" ? \
+        "        max_transition : $::env(MACRO_PIN_SLEW);" : ""}]
+    set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text $pin_limit text]
     if {$removed == 0} {
         error "$liberty: no 0.04 ns transition limit found"
     }
     write_text $out_dir/$macro.lib $text
 
-    puts "$macro: $inputs input pins with gate area, $removed transition limits removed"
+    puts "$macro: $inputs input pins with gate area, $removed transition limits [expr {$pin_limit eq "" ? "removed" : "set to $::env(MACRO_PIN_SLEW) ns"}]"
 }

@@ -1,7 +1,8 @@
-# The B0 stepping: A1's function, synthesized and laid out anew in A0's
-# outline and pins (Map Cache Specification, section 16).
+# The B0 stepping: A1's function, with the entry banks' clocks gated,
+# synthesized and laid out anew in A0's outline and pins (Map Cache
+# Specification, section 16).
 include = ["signoff/mapcache_b0.limits.toml", "signoff/power_sources_b0.toml"]
-design = "design_a1.json"
+design = "design_b0.json"
 
 # The routed layout's folder; another run's with -D layout=FOLDER
 [vars]
@@ -34,17 +35,17 @@ plusargs = ["+test=replay,review3 +rev=a1", "+test=workload +rev=a1", "+test=pas
 # Synthesis, modes and constraints
 
 [files]
-synth = "build/a1/synth/mapcache.v"
+synth = "build/b0/synth/mapcache.v"
 def = "$layout/mapcache_final.def"
 gds = "$layout/mapcache.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/b0/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/b0/shift.sdc"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]

@@ -1229,3 +1229,104 @@ mask pins whose own 0.04 ns limit no cell meets, stays, and with it most
 of the slew repair: about 4,700 nets of the placed netlist exceed it at the
 slow corner, on long wires from weak drivers across the bands and the
 pass-through corridor.
+
+16.4 Macro clock gates
+----------------------
+
+Each SRAM port's clock pin takes its internal energy on every edge, with
+the same figure whatever its chip select (9.59 pJ for a 256x32 macro and
+13.81 pJ for a 512x32, each edge, in the macros' typical Liberty): at
+75 MHz, 2.07 mW for each port of an entry bank. The entry banks' ports
+are selected in few cycles: a read port only for the bank that the hit
+way and the LPN's parity pick, or for a writeback, and a write port only
+for fills and updates. In B0 each of the eight clock pins of the four
+entry banks is therefore driven through a clock gate of its own,
+``u_entN.u_clk0_gate`` and ``u_entN.u_clk1_gate`` (the wrapper
+``mc_clock_gate``, sky130_fd_sc_hd__sdlclkp), inside the bank's wrapper.
+No gate is shared between macros or ports. The tag macros' port 0 is also
+the even ways' lookup read, and the tag port 1 and the age macro follow
+every registered read grant, so their clocks would stop in idle cycles
+only, and stay free. This is B0's own patch on A1's RTL; A0 and A1 keep
+free macro clocks.
+
+Enables. A macro registers its chip select and address at the rising
+edge. The gate's latch takes its enable while the clock is low, so the
+enable must settle before the rising edge at the gate, which sees its
+clock ahead of the macro pin by the gate's delay. The exact selects arrive
+late: the entry read select holds the tag compare, and the write select
+follows stage O's registers. Each gate's enable is therefore an early
+superset of its port's select, built from registers, and the exact select
+stays on the chip select:
+
+=================  =========================================  ==========================================
+Port               Chip select (exact)                        Gate enable
+=================  =========================================  ==========================================
+entry bank b,      ``ent_p0_enable[b]``: stage O's write,     ``ent_p0_enable[b]`` (three stage O
+port 0 (write)     its parity and way bit 2                   registers) or the port selected at the
+                                                              previous edge
+entry bank b,      ``ent_p1_enable[b]``: the hit or           stage C's registered install, flush or
+port 1 (read)      writeback way's bank, less a read of the   eviction, or a request whose LPN[0] is
+                   row that stage O writes                    b[0], or the port selected at the
+                                                              previous edge
+=================  =========================================  ==========================================
+
+So a lookup clocks the read ports of the two banks of its LPN's parity,
+not all four, an update clocks one write port, and an install clocks the
+two write ports of its way's half.
+
+One further edge. While its clock is low the macro holds the access that
+it registered at the last rising edge. A clock stopped low after a write
+keeps that row's write active, and a read of the row on the other port
+then returns undefined data (the locked bench's macro model fails the run
+on it). Each gate therefore also passes the edge after each selected
+cycle: a register per port, ``ent_p0_selected[b]`` and
+``ent_p1_selected[b]``, holds the select that the last edge registered,
+and keeps the gate open for one more edge, at which the macro registers
+the deselect (or the next select). For a write of row R at edge k
+followed by reads of R on port 1 at edges k + 1 and k + 2: edge k
+registers the write (port 0), edge k + 1 passes on port 0 because
+``ent_p0_selected`` is set and registers the deselect, and port 0's clock
+then stops with the macro idle; the read at edge k + 1 is dropped as a
+collision only if stage O writes R in that same cycle, and otherwise both
+reads return the written word.
+
+Reads. Read data appear after the falling edge of the macro clock and are
+captured at the next rising edge (section 13.2). The gate's delay lies
+inside the balanced tree: the gate is a unit of balance whose load is the
+macro pin, so the macro pin's arrival matches the registers' as before.
+A stopped clock no longer refreshes ``dout``: the design reads a bank's
+``dout1`` only in the cycle after that bank's read (``o_entry_raw``, where
+stage O's bypass and the bank choice pick the word of the read bank), and
+never reads ``dout0`` of an entry bank. A macro deselected at an edge
+leaves its outputs unchanged in either design, so B0's macros give the
+same words as A1's in every cycle that the design reads them.
+
+Reset and scan. The select registers are set by the reset, so every gate
+stays open while the block is in reset and for the first edge after it,
+and each macro registers a deselect before its clock first stops. The
+gates' SCE is ``scan_en``, as for every gate of section 10.1: in shift
+the macro clocks run, as in A1; the macros are on no chain, and the
+tester does not read them. In capture the gates follow their enables.
+
+Layout. Each gate is placed beside its macro's clock pin, outside the
+macro's halo, on the pin's side of the row: port 1's above its pin on the
+north face, in the north band, and port 0's below the bank's south-west
+corner, in the centre band, since its pin lies 41.5 um above the bank's
+lower edge on the west face and the 20 um channels beside the banks lie
+wholly within the halos. The step that moves clock gates to their
+registers leaves these gates out, and the tree builds no buffer after
+them, so a gated macro clock never crosses a macro row. The gate's enable
+setup is timed by the sign-off's clock-gating check.
+
+Checks. The locked bench passes on B0's RTL and routed netlist, with the
+four-state reset check. An equivalence run compares B0's RTL with A1's on
+every output and on every macro pin but the entry banks' clock pins, in
+every cycle, with the macros' outputs shared. A simulation check outside
+the locked bench (``make b0-macro-clocks``) follows each entry bank port
+and fails when a cycle whose chip select is low reaches the macro without
+a rising edge, or when a cycle passes without an edge while the macro's
+last registered chip select was low. It is seen to fail on a copy with
+one gate held shut, on a copy whose write-port gates stop right after a
+write and on a copy whose read-port gates stop right after a read. The
+locked bench alone fails the first two copies and passes the third, so
+the third is a gating fault that only this check finds.

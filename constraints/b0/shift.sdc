@@ -1,0 +1,8 @@
+# ==============================================================================
+# shift.sdc
+# B0 constraints, scan shift mode
+# ==============================================================================
+
+set b0_mode_dir [file dirname [file normalize [info script]]]
+source [file join $b0_mode_dir .. shift.sdc]
+source [file join $b0_mode_dir limits.sdc]
