@@ -33,15 +33,40 @@ proc eco_extract {} {
         dict set saved $layer [$cut getResistance]
         $cut setResistance [dict get $values $param]
     }
+    set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+    if {[info exists ::env(ECO_RCX_SCRIPT)] && $::env(ECO_RCX_SCRIPT) ne ""} {
+        eco_extract_open $spef $values $cuts
+        dict for {layer ohms} $saved {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+        read_spef $spef
+        return
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(WORST_RCX_RULES)
     dict for {layer ohms} $saved {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
     # Timing sees the extracted wires once they are read back.
-    set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
     write_spef $spef
     read_spef $spef
+}
+
+# The same rules and cut resistances in OpenROAD's extractor, on the
+# routed DEF. The router's own extractor read up to 1.85 times the sign-off
+# extraction's capacitance on single nets with the same rules, and the
+# routed repair of B0 then left an input buffer 4% over its slew limit
+# (runs/gap-1.rst).
+proc eco_extract_open {spef values cuts} {
+    set def [file join $::env(RESULTS_DIR) 5_2_route_eco.def]
+    write_def $def
+    set ::env(ECO_RCX_DEF) $def
+    set ::env(ECO_RCX_SPEF) $spef
+    set ::env(ECO_RCX_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(ECO_RCX_CUTS) [concat {*}[lmap {layer param} $cuts {list $layer [dict get $values $param]}]]
+    exec $::env(ECO_RCX_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $::env(ECO_RCX_SCRIPT) \
+        > [file join $::env(LOG_DIR) 5_2_route_rcx.log] 2>@1
+    file delete $def
 }
 
 proc eco_slew_violations {} {

@@ -1220,15 +1220,40 @@ these causes:
   trees are balanced on global routes, against the skew that the layout
   will have.
 * Design repair aims 10% under the limits up to global routing, since the
-  flow's wire estimates already follow the kit's worst-case extraction,
-  and the repair of the routed layout keeps A0's 20% against its own
-  extraction.
+  flow's wire estimates already follow the kit's worst-case extraction.
 
-The 0.75 ns design-wide slew limit, which also holds the SRAM address and
-mask pins whose own 0.04 ns limit no cell meets, stays, and with it most
-of the slew repair: about 4,700 nets of the placed netlist exceed it at the
-slow corner, on long wires from weak drivers across the bands and the
-pass-through corridor.
+The repair of the routed layout reads the same wires as the sign-off. The
+router's own extractor, with the kit's worst-case rules and cut
+resistances, read from 21% less to 1.85 times the sign-off's capacitance
+on single nets, so one layout's port paths into the tag macros lost up to
+0.39 ns between the flow and the sign-off, and an input buffer came out 4%
+over its slew limit and 5% over its load limit. The routed layout is
+therefore extracted by OpenROAD's extractor, as the sign-off's is, from
+the routed DEF with the same rules and cut resistances. The margins of the
+repairs come from the gap that then remains, as given in the table below
+(runs/gap-1.rst).
+
+=================  ======  ==============================================
+Margin             Value   Measured gap
+=================  ======  ==============================================
+Routed setup       0.10    0.088 ns, the largest sign-off loss over the
+                           setup endpoints within 1 ns of the worst, with
+                           the same wires (the port budgets' reference pin)
+Routed slew, load  5%      slews within 3 ps with the same wires
+Hold (global       0.15    0.154 ns, the largest loss over the hold
+routes)                    endpoints within 0.2 ns of the worst, against
+                           the global-route estimate
+=================  ======  ==============================================
+
+Each margin is the largest loss rounded to the nearest 50 ps, or for slew
+and load 1 - 1/r for the largest ratio r rounded up to 5%.
+
+Transition limit. The shared constraints set 0.75 ns design-wide only to
+hold the SRAM address and mask pins, whose own 0.04 ns limit no cell
+drives. B0 holds those pins to 0.75 ns in the flow's run-time copies of
+the SRAM views, and every other pin to the library's own 1.5 ns. At B0's
+placement the design-wide 0.75 ns took 7,837 slew buffers and the
+library's limit 3,752 (34,600 um2 less).
 
 16.4 Macro clock gates
 ----------------------
@@ -1330,3 +1355,21 @@ one gate held shut, on a copy whose write-port gates stop right after a
 write and on a copy whose read-port gates stop right after a read. The
 locked bench alone fails the first two copies and passes the third, so
 the third is a gating fault that only this check finds.
+
+16.5 Placement of the fill response staging
+-------------------------------------------
+
+The fill response staging of ``u_lookup`` (``lane_response``,
+``lane_port`` and ``lane_valid``, 164 registers) holds up to four fill
+responses, so that a single 38-bit response word crosses the entry row to
+the ports. With B0's netlist the placer took the staging into the north
+band beside the ports, and 624 cells of the MSHR fill and slot registers
+followed it there: 478 nets crossed the entry row at global placement,
+against 353 with A1's netlist, and global routing overflowed at the row's
+middle opening. A region of 200 x 60 um in the centre band, 60 um below
+the entry row's halo and centred under the middle opening, holds the
+staging registers. The MSHRs then stay in the centre band, as section
+12.2 places them, and 366 nets cross the entry row at global placement.
+The 60 um gap keeps the opening's mouth for the entry banks' read selects:
+with the region against the halo, the read select of ``u_ent0`` came out
+3.2 ns worse at placement (runs/place-b0.rst).

@@ -341,6 +341,16 @@ proc leaves {net clock} {
 # A clock gate drives one buffer beside it, which carries the gate's
 # leaves over the spread of its registers: the gate itself is weak. The
 # buffer toggles only while the gate is open.
+# A macro's clock gate stands beside the macro pin and drives it alone.
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc gate_buffer {clock_pin clock} {
     set inst [$clock_pin getInst]
     set gclk [[$inst findITerm GCLK] getNet]
@@ -491,7 +501,7 @@ proc build_clock {clock} {
         foreach iterm $gates {
             lappend units $iterm
             set gclk [[[$iterm getInst] findITerm GCLK] getNet]
-            if {$gclk ne "NULL"} {
+            if {$gclk ne "NULL" && ![drives_macro $gclk]} {
                 gate_buffer $iterm $clock
             }
         }
@@ -526,12 +536,16 @@ proc build_clock {clock} {
     utl::info FLW 974 "clock top: $clock [llength $loads] loads in $count regions"
 }
 
-# Clock gates drive a leaf tree each, so they get the strongest gate.
+# Clock gates drive a leaf tree each, so they get the strongest gate. A
+# macro's gate drives one pin and keeps its cell.
 set gate_cell [master $::env(CLOCK_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
     set cell [$inst getMaster]
-    if {[$cell findMTerm GCLK] ne "NULL" && $cell ne $gate_cell} {
+    if {[$cell findMTerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        continue
+    }
+    if {$cell ne $gate_cell && ![drives_macro [[$inst findITerm GCLK] getNet]]} {
         $inst swapMaster $gate_cell
         incr gates
     }

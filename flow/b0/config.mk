@@ -16,6 +16,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/b0/flow.sdc
 # Change 1 and change 2 are in the RTL, so no net is kept for a respin.
 export PRE_FLOORPLAN_TCL =
 
+# A0's macro rows, and a region in the centre band below the entry row's
+# middle opening that holds the fill response staging registers
+export MACRO_PLACEMENT_TCL       = $(B0_DIR)/floorplan.tcl
+export FLOORPLAN_STAGING_WIDTH   = 200
+export FLOORPLAN_STAGING_HEIGHT  = 60
+export FLOORPLAN_STAGING_GAP     = 60
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
@@ -80,17 +87,24 @@ export CLOCK_TRIM_PARASITICS = global_routing
 export POST_CTS_TCL        = $(B0_DIR)/cts_repair.tcl
 
 # Design repair works to the worst-case extraction throughout, so it aims
-# 10% under the limits up to global routing (20% in A0). The repair of the
-# routed layout keeps A0's 20%: with 10% there, an input's antenna buffer
-# came out 2.5% over the slew limit in the sign-off extraction. Its setup
-# margin is 1 ns: in run signoff-s9 the path from ftl3_req_data[37] to a
-# tag macro's address met by the flow's extraction and missed by 0.309 ns
-# in the sign-off's, and the margin took it to +0.540 ns.
-export SLEW_MARGIN     = 10
-export CAP_MARGIN      = 10
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN  = 20
-export ECO_SETUP_MARGIN = 1.0
+# 10% under the limits up to global routing. The routed layout is
+# extracted by OpenROAD's extractor with the sign-off's rules and cut
+# resistances, since the router's own extractor read up to 1.85 times the
+# sign-off's capacitance on single nets (runs/gap-1.rst). The margins come
+# from the gap that is left between the flow's timing and the sign-off's:
+# the largest loss over the setup endpoints within 1 ns of the worst,
+# 0.088 ns with the same wires, and over the hold endpoints within 0.2 ns
+# against the global-route estimate, 0.154 ns, each rounded to the nearest
+# 50 ps; and 1 - 1/r for the largest sign-off to flow ratio r of slew and
+# load over the nets within 25% of a limit, rounded up to 5%.
+export ECO_RCX_EXE       = openroad
+export ECO_RCX_SCRIPT    = $(B0_DIR)/route_rcx.tcl
+export SLEW_MARGIN       = 10
+export CAP_MARGIN        = 10
+export HOLD_SLACK_MARGIN = 0.15
+export ECO_SLEW_MARGIN   = 5
+export ECO_CAP_MARGIN    = 5
+export ECO_SETUP_MARGIN  = 0.10
 
 # ------------------------------------------------------------------
 # Routing

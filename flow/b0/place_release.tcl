@@ -75,13 +75,64 @@ proc band_clusters {iterms span} {
     return $clusters
 }
 
+# ------------------------------------------------------------------
+# Macro clock gates beside their pins
+# ------------------------------------------------------------------
+
+# A gate of an SRAM clock pin stands at the nearest legal point outside
+# the macro's halo on the pin's side of the row: above a pin on the north
+# face, and below the south-west corner for a pin low on the west face,
+# whose 20 um channel lies wholly in the halos. The gated net then stays
+# beside the macro and never crosses a macro row.
+proc macro_pin {gate} {
+    set gclk [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set site_row [lindex [$block getRows] 0]
+set site_width [[$site_row getSite] getWidth]
+set row_height [[$site_row getSite] getHeight]
+set row_origin [lindex [$site_row getOrigin] 1]
+set core [$block getCoreArea]
+
 set gates {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     set gclk [$inst findITerm GCLK]
-    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-        lappend gates $inst
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+        continue
     }
+    set pin [macro_pin $inst]
+    if {$pin eq "NULL"} {
+        lappend gates $inst
+        continue
+    }
+    set macro [[$pin getInst] getBBox]
+    set halo [[$pin getInst] getHalo]
+    if {$halo eq "NULL"} {
+        utl::error FLW 985 "[[$pin getInst] getName] has no halo"
+    }
+    set shape [$pin getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    if {[$shape yMax] >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + [$halo yMax]}]
+        set y [expr {$row_origin + (($y - $row_origin + $row_height - 1) / $row_height) * $row_height}]
+    } else {
+        set y [expr {[$macro yMin] - [$halo yMin] - $row_height}]
+        set y [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
+    }
+    set x [expr {max($x, [$core xMin])}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr macro_gates
 }
+utl::info FLW 986 "$macro_gates macro clock gates placed beside their pins"
 
 set copies 0
 foreach inst $gates {

@@ -19,3 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $b0_dir/clock_trim.tcl
 source [file join $b0_dir .. padding.tcl]
 detailed_placement
+
+# Scan chains ordered by clock leaf once the trees are balanced, ahead of
+# the hold repair
+source $b0_dir/scan_order.tcl
