@@ -81,6 +81,15 @@ step spare-map-bad make spare-map-bad
 step kept-nets make kept-nets
 step kept-nets-bad make kept-nets-bad
 
+# B0's RTL: the bench, the gated macro clock check and its failure on
+# three broken copies, and the equivalence with A1 and its failure on a
+# changed address
+step b0-bench make b0-bench
+step b0-macro-clocks make b0-macro-clocks
+step b0-macro-clocks-bad make b0-macro-clocks-bad
+step b0-equiv make b0-equiv
+step b0-equiv-bad make b0-equiv-bad
+
 # B0 placement with its own gate, and the pin comparison's own failure on
 # a cut-down abstract
 step b0-place make b0-place
