@@ -32,11 +32,12 @@ $(PLACED_VIEWS)/3_place.v $(PLACED_VIEWS)/3_place.def &: $(CHECK_RESULTS)/3_plac
 
 # ----------------------------------------------------------------------------
 # Simulator runs: $(1) folder, $(2) design files, $(3) testbench top,
-# $(4) more options. The run passes on exit 0 with $(5) on a line of its own.
+# $(4) more options, $(6) SRAM models if not the bench's. The run passes on
+# exit 0 with $(5) on a line of its own.
 # ----------------------------------------------------------------------------
 
 define check_sim
-printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(or $(6),$(SIM_MODELS)) \
     $(2) $(1)/$(3).sv > $(1)/files.f
 $(POPPY) sim -f $(1)/files.f $(CHECK_SIM_FLAGS) $(4) --top $(3) > $(1)/sim.log 2>&1; \
     status=$$?; echo "simulator exit $$status, log $(1)/sim.log"; \
@@ -46,7 +47,7 @@ endef
 
 # Only a failing run with its own verdict line counts for a bad input.
 define check_sim_fails
-printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(or $(6),$(SIM_MODELS)) \
     $(2) $(1)/$(3).sv > $(1)/files.f
 $(POPPY) sim -f $(1)/files.f $(CHECK_SIM_FLAGS) $(4) --top $(3) > $(1)/sim.log 2>&1; \
     status=$$?; echo "simulator exit $$status, log $(1)/sim.log"; \
@@ -58,16 +59,22 @@ endef
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
+# The SRAMs are stand-ins with their outputs held low (tests/scan_shift_srams.v):
+# the shifting flops reach the macros' pins as arbitrary accesses, and in
+# B0's chain order these gave same-row reads and writes of the tag macros,
+# on which the behavioural models stop (run signoff-s11).
+SCAN_SHIFT_MODELS := tests/scan_shift_srams.v
+
 scan-shift: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_shift \
 	    --report $(SCAN_REPORT)
-	$(call check_sim,$(CHECKS_DIR)/scan_shift,$(CHECK_NETLIST),scan_shift_tb,-nospecify,SCAN SHIFT PASS)
+	$(call check_sim,$(CHECKS_DIR)/scan_shift,$(CHECK_NETLIST),scan_shift_tb,-nospecify,SCAN SHIFT PASS,$(SCAN_SHIFT_MODELS))
 
 # A copy of the netlist with one scan input moved must fail the shift.
 scan-shift-bad: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_shift_bad \
 	    --break-chain 3 | grep -E '^(BREAK|scan_shift)'
-	$(call check_sim_fails,$(CHECKS_DIR)/scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/netlist.v,scan_shift_tb,-nospecify,SCAN SHIFT FAIL)
+	$(call check_sim_fails,$(CHECKS_DIR)/scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/netlist.v,scan_shift_tb,-nospecify,SCAN SHIFT FAIL,$(SCAN_SHIFT_MODELS))
 
 # ----------------------------------------------------------------------------
 # Four-state reset
