@@ -1201,6 +1201,12 @@ The flow's own aim for the clock path, 0.25 ns at the slow corner with
 the worst-case extraction, serves the repairs only, since the leaves are
 sized by their clusters.
 
+The trees' spread does not grow between the balance on global routes and
+the sign-off (runs/clock-3.rst). It is left by the balance, which stops
+once each unit is within one delay cell of the target, about 0.25 ns, and
+by the registers below one unit, up to 0.15 ns apart. The targets of
+insertion, spread and tree cells above are not met; the hold buffers are.
+
 16.3 Repair plan
 ----------------
 
@@ -1251,9 +1257,9 @@ and load 1 - 1/r for the largest ratio r rounded up to 5%.
 Transition limit. The shared constraints set 0.75 ns design-wide only to
 hold the SRAM address and mask pins, whose own 0.04 ns limit no cell
 drives. B0 holds those pins to 0.75 ns in the flow's run-time copies of
-the SRAM views, and every other pin to the library's own 1.5 ns. At B0's
-placement the design-wide 0.75 ns took 7,837 slew buffers and the
-library's limit 3,752 (34,600 um2 less).
+the SRAM views, and every other pin to the library's own 1.5 ns. The
+repair at placement then inserted 4,185 buffers in place of 7,839 and left
+31,900 um2 less cell area (runs/place-b0.rst).
 
 16.4 Macro clock gates
 ----------------------
@@ -1332,6 +1338,12 @@ and each macro registers a deselect before its clock first stops. The
 gates' SCE is ``scan_en``, as for every gate of section 10.1: in shift
 the macro clocks run, as in A1; the macros are on no chain, and the
 tester does not read them. In capture the gates follow their enables.
+While the chains shift, the flops' values reach every macro's pins as
+arbitrary accesses, among them reads of a row that the other port writes
+in the same cycle. Such a read returns undefined data and a write changes
+the stored lines, so the contents of the SRAMs are undefined after a scan
+test and the block is reset and initialized again (section 2.3) before
+use. The check of the chains takes SRAM stand-ins for this reason.
 
 Layout. Each gate is placed beside its macro's clock pin, outside the
 macro's halo, on the pin's side of the row: port 1's above its pin on the
@@ -1373,3 +1385,28 @@ staging registers. The MSHRs then stay in the centre band, as section
 The 60 um gap keeps the opening's mouth for the entry banks' read selects:
 with the region against the halo, the read select of ``u_ent0`` came out
 3.2 ns worse at placement (runs/place-b0.rst).
+
+16.6 Scan chains by clock leaf
+------------------------------
+
+The chains are stitched by location after the first placement (section
+10.1), before any tree exists, so consecutive flops often hang on
+different leaves, and a link whose capturing leaf is later than its
+launching leaf needs hold buffers in shift mode. Once the trees are
+balanced on global routes, the flow orders each chain again
+(``flow/b0/scan_order.tcl``). The chains keep their members, their domain
+segments, lockup latches and ends, so they stay 8 within 1% of each other
+with the spare flops where they were, and only the flops inside a segment
+move.
+
+Within a segment the walk goes from each flop to the one that adds least
+wire to its output net. It stays within its leaf unless a flop of another
+leaf saves more than 10 um and the link's estimated hold slack keeps the
+hold margin with 0.02 ns to spare. The estimate takes the launching flop's
+clock-to-output at the fast corner, a constant for each kind of capturing
+flop measured on the links inside a leaf, and the early and late clock
+arrivals with the pessimism of their shared path removed. In the flow of
+run signoff-s11 it rewired 7,237 links, cut the cross-leaf links from 6,160
+to 3,780 and those under the hold margin from 832 to 45, and the repair
+then added 217 hold buffers, against 1,383 in a layout of the same netlist
+without the new order (runs/b0-round2.rst).

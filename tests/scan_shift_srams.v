@@ -1,0 +1,43 @@
+// ============================================================================
+// scan_shift_srams.v
+// SRAM stand-ins for the scan shift check
+// ============================================================================
+
+// No chain passes through an SRAM and the tester reads none while the
+// chains shift, but the flops' shifting values reach the macros' pins as
+// arbitrary accesses, which the behavioural models stop on. The shift
+// check takes these stand-ins, whose outputs are held low.
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [7:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [7:0]  addr1,
+  output [31:0] dout1
+);
+  assign dout0 = 32'd0;
+  assign dout1 = 32'd0;
+endmodule
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+  assign dout0 = 32'd0;
+  assign dout1 = 32'd0;
+endmodule
