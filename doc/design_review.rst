@@ -12,7 +12,9 @@ failing case. The architecture was then changed and fixed. A second review of
 the same documents reported six more cases (DR-13 to DR-18), each of which
 has a directed test against the RTL. The plan of the B0 stepping was
 reviewed in the same way, and its five findings (B0-1 to B0-5) are closed
-by runs or checks. Severity is high
+by runs or checks. The plan of B0's second round was read against the RTL,
+the SRAMs' Liberty and the flow's scripts, and its findings are B0-6 to
+B0-10. Severity is high
 for wrong data, a hang or a missed tape-out requirement, and medium for lost
 visibility, wasted area or a risk to the respin. The findings are given in the
 table below. A finding stays open until its test or run has landed and
@@ -265,4 +267,55 @@ last changed this file.
        says B0 is not signed off, and no tag is made on an open level.
      - the release runs after run signoff-s9
      - closed: see the README for the verdicts
-
+   * - B0-6
+     - A gate shut after a write leaves the macro writing that row while its
+       clock is low, and a later read of the row on the other port returns
+       undefined data; the locked bench fails at the first miss followed by
+       a hit.
+     - high
+     - Each gate passes the edge after each selected cycle, from a register
+       of the select (specification, section 16.4).
+     - ``make b0-macro-clocks`` and its bad copies ``bad-stop`` and
+       ``bad-hold``; the locked bench on B0's RTL and routed netlist
+     - closed: see run signoff-s11
+   * - B0-7
+     - The chip select as the gate's enable arrives too late: the age read
+       select holds a compare of the FTL request's set, and the entry read
+       select the hit compare, while the gate sees its clock up to 0.7 ns
+       ahead of the macro pin.
+     - high
+     - The enable is an early registered superset of the select: stage C's
+       registered kind and LPN parity for a read, stage O's registers for a
+       write; the tag and age macros keep free clocks.
+     - the clock-gating items of the sign-off's slack check in run
+       signoff-s11
+     - closed: see run signoff-s11
+   * - B0-8
+     - The flow moves every clock gate to the mean of its loads' origins,
+       which for a macro is its lower-left corner, 400 um from a top-face
+       pin, and puts an entry bank's gate in the centre band with its clock
+       across the entry row.
+     - medium
+     - Each macro's gate is placed beside its pin on the pin's side of the
+       row and drives it alone; one gate for each pin.
+     - ``flow/b0/place_release.tcl``, layout b1-6 of
+       the layout of run signoff-s11 (gates 2 to 69 um from their pins)
+     - closed
+   * - B0-9
+     - Slew and capacitance margins taken from a setup gap would fall back
+       to the 10% that already failed on an antenna buffer.
+     - medium
+     - The routed repair reads OpenROAD's extraction, as the sign-off does,
+       and its slew and load margins come from their own table of nets
+       near their limits.
+     - ``runs/gap-1.rst``; the electrical check of run signoff-s11
+     - closed: see run signoff-s11
+   * - B0-10
+     - A first reading of the plan had the tag write ports clocked for
+       fills only, but tag port 0 is also the even ways' lookup read.
+     - medium
+     - Only the entry banks' ports are gated; the tag and age macros keep
+       free clocks (specification, section 16.4).
+     - ``make b0-equiv``, which compares every tag and age pin in every
+       cycle
+     - closed

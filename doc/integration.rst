@@ -349,37 +349,41 @@ B0 carries A1's function on a new layout of every layer (Map Cache
 Specification, section 16). For the SoC nothing changes at the boundary:
 the die, the pin names, directions, layers and positions, and the met5
 strap ends of the supply are those of A0, which ``make pins-compare``
-checks on the abstracts (1,162 pins equal in run signoff-s10). A B0
-block drops into the place that holds A0 or A1, with the same clocks, resets, port budgets and
-scan chains' ports.
+checks on the abstracts (1,162 pins and 1,424 shapes equal in run
+signoff-s11). A B0 block drops into the place that holds A0 or A1, with
+the same clocks, resets, port budgets and scan chains' ports.
 
 What changes is inside. The clock trees are the flow's own (specification,
 section 16.2), so the insertion delay and the registers' arrival at the
 ports differ from A0's: the SoC's clock balancing must use B0's timing
-models, not A0's. The views are built by ``make handoff-b0`` into
-``build/handoff/b0``, from B0's routed database, and are checked in the same
-way as those of A0 and A1 (section 8). The figures of run signoff-s10 are
-given in the table below.
+models, not A0's. The entry banks' SRAM clocks are gated by their ports
+(section 16.4), so B0's power depends on how often the banks are read and
+written, and is lower when the block is idle. The scan chains keep their
+ports, lengths, domains and lockup latches, but the flops inside each
+segment are in a new order (section 16.6), so the test patterns of A0 do
+not serve B0 and must be generated from B0's netlist. The views are built
+by ``make handoff-b0`` into ``build/handoff/b0``, from B0's routed database,
+and are checked in the same way as those of A0 and A1 (section 8). The
+figures of run signoff-s11 are given in the table below.
 
 ============================  ======================  ======================
-Figure                        A1 (release 1.0)        B0 (run signoff-s10)
+Figure                        A1 (release 1.0)        B0 (run signoff-s11)
 ============================  ======================  ======================
-Power, SRAMs at 4 mW each     105.6 mW                102.75 mW
+Power, SRAMs at 4 mW each     105.6 mW                89.37 mW
+SRAM power, Liberty           31.1 mW                 18.9 mW
 Clock and gate power          13.96 mW                11.00 mW
-Static IR drop                0.42%                   0.41%
-Standard-cell area            549,930 um2             510,422 um2
-Routed cells                  47,939                  44,567
-clk insertion, slow corner    3.739 to 3.991 ns       3.543 to 3.932 ns
-Clock-pin slew, typical       67.9 ps                 133.6 ps
-Port skew                     0.135 ns                0.161 ns
-Setup, hold                   +0.467 ns, +0.126 ns    +0.482 ns, +0.097 ns
+Static IR drop                0.42%                   0.40%
+Standard-cell area            549,930 um2             469,624 um2
+Routed cells                  47,939                  39,662
+clk insertion, slow corner    3.739 to 3.991 ns       3.938 to 4.266 ns
+Clock-pin slew, typical       67.9 ps                 141.4 ps
+Port skew                     0.135 ns                0.111 ns
+Setup, hold                   +0.467 ns, +0.126 ns    +0.633 ns, +0.073 ns
 ============================  ======================  ======================
 
 The spare cells of B0 are those of the even grid only: 70 tiles of 23
 cells, with one spare flop each on a clk leaf and a scan chain. Their map
 is ``spare_map/spare_cells.csv`` of B0's views, and no cell of it is used.
 
-B0 is not signed off: its power and cell-area goals are open (102.75 mW
-against 100, 510,422 um2 against 500,000), and every other sign-off check
-passes. Its views are for trial integration until a signed-off B0 is
-released.
+B0 is signed off in run signoff-s11 (SIGNOFF PASS, 29 checks), with its
+power and cell-area goals met.

@@ -90,3 +90,11 @@ b-s7,2026-12-21,uncommitted,routed B0 (sign-off groups electrical slack power cl
 b-s8,2026-12-21,uncommitted,routed B0 (sign-off groups placement electrical slack power clocks goals),0.722,,,,0.080,,,44295,508051,leaves sized from estimated load (120 fF); 102.50 mW; clock slew 135.3 ps (passed); 2 input pins 2.5% over the slew limit with the routed repair at 10%
 signoff-s9,2026-12-21,4f09877,full sign-off of three levels from a clean checkout beside the lock (A0 SIGNOFF PASS; A1 SIGNOFF PASS; B0 SIGNOFF FAIL),1.018,,,,0.126,,0,47939,549930,A0 29 checks and A1 30 with the lock judged; A0 and A1 DEFs equal to signoff-s8; B0 setup -0.309 ns on one FTL path to a tag macro; B0 102.52 mW and 508826 um2 (goals open); B0 spares 1.997%; B0 44420 cells
 signoff-s10,2026-12-21,2f1509d,B0 from a clean checkout beside the lock (SIGNOFF OPEN on power and area goals); release runs of A0 and A1 on signoff-s9 (SIGNOFF PASS),0.482,,,,0.097,,0,44567,510422,B0 28 checks pass; 102.75 mW; clk 3.543-3.932 ns (0.388 ns); clock slew 133.6 ps; 1472 tree and 487 delay cells; 1173 hold buffers; pins equal to A0; A0 release 30 checks and A1 31
+b1-base,2026-12-21,9265646,routed B0 rebuilt (sign-off groups timing power placement goals),0.482,,,,0.097,,,44567,510422,baseline of the second round; figures equal to signoff-s10
+b1-1,2026-12-21,uncommitted,B0 netlist with gated entry bank clocks (global route),,,,,,,,,,global routing overflowed at the entry row's middle opening; 624 MSHR cells in the north band; 478 nets across the entry row at placement
+b1-3,2026-12-21,uncommitted,routed B0 (sign-off groups timing power placement goals),0.080,,,,0.072,,,,523430,staging region at the halo; finishing round of the tree balance; 91.19 mW; 2 pins over the 0.75 ns slew limit
+b1-4,2026-12-21,uncommitted,b1-3 with power recovery after global routing,,,,,,,,,,stopped: STA-0103 (the recovery asks for one scene of the two corners)
+b1-5,2026-12-21,uncommitted,routed B0 (sign-off groups timing power placement goals),0.529,,,,0.118,,,,485830,staging region 60 um below the halo; library slew limit outside the SRAM pins; 89.53 mW; one input buffer 4% over its slew and 5% over its load limit
+b1-6,2026-12-21,uncommitted,routed B0 (sign-off groups timing power placement goals),0.620,,,,0.083,,,,471626,chains by clock leaf; routed repair on OpenROAD's extraction; margins 0.10 ns 5% 5%; 89.46 mW; 198 hold buffers; clock slew 147.6 ps
+signoff-s11,2026-12-21,ce5f880,full sign-off of three levels from one make signoff beside the lock (SIGNOFF PASS on all three); release runs (SIGNOFF PASS on all three),0.633,,,,0.073,,0,39662,469624,B0 29 checks; 89.37 mW; A0 and A1 DEFs equal to signoff-s8; B0 scan shift own check stopped by the SRAM models (fixed in 1cb4136); release 30 31 30 checks
+signoff-s12,2026-12-21,1cb4136,full sign-off of three levels from one make signoff beside the lock (A0 and B0 SIGNOFF PASS; A1 routing check killed for memory; A1 run again alone SIGNOFF PASS),0.633,,,,0.073,,0,39662,469624,layouts and figures equal to signoff-s11; every own check passed (B0 scan shift with SRAM stand-ins)

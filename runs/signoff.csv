@@ -36,17 +36,17 @@ mapcache_a1,wire_length_um,4.55752e+06
 mapcache_b0,bench_hit_latency_cycles,5
 mapcache_b0,bench_hit_throughput_pct,100
 mapcache_b0,bench_passthru_latency_cycles,2
-mapcache_b0,cell_area_um2,510422
+mapcache_b0,cell_area_um2,469624
 mapcache_b0,core_area_um2,5.23941e+06
 mapcache_b0,die_area_um2,5.33927e+06
 mapcache_b0,die_aspect,1.59345
-mapcache_b0,excepted_endpoints,24019
+mapcache_b0,excepted_endpoints,24047
 mapcache_b0,exceptions,12
-mapcache_b0,hold_slack_ns,0.097085
+mapcache_b0,hold_slack_ns,0.073095
 mapcache_b0,max_delays_ns,35
 mapcache_b0,period_ns,13.333
-mapcache_b0,power_mw,102.752
-mapcache_b0,setup_slack_ns,0.481615
-mapcache_b0,synth_cells,29760
-mapcache_b0,timed_endpoints,38802
-mapcache_b0,wire_length_um,4.62073e+06
+mapcache_b0,power_mw,89.372
+mapcache_b0,setup_slack_ns,0.633253
+mapcache_b0,synth_cells,29468
+mapcache_b0,timed_endpoints,38870
+mapcache_b0,wire_length_um,4.71229e+06

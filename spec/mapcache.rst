@@ -1112,7 +1112,8 @@ a report, a review finding or a failing test, and is recorded with it.
 ----------
 
 B0 is an all-layer stepping that carries the function of A1 (the patched
-RTL of section 11, synthesized anew) on a new layout. It keeps the outline,
+RTL of section 11, with the entry banks' clocks gated by their ports as
+section 16.4 gives, synthesized anew) on a new layout. It keeps the outline,
 the pin names, layers and positions and the power grid of A0, so that it
 drops into the SoC floorplan that holds A0, and it meets every target of
 A0 and A1. Its own goals, at most 100 mW and at most 500,000 um2 of
@@ -1147,18 +1148,18 @@ Level       Placement                                              Cells
 Root        at the pin                                             clkinv_16
 Trunk       west to the nearer tag-row opening, north through it   clkinv_16
             and east to the logic's centre under the entry row's
-            middle opening (pclk and dclk: their loads' centroid);
-            1,600 um in four stages
+            middle opening (pclk and dclk: their loads'
+            centroid); 1,600 um in four stages
 Hub         one inverter at the centre for each way out, so that   clkinv_16
             no net there carries more than four branches
-Branches    to each region, a 200 um column of a band, through the clkinv_8
-            openings only (north through the entry row's middle
-            opening, south through the tag opening), one 600 um
-            segment a stage counted from the branch's start, so
-            that branches running together share their cells;
-            regions in the pin's band branch off at the root; a
-            column with fewer than eight loads joins the nearest
-            region of its band
+Branches    to each region, a 200 um column of a band, through     clkinv_8
+            the openings only (north through the entry row's
+            middle opening, south through the tag opening), one
+            600 um segment a stage counted from the branch's
+            start, so that branches running together share their
+            cells; regions in the pin's band branch off at the
+            root; a column with fewer than eight loads joins the
+            nearest region of its band
 Region      at most twelve gates or taps each, at their centroid   clkbuf_8 or
 drivers                                                            clkinv_8 by the
                                                                    arriving edge

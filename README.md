@@ -11,24 +11,38 @@ for sky130hd at 75 MHz with nine SRAM macros. The specification is
 A1 is a metal-only respin of the same layout with two changes
 (specification, section 11), made by rewiring spare cells. B0 is an
 all-layer stepping that carries A1's function on a new layout in the same
-outline and pins, with clock trees that the flow designs (specification,
-section 16).
+outline and pins, with clock trees that the flow designs and the entry
+banks' SRAM clocks gated by their ports (specification, section 16).
 
 ![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-![Routed layout of B0, run signoff-s9](doc/mapcache_b0_routed.png)
+![Routed layout of B0, run signoff-s11](doc/mapcache_b0_routed.png)
 
-Run signoff-s9, a clean checkout of commit `4f09877` built with
-`make signoff SIGNOFF_ARGS=--record` beside the lock, gave **SIGNOFF PASS**
-on A0 (29 checks) and A1 (30 checks), the lock check among them, with
-layouts equal to those of run signoff-s8 byte for byte, and every own
-check of both passed. `signoff run --release` on that build, with the lock
-in place, gave **SIGNOFF PASS** on A0 (30 checks) and A1 (31 checks). Run
-signoff-s10, a clean checkout of commit `2f1509d`, built B0 and gave
-**SIGNOFF OPEN**: 28 checks pass, and the goals check is open on power
-(102.75 mW against 100) and cell area (510,422 um2 against 500,000), both
-listed in `signoff/pending`. **B0 is not signed off**, and release 1.1 is
-not made (`runs/signoff-s9.rst`, `runs/signoff-s10.rst`).
+Run signoff-s11, a clean checkout of commit `ce5f880` built beside the
+lock with one `make signoff SIGNOFF_ARGS=--record`, gave **SIGNOFF PASS**
+on all three levels: A0 (29 checks), A1 (30 checks) and B0 (29 checks),
+the lock check among them. A0's and A1's layouts equal those of run
+signoff-s8 byte for byte, and B0 meets both of its goals, 89.37 mW against
+at most 100 and 469,624 um2 of cells against at most 500,000. Every own
+check passed but B0's scan shift, whose chains shifted through while the
+SRAM models stopped the run on same-row accesses that the shifting drove;
+the check now takes SRAM stand-ins (commit `1cb4136`). `signoff run
+--release` on that build, with the lock in place, gave **SIGNOFF PASS**
+on all three (30, 31 and 30 checks), and release 1.1 (tag `v1.1`) is made
+from it (`runs/signoff-s11.rst`).
+
+Run signoff-s12 repeated the whole command on commit `1cb4136`, with the
+same three layouts byte for byte and the same figures. Every own check
+passed, and A0 and B0 gave SIGNOFF PASS; A1's routing check was stopped by
+the kernel for lack of memory while CI shared the machine, and A1's
+sign-off run again alone on that build gave **SIGNOFF PASS** (30 checks, `runs/signoff-s12.rst`).
+
+Run signoff-s10 (commit `2f1509d`) had left B0 SIGNOFF OPEN on the same
+two goals, at 102.75 mW and 510,422 um2. The round that closed them gated
+the entry banks' SRAM clocks by their ports, held the fill response staging
+in the centre band, kept the library's slew limit outside the SRAM pins,
+ordered the scan chains by clock leaf and gave the routed repair the
+sign-off's extraction (`runs/b0-round2.rst`, `runs/gap-1.rst`).
 
 Before it, run signoff-s8, a clean checkout of commit `8540d74` built with
 `make signoff SIGNOFF_ARGS=--record`, signed off both revisions with
@@ -43,54 +57,56 @@ from it.
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. The A0 and A1 figures come from runs signoff-s8 (commit `8540d74`)
-and signoff-s9 (commit `4f09877`), which gave the same figures on the same
-layouts; the B0 figures come from run signoff-s10 (commit `2f1509d`,
-`runs/signoff-s10.rst`). `runs/signoff.csv` holds the recorded figures.
+named. The figures of all three levels come from run signoff-s11 (commit
+`ce5f880`, `runs/signoff-s11.rst`); A0's and A1's are those of runs
+signoff-s8 and signoff-s9 on the same layouts. `runs/signoff.csv` holds the
+recorded figures.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run 30 | **SIGNOFF PASS**, 30 checks; release run 31 | **SIGNOFF OPEN**: 28 checks; goals open |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.482 ns |
-| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.097 ns |
-| Electrical limits | slew 0.75 ns, Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items |
-| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.243 ns |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run 30 | **SIGNOFF PASS**, 30 checks; release run 31 | **SIGNOFF PASS**, 29 checks; release run 30 |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.633 ns |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.073 ns |
+| Electrical limits | slew 0.75 ns (B0: 0.75 ns at the SRAM pins, 1.5 ns elsewhere), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items |
+| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 0.951 ns |
 | Metal-only change | A1: base layers as A0 | - | XOR empty; frozen 6 of 6 | - |
 | Cells of each change | at most 30 | - | 25, and 6 plus one tie-off | in the RTL |
 | Equivalence | routed netlist equal to the RTL | pass | pass | pass |
 | Hit latency, throughput | at most 7 cycles; at least 99.5% | 5 cycles; 100% | 5 cycles; 100% | 5 cycles; 100% |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 39,881 placed; 44,567 routed |
+| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 36,351 placed; 39,662 routed |
 | Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's (`make pins-compare`) |
-| Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains, shifted through |
-| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.49%, 70 tiles |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 133.6 ps; 0.161 ns |
-| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **384, missed** |
-| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | **102.75 mW, missed** |
-| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | **510,422 um2, missed** |
-| Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.41% |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains of 1,057 and 1,058 flops, ordered by clock leaf |
+| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.70%, 70 tiles |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 141.4 ps; 0.111 ns |
+| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **386, missed** |
+| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 89.37 mW, met |
+| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 469,624 um2, met |
+| Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.40% |
 | DRC, LVS, antenna, routing | clean | pass | pass | pass |
 | Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
-| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | pass |
+| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | 100% (1,063 of 1,063), 99.49% (394 of 396) |
 
 The table below compares B0 with A1 as released in 1.0. The clock
 figures of the first rows come from the project's clock report on the
-routed layout at the slow corner (`make clock-report`), the cell counts
-from the cell-class check, and power and area from the sign-off command.
-The targets of the B0 plan are in the last column.
+sign-off's extraction at the slow corner (`make clock-report` with that
+extraction), the cell counts from the cell-class check, and power and area
+from the sign-off command. The targets of the B0 plan are in the last
+column.
 
-| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s10) | B0 target |
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s11) | B0 target |
 |---|---|---|---|
-| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.543 to 3.932 ns | at most 2.5 ns, **missed** |
-| clk skew | 0.252 ns | 0.388 ns | at most 0.25 ns, **missed** |
-| Clock-pin slew at typical | 67.9 ps | 133.6 ps | at most 150 ps, met |
-| Clock tree cells, all clocks | 3,246 | 1,472 and 487 delay cells | half of 2,568 (clk), **missed** |
-| Hold buffers | 939 | 1,173 | at most 469, **missed** |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.938 to 4.266 ns | at most 2.5 ns, **missed** |
+| clk spread | 0.252 ns | 0.327 ns | at most 0.25 ns, **missed** |
+| Clock-pin slew at typical | 67.9 ps | 141.4 ps | at most 150 ps, met |
+| Clock tree cells, all clocks | 3,246 | 1,459 and 520 delay cells | at most 1,284, **missed** |
+| Hold buffers | 939 | 217 | at most 469, met |
 | Clock and gate power | 13.96 mW | 11.00 mW | - |
-| Slew, capacitance and setup repair cells | 11,388 | 8,345 | - |
-| Power | 105.6 mW | 102.75 mW | at most 100 mW, **missed** |
-| Standard-cell area | 549,930 um2 | 510,422 um2 | at most 500,000 um2, **missed** |
-| Routed cells | 47,939 | 44,567 | - |
+| SRAM power, Liberty | 31.1 mW | 18.9 mW | - |
+| Slew, capacitance and setup repair cells | 11,388 | 4,926 | - |
+| Power | 105.6 mW | 89.37 mW | at most 100 mW, met |
+| Standard-cell area | 549,930 um2 | 469,624 um2 | at most 500,000 um2, met |
+| Routed cells | 47,939 | 39,662 | - |
 
 ## State
 
@@ -164,40 +180,60 @@ Closed:
   and copied across bands, taps and leaves sized from their load, and
   delay cells that balance the trees on global routes (`flow/b0`,
   `runs/clock-2.rst`). The clock and its gates draw 11.0 mW against
-  13.96 mW in release 1.0, with 1,959 cells against 3,246.
+  13.96 mW in release 1.0, with 1,979 cells against 3,246. The spread
+  does not grow between the balance and the sign-off (`runs/clock-3.rst`).
+* B0's entry bank clocks are gated by their ports (specification, section
+  16.4), as B0's own patch `eco/mapcache_b0.patch` on A1's RTL, described
+  by `design_b0.json`: the entry banks' SRAM clock power fell from 16.6 to
+  4.4 mW (`runs/b0-round2.rst`). The locked bench passes on B0's RTL and
+  routed netlist (`make b0-bench`, `make b0-check-bench-netlist`), the
+  gated-clock check passes on both and fails its three broken copies
+  (`make b0-macro-clocks`, `-routed`, `-bad`), and B0's RTL equals A1's
+  on every output and every SRAM pin but the eight gated clock pins
+  (`make b0-equiv`, and `make b0-equiv-bad` on a changed address).
+* B0's fill response staging is held in the centre band (specification,
+  section 16.5), the library's 1.5 ns slew limit holds outside the SRAM
+  address and mask pins (section 16.3), and the scan chains are ordered by
+  clock leaf after the trees (section 16.6): 217 hold buffers against
+  1,173 in run signoff-s10.
+* B0's routed repair reads the sign-off's extraction (OpenROAD's extractor
+  on the routed DEF), and its margins come from the gap measured between
+  the flow's timing and the sign-off's (`runs/gap-1.rst`).
 * The repair breakdown of release 1.0 by net group and step, with area
   and power (`make repair-groups`, `runs/repair-1.rst`), and the repair
-  plan of the specification, section 16.3: gates at their registers ahead
-  of design repair, no repair at the tree step, hold and setup repaired
-  after the trees are balanced, 10% margins up to global routing.
+  plan of the specification, section 16.3.
 * The pin comparison of B0's abstract against A0's (`make pins-compare`,
-  and `make pins-compare-bad` on a moved and a removed pin): 1,162 pins
-  and 1,424 shapes equal in run signoff-s10, and B0's hand-off views pass
-  their 18 checks.
+  and `make pins-compare-bad` on a moved and a removed pin), and B0's
+  hand-off views with their checks (`make handoff-b0`).
 * B0's own checks in `make signoff`: scan shift, four-state reset, spare
   map, measurements, clock report, victim loop, cell classes, repair
-  groups, row crossings, the bench on the routed netlist, hand-off views
-  and the pin comparison.
+  groups, row crossings, the bench on the routed netlist, hand-off views,
+  the pin comparison, the gated-clock check and the equivalence with A1.
 
 Open:
 
-* **B0 is not signed off**: run signoff-s10 gave SIGNOFF OPEN on its power
-  and cell-area goals (`signoff/pending`), 102.75 mW against 100 and
-  510,422 um2 against 500,000. The SRAMs' 67.1 mW, the registers' 9.6 mW
-  and 11.6 mW of slew repair on the 0.75 ns design-wide limit leave the
-  clock about 8 mW; the trees came to 9.2 to 11.0 mW in the attempts of
-  `runs/clock-2.rst`, and the layouts under 500,000 um2 broke the clock
-  slew limit. No `signoff run --release` was made on B0, since it cannot
-  pass with open goals.
-* B0's clock targets are missed: insertion 3.93 ns against 2.5 ns, skew
-  0.388 ns against 0.25 ns, 1,959 tree and delay cells against 1,284, and
-  1,173 hold buffers against 469. The trunk alone takes 1.1 ns through the
-  tag row's opening, and balancing by delay cells to the latest unit sets
-  the insertion (`runs/clock-2.rst`).
-* B0's first layout (run signoff-s9) missed setup on one FTL path into a
-  tag macro by 0.309 ns and its spares came to 1.997%; commit `2f1509d`
-  mended both, and run signoff-s10 is that layout.
-* 375 signal nets cross the entry row of A0 and A1 (384 in B0), against 300 (DR-10, its row in
+* B0's clock targets of the specification, section 16.2, are missed but
+  for the hold buffers: insertion 3.94 to 4.27 ns against 2.5 ns, spread
+  0.327 ns against 0.25 ns, 1,979 tree and delay cells against 1,284. The
+  insertion comes from the tree's depth and the spread from the step of
+  the balance, one delay cell of about 0.25 ns (`runs/clock-3.rst`).
+* B0's clock-pin slew is 141.4 ps against 150 ps at typical, on a pclk
+  leaf; the leaves were not resized for more room.
+* The FTL-to-tag port paths of B0 were not changed at their route: a
+  layer assignment on met3 and met4 (0.05 to 0.25 ns on their nets) and a
+  region for their last gates were measured or estimated and not applied
+  (`runs/gap-1.rst`, section 7). The routed repair now reads the
+  sign-off's wires on them.
+* B0's routed repair does not read the mode constraints again after
+  extraction, so the port budgets keep a reference pin chosen on global
+  routes (0.083 ns of the remaining gap), and it times with `scan_mode`
+  released, which leaves three false endpoints at the end of its log.
+* The router's power recovery after global routing was not used: it
+  stops on the flow's two corners (`runs/b0-round2.rst`).
+* B0's scan chains are in a new order inside each segment, so the SoC's
+  test patterns for B0 differ from A0's (`doc/integration.rst`,
+  section 11).
+* 375 signal nets cross the entry row of A0 and A1 (386 in B0), against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
 * Survivor 18 stays a survivor of the sign-off draw on both levels: no
@@ -240,11 +276,18 @@ same layouts.
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) is not made: it needs SIGNOFF PASS on all three
-levels and a passing release run, and B0 is not signed off. The release
-runs of A0 and A1 on the build of run signoff-s9, with the lock in place,
-gave SIGNOFF PASS (30 and 31 checks); a release run of B0 cannot pass
-while its power and area goals are open, and none was made.
+Release 1.1 is the commit tagged `v1.1`, which records runs signoff-s11
+and signoff-s12. Its design files (RTL, the A1 and B0 patches,
+constraints, flows and sign-off configurations) are those of commit
+`ce5f880`, which run signoff-s11 built from a clean checkout; the commits
+after it give the scan shift check its SRAM stand-ins and add the records.
+`signoff run --release` on the build of run signoff-s11, with the lock in
+place, gave **SIGNOFF PASS** on `mapcache` (30 checks), `mapcache_a1` (31
+checks) and `mapcache_b0` (30 checks), the lock and record checks among
+them; at a release the mutant check counts the design's own bench alone,
+which catches 28 of 30 (93%) on each level (`runs/signoff-s11.rst`). A0
+and A1 are those of release 1.0, byte for byte. The open items above go
+with the release.
 
 ## Building and testing
 
@@ -259,8 +302,9 @@ design, the A1 bench on the
 patched RTL, the flow from synthesis through placement with its placement
 gate, the equivalence proof of the placed netlist, the early sign-off on the
 placed layout, the floorplan check, and the scan-shift, four-state reset,
-spare-map and kept-net checks on the placed netlist, each gate also on a
-bad input that it must fail.
+spare-map and kept-net checks on the placed netlist, B0's bench, its
+gated-clock check and its equivalence with A1, and B0's placement, each
+gate also on a bad input that it must fail.
 
 The full sign-off of all three levels is one command from a clean checkout:
 
@@ -269,13 +313,14 @@ The full sign-off of all three levels is one command from a clean checkout:
 It builds A0's routed layout and GDS from the RTL, rewires A1 from a copy
 of it, resynthesizes the patched RTL and lays B0 out from it, runs the
 sign-off command on the three levels side by side, and then the own checks
-of each (B0's with `make b0-checks`, `make handoff-b0` and
-`make pins-compare`). Those of A0 and A1 are: scan shift,
+of each (B0's with `make b0-checks`, `make handoff-b0`,
+`make pins-compare`, `make b0-macro-clocks`, `make b0-macro-clocks-routed`
+and `make b0-equiv`). Those of A0 and A1 are: scan shift,
 four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took 1 hour 51 minutes on 15 cores in run signoff-s9, with B0. Other targets are `make bench`,
+both. It took about 1 hour 15 minutes on 15 cores in run signoff-s12. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
 `make a1-final`, `make equiv`, `make early`, `make handoff`,
 `make formal` and `make model`. `build/` may be a link to a folder elsewhere.
@@ -293,7 +338,7 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the A1 RTL change as a patch |
+| `eco/` | the A1 RTL change, and B0's gated entry bank clocks, as patches |
 | `tb/` | testbench, reference model, SRAM simulation models |
 | `model/murphi/` | protocol models |
 | `model/formal/` | proofs on the park order of the issue arbiter |
@@ -304,4 +349,4 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | `signoff/` | sign-off configurations of both levels, locked limits, pending list |
 | `spec/`, `doc/` | specification and block documents |
 | `runs/` | run table, run records and sign-off report excerpts |
-| `tests/cases/` | inputs that the checks must fail on |
+| `tests/` | B0's gated-clock check, the scan shift check's SRAM stand-ins, and (`tests/cases/`) inputs that the checks must fail on |
