@@ -1608,6 +1608,13 @@ module mapcache_tb;
       wait_idle();
     end
     protocol_install_tests();
+
+    // hits answered into drained queues, so that this run times hits of its own
+    serial = 1'b1;
+    access(0, 1'b0, 0, make_lpn(1, 5, 0), EXPECT_ANY);
+    for (int p = 0; p < 4; p++)
+      access(p, 1'b0, 0, make_lpn(1, 5, p % 2), EXPECT_HIT);
+    serial = 1'b0;
     end_checks();
     flush_and_compare("after the install run");
   endtask
