@@ -208,9 +208,11 @@ Request to a victim awaiting       It hits the old line. An update is carried
 Miss to a line being written back  Its read is sent after the B response of
                                    that write, so it returns the written data.
 Quota change during misses         No line moves. MSHRs keep the victims
-                                   already chosen. Victim choices from the
-                                   second clk cycle after the write use the new
-                                   quota, including the retries of waiting
+                                   already chosen. Victim choices in stage C
+                                   from the clk cycle after the one that
+                                   starts at the pclk edge of the write use
+                                   the new quota, and earlier ones the old.
+                                   This includes the retries of waiting
                                    MSHRs.
 Enable or limit change             A request granted from the clk cycle that
                                    starts at the pclk edge of the write sees
@@ -261,14 +263,14 @@ Channel    Behaviour
 AR         ARID is the MSHR index, below ``MSHR_ENTRIES``. Each MSHR has at most
            one read outstanding, so up to ``MSHR_ENTRIES`` reads are
            outstanding. ARVALID stays high until ARREADY.
-R          RID selects the MSHR. RREADY is high whenever the clk domain is out
-           of reset. RLAST is ignored. RRESP other than OKAY is a read error
+R          RID selects the MSHR. RREADY is high from the second cycle after the
+           clk reset. RLAST is ignored. RRESP other than OKAY is a read error
            (section 2.1 and the Map Cache Specification, section 8).
 AW and W   AWID is the writeback entry, 0 to 3, so up to 4 writes are
            outstanding. AW and W rise in the same cycle, each stays high until
            its ready, and either may complete first. The next write starts
            after both have completed.
-B          BREADY is high whenever the clk domain is out of reset. BRESP not
+B          BREADY is high from the second cycle after the clk reset. BRESP not
            OKAY sets event WRITE_ERROR, and the data of that line is lost.
 =========  ====================================================================
 
@@ -283,7 +285,9 @@ to DRAM as well, or hold ``rst_n`` low until no transaction is outstanding.
 
 The slave runs on pclk with a 12-bit byte address and 32-bit words. Address
 bits [1:0] are ignored, and WSTRB is ignored. One read and one write may be
-outstanding. AW and W may arrive in either order, and the write takes effect at
+outstanding. A second write is accepted after the B handshake of the one
+before, and a second read after the R handshake. AW and W may arrive in
+either order, and the write takes effect at
 the pclk edge after both have been accepted, where BVALID rises. All responses
 are OKAY. Unmapped addresses read 0 and ignore writes, and unused bits read 0.
 
@@ -326,7 +330,8 @@ The fields are defined as follows.
 * CTRL.ENABLE gates all requests (section 2.1). FLUSH, INVALIDATE and EVICT
   start a command when written with 1 and read 0. INVAL_FUNCTION and
   EVICT_SET read back the last value written. INVAL_FUNCTION names the
-  function of both INVALIDATE and EVICT.
+  function of both INVALIDATE and EVICT. Each command keeps the
+  INVAL_FUNCTION and EVICT_SET of the write that started it.
 * FLUSH writes back all dirty lines and leaves them valid and clean. It is
   ignored while FLUSH_BUSY is set or before INIT_DONE. FLUSH_BUSY stays set
   until the walk has ended and all write responses have arrived.
@@ -354,10 +359,11 @@ The fields are defined as follows.
 * EVENT bits are held on clk and set by the conditions below. Writing 1 to a
   bit clears it in one clk cycle, and a set in that cycle wins. READ_ERROR and
   WRITE_ERROR follow a response that is not OKAY. WAY_WAIT is set when an MSHR
-  has waited 1,024 clk cycles for a way. QUOTA_EVICT exists in A1 only and
-  reads 0 in A0. In A1 it is set when an install replaces a valid line of
-  another function and the requester's AT_QUOTA bit was set at its victim
-  choice, before its own count rose. A read error does not set it.
+  has waited 1,024 clk cycles for a way. It is set once for each wait.
+  QUOTA_EVICT exists in A1 only and reads 0 in A0. In A1 it is set when an
+  install replaces a valid line of another function and the requester's
+  AT_QUOTA bit was set at its victim choice, before its own count rose. A
+  read error does not set it.
 * AT_QUOTA bit f is set when OCCUPANCY of f is at or above its QUOTA. It may lag
   a QUOTA write by one clk cycle.
 * HIT_COUNT counts requests answered with status 0, MISS_COUNT requests that
@@ -393,9 +399,10 @@ clk     All ``req_ready`` and           Initialization runs for 256 cycles with
         ``rsp_valid`` are low. AXI4     all ``req_ready`` low, then
         AWVALID, WVALID and ARVALID     INIT_DONE rises and grants start. A
         are low, and BREADY and         request held valid from the first cycle
-        RREADY are low.                 is accepted then. BREADY and RREADY are
-                                        high from the second cycle at the
-                                        latest.
+        RREADY are low.                 is accepted in cycle 257, counting the
+                                        first cycle after the reset as cycle 0.
+                                        BREADY and RREADY are high from the
+                                        second cycle at the latest.
 pclk    AWREADY, WREADY, ARREADY,       A transfer offered in the first cycle
         BVALID and RVALID are low.      is accepted in the first or second
                                         cycle. Registers read their reset
@@ -424,6 +431,7 @@ through two registers on dclk. Its latency is exactly two cycles:
 
 When ``pt_in_valid`` is low the data registers hold, so ``pt_out_data`` keeps
 the last beat. The data registers are not reset, so ``pt_out_data`` is
-undefined until the first beat has passed. Inputs are sampled at the rising
-edge of dclk with an input delay budget of 5.5 ns, and outputs leave a register
-with an output delay budget of 5.5 ns, both against dclk at the block's pins.
+undefined from a dclk reset until the next beat has passed. Inputs are
+sampled at the rising edge of dclk with an input delay budget of 5.5 ns, and
+outputs leave a register with an output delay budget of 5.5 ns, both against
+dclk at the block's pins.

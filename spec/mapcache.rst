@@ -185,7 +185,8 @@ line's two PPAs lie in two entry banks at the same row, so an install reads
 the victim's two words and writes the new two in one slot, just like an
 update. Rank 0 is the youngest way and rank 7 the oldest, and the ranks of a
 set are always a permutation of 0 to 7. Making way w youngest adds one to each
-rank below w's old rank and gives w rank 0. Dirty bits live in the age word,
+rank below w's old rank and gives w rank 0. After initialization, only hits
+and installs change the ranks. Dirty bits live in the age word,
 which a hit rewrites anyway, so a tag is written only on install,
 invalidation and initialization. The kit has no smaller dual-port macro, which
 is why half of the age bank is unused.
@@ -332,13 +333,14 @@ quota of 0 puts the function at quota always. The reset value 1024 lets one
 function hold the whole cache.
 
 A quota write changes only the replacement choice. It moves no line and needs
-no flush, and it takes effect at the first victim choice from the second clk
-cycle after the write. This follows the way partitioning of Virtual Local
+no flush. This follows the way partitioning of Virtual Local
 Stores, section 3.2 (Data Buffer Partitioning), where a partition is
 reconfigured by a register write that leaves the cache contents unaffected
 and regular accesses still search all ways. Here the partition is a line
 count per function rather than a set of ways, so no function loses
-associativity.
+associativity. Victim choices in stage C from the clk cycle after the one
+that starts at the pclk edge of a quota write use the new quota, and earlier
+ones the old.
 
 5.3 Waiting for a way
 ---------------------
@@ -407,7 +409,8 @@ while the parked request waits for an MSHR. A request of the same line parks
 under rule 1, because it must see the parked request's update.
 
 Parked requests reissue one at a time through internal slots, in global park
-order, which a 12-entry FIFO of port numbers in ``mc_issue`` records. Reissue
+order, each once the one before has passed stage C. A 12-entry FIFO of port
+numbers in ``mc_issue`` records the park order. Reissue
 starts when an MSHR retires and continues until a reissued request parks
 again. A reissued request passes the pipeline like a new one, with the same
 tag and no new handshake, and it is exempt from rule 1 of section 6.2. It
@@ -491,7 +494,10 @@ Nothing is written, so the victim stays valid and dirty, and both occupancy
 steps are reversed when the entry had a way. Event READ_ERROR is set.
 
 A write error (BRESP not OKAY) sets event WRITE_ERROR and frees the entry. The
-line is no longer in the cache, so its data is lost. An R or B response whose
+line of an install or eviction writeback is no longer in the cache, so its
+data is lost. A failed flush write leaves the line valid and clean, so DRAM
+keeps the older PPAs, which requests of the line return after it has been
+replaced, unless an update has made it dirty again. An R or B response whose
 ID has no transaction outstanding must not occur (Map Cache Interface, section
 4).
 
@@ -500,7 +506,8 @@ ID has no transaction outstanding must not occur (Map Cache Interface, section
 
 Three walkers issue steps of one line (set, way) per internal slot. The
 flush and invalidation walkers step through all lines in order, and the
-eviction walker through the eight ways of one set. They may run together.
+eviction walker through the eight ways of one set, from way 0 to way 7. They
+may run together.
 Flush steps go first, then eviction steps.
 
 A flush step writes back a valid dirty line and clears its dirty bit, leaving
