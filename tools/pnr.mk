@@ -177,6 +177,15 @@ HANDOFF_GDS_b0    ?= $(BUILD)/layout_b0/mapcache.gds
 HANDOFF_MAP_b0    ?= $(addprefix $(BUILD)/checks-b0/spare_map/spare_cells.,csv txt)
 HANDOFF_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
+# Each revision's views come from the constraints it was signed off with,
+# and from the SRAM views of its own flow.
+HANDOFF_SDC_a0    ?= $(abspath constraints)
+HANDOFF_SDC_a1    ?= $(abspath constraints)
+HANDOFF_SDC_b0    ?= $(abspath constraints/b0)
+HANDOFF_VIEWS_a0  ?= $(PNR_VIEWS)
+HANDOFF_VIEWS_a1  ?= $(PNR_VIEWS)
+HANDOFF_VIEWS_b0  ?= $(abspath $(BUILD))/layout_b0/views
+
 # A1 keeps A0's scan chains, because it adds and moves no flop and leaves
 # every scan pin as it was.
 HANDOFF_SCAN      ?= $(SCAN_REPORT)
@@ -185,7 +194,7 @@ HANDOFF_SCAN_a1   ?= $(HANDOFF_SCAN)
 HANDOFF_SCAN_b0   ?= $(BUILD)/layout_b0/reports/sky130hd/mapcache/b0/scan_chains.rpt
 
 VIEWS_CELLS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
-VIEWS_SRAMS       := $(foreach macro,$(SRAM_MACROS),$(PNR_VIEWS)/$(macro).lib)
+VIEWS_SRAMS        = $(foreach macro,$(SRAM_MACROS),$(HANDOFF_VIEWS_$(1))/$(macro).lib)
 
 # pclk is generated at its own port from the clk port, with no path
 # between the two inside the block, so every read of the functional
@@ -213,6 +222,7 @@ handoff-b0: b0-check-spare-map
 # constraints are read back at the slow corner, which they were not written at.
 handoff-a0 handoff-a1 handoff-b0: handoff-%: $(PNR_VIEWS)/views.done
 	test -f $(HANDOFF_ODB_$*)
+	test -f $(HANDOFF_VIEWS_$*)/views.done
 	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
 	mkdir -p $(HANDOFF_DIR)/$*/spare_map $(HANDOFF_DIR)/logs/$*
 	$(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/parasitics.log,VIEWS_STEP=parasitics)
@@ -220,15 +230,15 @@ handoff-a0 handoff-a1 handoff-b0: handoff-%: $(PNR_VIEWS)/views.done
 	for view in $(HANDOFF_CORNERS); do \
 	    corner=$${view%:*}; rc=$${view#*:}; \
 	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/model_$$corner.log,\
-	        VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_RC=$$rc VIEWS_SDC=$(abspath constraints/func.sdc) \
-	        VIEWS_LIBS="$(VIEWS_CELLS)$$corner.lib $(VIEWS_SRAMS)"); \
+	        VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_RC=$$rc VIEWS_SDC=$(HANDOFF_SDC_$*)/func.sdc \
+	        VIEWS_LIBS="$(VIEWS_CELLS)$$corner.lib $(call VIEWS_SRAMS,$*)"); \
 	done
 	for mode in func shift; do \
 	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/constraints_$$mode.log,\
-	        VIEWS_STEP=constraints VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/$$mode.sdc \
-	        VIEWS_LIBS="$(VIEWS_CELLS)tt_025C_1v80.lib $(VIEWS_SRAMS)"); \
+	        VIEWS_STEP=constraints VIEWS_MODE=$$mode VIEWS_SDC=$(HANDOFF_SDC_$*)/$$mode.sdc \
+	        VIEWS_LIBS="$(VIEWS_CELLS)tt_025C_1v80.lib $(call VIEWS_SRAMS,$*)"); \
 	    $(call views_step,$(HANDOFF_DIR)/$*,$(HANDOFF_ODB_$*),$(HANDOFF_DIR)/logs/$*/readback_$$mode.log,\
-	        VIEWS_STEP=readback VIEWS_MODE=$$mode VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(VIEWS_SRAMS)"); \
+	        VIEWS_STEP=readback VIEWS_MODE=$$mode VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(call VIEWS_SRAMS,$*)"); \
 	done
 	cp $(HANDOFF_GDS_$*) $(HANDOFF_DIR)/$*/$(TOP).gds
 	cp $(HANDOFF_SCAN_$*) $(HANDOFF_DIR)/$*/scan_chains.rpt
@@ -252,8 +262,8 @@ handoff-bad:
 	ln -s $(HANDOFF_DIR)/logs/a0/readback_func.log $(HANDOFF_DIR)/logs/a0/readback_shift.log $(HANDOFF_BAD)/logs/
 	rm $(HANDOFF_BAD)/a0/$(TOP)_ff_n40C_1v95.lib
 	$(call views_step,$(HANDOFF_BAD)/a0,$(HANDOFF_ODB_a0),$(HANDOFF_BAD)/logs/model_ff_n40C_1v95.log,\
-	    VIEWS_STEP=model VIEWS_CORNER=ff_n40C_1v95 VIEWS_RC=min VIEWS_SDC=$(abspath constraints/func.sdc) \
-	    VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(VIEWS_SRAMS)")
+	    VIEWS_STEP=model VIEWS_CORNER=ff_n40C_1v95 VIEWS_RC=min VIEWS_SDC=$(HANDOFF_SDC_a0)/func.sdc \
+	    VIEWS_LIBS="$(VIEWS_CELLS)ss_100C_1v60.lib $(call VIEWS_SRAMS,a0)")
 	$(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/a0 --logs $(HANDOFF_BAD)/logs --revision a0 \
 	    > $(HANDOFF_BAD)/check_handoff.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|check_handoff)' $(HANDOFF_BAD)/check_handoff.log; \

@@ -295,3 +295,45 @@ macro-clocks-bad:
 	then echo "MACRO CLOCKS BAD bad-hold PASS: the check fails on rule 2 at a held read of port 1, and on no other rule or port; the bench alone fails $$alone of $$runs runs"; \
 	else echo "MACRO CLOCKS BAD bad-hold FAIL: no rule 2 failure of a held read on port 1 alone; the bench alone fails $$alone of $$runs runs"; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Directed tests of B0's repairs (tests/mc_tb_repairs.sv), at 8 and 24 MSHR
+# entries. The -bad target runs them on another RTL given as REPAIRS_RTL and
+# passes only when every run fails.
+# ----------------------------------------------------------------------------
+
+REPAIRS_DIR   ?= $(or $(BUILD),build)/repairs
+REPAIRS_RTL   ?= $(SIM_DESIGN_FILES)
+REPAIRS_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 --build-threads $(SIM_JOBS) \
+                 --top mc_tb_repairs --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS)
+REPAIRS_RUNS  := +test=occupancy_error;+test=install_progress;+test=flush_traffic; \
+                 +test=occupancy_error -GMSHR_ENTRIES=24 +mshr_entries=24; \
+                 +test=install_progress -GMSHR_ENTRIES=24 +mshr_entries=24; \
+                 +test=flush_traffic -GMSHR_ENTRIES=24 +mshr_entries=24
+
+# $(1) folder, $(2) PASS for the verdict that the target needs on every run
+define repairs_runs
+mkdir -p $(1); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(REPAIRS_RTL) $(SIM_BENCH_FILES) tests/mc_tb_repairs.sv > $(1)/mapcache.f; \
+other=0; \
+while read -r args; do \
+  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); log=$(1)/poppy.$$name.log; \
+  start=$$(date +%s); \
+  $(POPPY) sim -f $(1)/mapcache.f $(REPAIRS_FLAGS) $$args > $$log 2>&1; code=$$?; \
+  last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; \
+  elif echo "$$last" | grep -q '^BENCH FAIL'; then verdict=FAIL; else verdict=ERROR; fi; \
+  test $$verdict = $(2) || other=1; \
+  printf '%-5s %-56s %4ss  %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
+    "$$(grep -m 1 -E 'ERROR|FAIL' $$log | cut -c1-160)"; \
+done < <(echo "$(REPAIRS_RUNS)" | tr ';' '\n' | sed -e 's/^ *//' -e '/^$$/d'); \
+exit $$other
+endef
+
+.PHONY: repairs repairs-bad
+repairs:
+	@$(call repairs_runs,$(REPAIRS_DIR),PASS)
+
+repairs-bad:
+	@$(call repairs_runs,$(REPAIRS_DIR)/bad,FAIL)

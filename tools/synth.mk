@@ -72,9 +72,10 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 # eqcheck takes only a netlist as its candidate, so the proof runs through one.
-# Job a1 proves A1's RTL against the synthesized copy of B0's RTL below, and job
-# b0 proves the copy's RTL against the same netlist. Registers pair by name, and
-# the target passes only if both jobs end in exit 0.
+# Job a1 proves A1's RTL with B0's repairs (B0_GOLDEN_FILES, from the Makefile)
+# against the synthesized copy of B0's RTL below, and job b0 proves the copy's
+# RTL against the same netlist. Registers pair by name, and the target passes
+# only if both jobs end in exit 0.
 B0_EQUIV_DIR     := build/b0/equiv
 B0_EQUIV_BAD     := $(B0_EQUIV_DIR)/bad
 B0_EQUIV_JOB     := tools/equiv/b0_job.yaml
@@ -107,7 +108,7 @@ define b0_equiv_inputs
 	rm -rf $(1)/in
 	mkdir -p $(1)/in
 	gatesyn ref --top mapcache $(B0_EQUIV_LIBS) --remove-port scan_out --findings $(1)/in/a1.findings \
-	    -o $(1)/in/a1.v $(A1_RTL_FILES) 2> $(1)/reference_a1.log
+	    -o $(1)/in/a1.v $(B0_GOLDEN_FILES) 2> $(1)/reference_a1.log
 	gatesyn ref --top mapcache $(B0_EQUIV_LIBS) --remove-port scan_out --findings $(1)/in/b0.findings \
 	    -o $(1)/in/b0.v $(call B0_EQUIV_COPY,$(1)) 2> $(1)/reference_b0.log
 	python3 tools/equiv/drop_output.py $(1)/synth/mapcache.v $(1)/in/netlist.v scan_out
@@ -130,7 +131,7 @@ define b0_equiv_run
 endef
 
 b0-equiv:
-	$(MAKE) --no-print-directory a1-rtl b0-rtl
+	$(MAKE) --no-print-directory a1-rtl b0-rtl b0-golden-rtl
 	$(call b0_equiv_copy,$(B0_EQUIV_DIR))
 	$(call b0_equiv_inputs,$(B0_EQUIV_DIR))
 	$(call b0_equiv_run,$(B0_EQUIV_DIR),a1,0,EQUIVALENT)
@@ -139,7 +140,7 @@ b0-equiv:
 # The bad copy reads bank 1 at an address with bit 0 inverted. Job a1 must find
 # the difference at that macro's addr1 pin.
 b0-equiv-bad:
-	$(MAKE) --no-print-directory a1-rtl b0-rtl
+	$(MAKE) --no-print-directory a1-rtl b0-rtl b0-golden-rtl
 	$(call b0_equiv_copy,$(B0_EQUIV_BAD))
 	sed -i -E "/^  mc_sram_512x32 u_ent1 \(/,/^  \);/ s/^(\s*\.p1_addr\s+\()ent_p1_addr\),/\1ent_p1_addr ^ 9'd1),/" \
 	    $(B0_EQUIV_BAD)/rtl/mapcache.sv
