@@ -423,7 +423,7 @@ b0-rtl: $(B0_RTL_DIR)/patched
 
 build/b0/inputs.sha256: FORCE
 	mkdir -p $(@D)
-	sha256sum eco/mapcache_a1.patch eco/mapcache_b0.patch $(A0_RTL_FILES) > $@.new
+	sha256sum eco/mapcache_a1.patch eco/mapcache_b0.patch eco/mapcache_b0_repairs.patch $(A0_RTL_FILES) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(B0_RTL_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
@@ -431,9 +431,40 @@ $(B0_RTL_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
 	mkdir -p $(B0_RTL_DIR)
 	cp $(A1_RTL_FILES) $(B0_RTL_DIR)/
 	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
+	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_repairs.patch
 	touch $@
 
 $(B0_RTL_FILES): $(B0_RTL_DIR)/patched
+
+# The reference of B0's equivalence is A1's RTL with the same repairs, so
+# that the proof isolates the gated clocks.
+B0_GOLDEN_DIR   := build/b0/golden/rtl
+B0_GOLDEN_FILES := $(patsubst $(A1_RTL_DIR)/%,$(B0_GOLDEN_DIR)/%,$(A1_RTL_FILES))
+
+.PHONY: b0-golden-rtl
+
+b0-golden-rtl: $(B0_GOLDEN_DIR)/patched
+
+$(B0_GOLDEN_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
+	rm -rf $(B0_GOLDEN_DIR)
+	mkdir -p $(B0_GOLDEN_DIR)
+	cp $(A1_RTL_FILES) $(B0_GOLDEN_DIR)/
+	patch -p1 -d $(dir $(B0_GOLDEN_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_repairs.patch
+	touch $@
+
+# Release 1.1's B0 RTL, without the repairs, on which the repair tests fail
+B0_PREVIOUS_DIR := build/b0/release-1.1/rtl
+
+.PHONY: b0-previous-rtl
+
+b0-previous-rtl: $(B0_PREVIOUS_DIR)/patched
+
+$(B0_PREVIOUS_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
+	rm -rf $(B0_PREVIOUS_DIR)
+	mkdir -p $(B0_PREVIOUS_DIR)
+	cp $(A1_RTL_FILES) $(B0_PREVIOUS_DIR)/
+	patch -p1 -d $(dir $(B0_PREVIOUS_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
+	touch $@
 
 b0-synth: b0-rtl
 	$(B0_RTL_MAKE) synth
@@ -486,6 +517,49 @@ b0-signoff: b0-final power-sources-b0
 power-sources-b0: b0-final
 	openroad -python -exit -no_init -no_splash scripts/power_sources.py --def $(B0_LAYOUT)/mapcache_final.def \
 	    --out signoff/power_sources_b0.toml | grep -v '^\[INFO'
+
+# ------------------------------------------------------------------
+# B0 stepping: directed tests of the repairs
+# ------------------------------------------------------------------
+
+# They pass on B0's RTL and must fail, every run, on release 1.1's.
+.PHONY: b0-repairs b0-repairs-bad
+
+b0-repairs: b0-rtl
+	$(B0_RTL_MAKE) repairs
+
+b0-repairs-bad: b0-previous-rtl
+	$(B0_RTL_MAKE) repairs-bad REPAIRS_RTL="$(patsubst $(B0_RTL_DIR)/%,$(B0_PREVIOUS_DIR)/%,$(B0_RTL_FILES))"
+
+# ------------------------------------------------------------------
+# B0 stepping: SRAM address and mask transitions
+# ------------------------------------------------------------------
+
+# The sign-off holds every pin to the SDC's design-wide 1.5 ns, since an
+# SDC limit cannot name macro pins. The 0.75 ns of B0's address and mask
+# pins is measured here on the sign-off's slow-corner extraction.
+MACRO_SLEW_LIMIT ?= 0.75
+MACRO_SLEW_DIR   := $(BUILD)/checks-b0/macro_pin_slew
+MACRO_SLEW_RUN    = SLEW_ODB=$(BUILD)/signoff/$(TOP)_b0/layout/final.odb \
+                    SLEW_SPEF=$(BUILD)/signoff/$(TOP)_b0/parasitics/ss_100C_1v60.spef \
+                    SLEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(B0_LAYOUT)/views/*.lib)" \
+                    SLEW_SDC=constraints/b0/func.sdc \
+                    openroad -exit -no_init -no_splash scripts/macro_pin_slew.tcl
+
+.PHONY: b0-macro-pin-slew b0-macro-pin-slew-bad
+
+b0-macro-pin-slew:
+	mkdir -p $(MACRO_SLEW_DIR)
+	SLEW_LIMIT=$(MACRO_SLEW_LIMIT) $(MACRO_SLEW_RUN) > $(MACRO_SLEW_DIR)/macro_pin_slew.log 2>&1; \
+	    status=$$?; grep -E '^(over|macro_pin_slew)' $(MACRO_SLEW_DIR)/macro_pin_slew.log | tail -n 6; \
+	    test $$status -eq 0 && tail -n 1 $(MACRO_SLEW_DIR)/macro_pin_slew.log | grep -q '^macro_pin_slew: PASS'
+
+# A limit under the layout's worst transition must fail.
+b0-macro-pin-slew-bad:
+	mkdir -p $(MACRO_SLEW_DIR)
+	SLEW_LIMIT=0.2 $(MACRO_SLEW_RUN) > $(MACRO_SLEW_DIR)/macro_pin_slew_bad.log 2>&1; \
+	    status=$$?; grep '^macro_pin_slew' $(MACRO_SLEW_DIR)/macro_pin_slew_bad.log; \
+	    test $$status -eq 1 && tail -n 1 $(MACRO_SLEW_DIR)/macro_pin_slew_bad.log | grep -q '^macro_pin_slew: FAIL .* pins over the limit'
 
 # ------------------------------------------------------------------
 # B0 stepping: gated macro clocks (Map Cache Specification, section 16.4)

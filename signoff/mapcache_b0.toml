@@ -49,7 +49,7 @@ sdc = ["constraints/b0/shift.sdc"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "the SRAM views limit these pins to 0.04 ns, which no cell drives at the slow corner; the SDC's design-wide limit holds them"
+reason = "the SRAM views limit these pins to 0.04 ns, which no cell drives at the slow corner; the sign-off holds them to the SDC's design-wide 1.5 ns, since an SDC limit cannot name macro pins, and the specification's 0.75 ns for them is measured by the project's own check on the sign-off's extraction (make b0-macro-pin-slew)"
 
 [[crossing]]
 scheme = "other"

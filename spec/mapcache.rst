@@ -120,9 +120,10 @@ dclk     Both pass-through valid flops are cleared. The data flops are not
          reset.
 =======  ======================================================================
 
-A reset of dclk alone does not disturb the clk and pclk domains, and the
-reverse. Because clk and pclk come from one source, they leave reset within
-four clk cycles of each other, which falls inside initialization.
+The three domains share ``rst_n``, so none of them can be reset alone, and
+a reset of the map cache also stops the pass-through for its length. Because
+clk and pclk come from one source, they leave reset within four clk cycles of
+each other, which falls inside initialization.
 
 2.3 Initialization
 ------------------
@@ -285,6 +286,7 @@ Order  Operation             Taken when
        error completion      install), no other install is between I and C,
                              the fill responses of the last install have left,
                              and a writeback entry is free for an install
+                             (B0: section 16.7)
 3      Replay                after an MSHR retires, while parked requests remain
                              (section 6.3)
 4      Victim retry          a waiting MSHR's set changed (section 5.3)
@@ -491,7 +493,8 @@ DRAM access and no change to the cache.
 A read error (RRESP not OKAY) completes the MSHR through an internal slot.
 Each merged request gets status 2 with PPA 0, and no update is applied.
 Nothing is written, so the victim stays valid and dirty, and both occupancy
-steps are reversed when the entry had a way. Event READ_ERROR is set.
+steps are reversed when the entry had a way (in B0, a way at the
+completion's stage C, section 16.7). Event READ_ERROR is set.
 
 A write error (BRESP not OKAY) sets event WRITE_ERROR and frees the entry. The
 line of an install or eviction writeback is no longer in the cache, so its
@@ -513,7 +516,8 @@ Flush steps go first, then eviction steps.
 A flush step writes back a valid dirty line and clears its dirty bit, leaving
 the line valid. The way stays ineligible as a victim until the write's B
 response. A flush step waits for a free writeback entry. FLUSH_BUSY falls once
-the walk has ended and the writeback buffer is empty. With no FTL traffic
+the walk has ended and the writeback buffer is empty (B0: section 16.7). With
+no FTL traffic
 and no busy MSHR during the flush, DRAM then holds all cached PPAs and no line
 is dirty. With
 traffic, each line that was dirty at the start has been written at least once,
@@ -1120,7 +1124,8 @@ a report, a review finding or a failing test, and is recorded with it.
 
 B0 is an all-layer stepping that carries the function of A1 (the patched
 RTL of section 11, with the entry banks' clocks gated by their ports as
-section 16.4 gives, synthesized anew) on a new layout. It keeps the outline,
+section 16.4 gives and the repairs of section 16.7, synthesized anew) on a
+new layout. It keeps the outline,
 the pin names, layers and positions and the power grid of A0, so that it
 drops into the SoC floorplan that holds A0, and it meets every target of
 A0 and A1. Its own goals, at most 100 mW and at most 500,000 um2 of
@@ -1418,3 +1423,51 @@ run signoff-s11 it rewired 7,237 links, cut the cross-leaf links from 6,160
 to 3,780 and those under the hold margin from 832 to 45, and the repair
 then added 217 hold buffers, against 1,383 in a layout of the same netlist
 without the new order (runs/b0-round2.rst).
+
+16.7 Repairs
+------------
+
+B0's RTL differs from A1's in the rules of miss handling and the flush
+below, besides its gated clocks. A0 and A1 keep the earlier rules, and the faults
+that they allow are listed in the README.
+
+==================  ==========================  ===============================
+Rule                A0 and A1                   B0
+==================  ==========================  ===============================
+Occupancy on a      The completion reverses     The completion reads its
+read error          both steps when its entry   entry's way at its own stage C,
+                    had a way when its slot     so a retry that gave the entry
+                    was granted                 a way after the grant is
+                                                reversed too
+Install and retry   Lowest waiting MSHR first   Round robin from the MSHR
+order                                           after the last one granted
+Retry after a       A retry can be granted      No retry is granted once the
+completion's grant  until the entry retires     entry's completion has its slot
+Writeback entry     Installs take every entry   A write step that found none
+for a write step    as it is freed              free takes the next one freed,
+                                                and an install then needs two
+FLUSH_BUSY          Falls once the walk has     Falls once the walk has ended
+                    ended and the writeback     and every writeback entry that
+                    buffer is empty             was busy when its last step
+                                                left stage C has had its B
+                                                response
+==================  ==========================  ===============================
+
+Under sustained misses the fixed order lets the lowest MSHRs, which refill
+first, take every install slot, so the others keep their fill data until the
+traffic stops and an invalidation that waits for them does not end. The
+round robin bounds an install's wait to one slot for each other MSHR with
+data. A retry that reaches stage C after its entry has retired could give a
+way of the old line's set to a new miss in the same entry, which the retry
+rule removes.
+
+Every write of a line that was dirty when the flush started has entered the
+writeback buffer by the time the walk's last step leaves stage C, whether
+the walk wrote it or an install evicted it first. FLUSH_BUSY therefore waits
+for those entries alone, and a writeback that starts later under traffic
+does not hold it. The walk takes every other freed writeback entry at worst,
+so it ends in bounded time while misses with dirty victims go on.
+
+The tests of ``tests/mc_tb_repairs.sv`` (``make b0-repairs``) drive each
+case through the ports at 8 and 24 MSHR entries, and every run fails on
+release 1.1's B0 RTL, which has A1's rules (``make b0-repairs-bad``).
