@@ -98,3 +98,7 @@ b1-5,2026-12-21,uncommitted,routed B0 (sign-off groups timing power placement go
 b1-6,2026-12-21,uncommitted,routed B0 (sign-off groups timing power placement goals),0.620,,,,0.083,,,,471626,chains by clock leaf; routed repair on OpenROAD's extraction; margins 0.10 ns 5% 5%; 89.46 mW; 198 hold buffers; clock slew 147.6 ps
 signoff-s11,2026-12-21,ce5f880,full sign-off of three levels from one make signoff beside the lock (SIGNOFF PASS on all three); release runs (SIGNOFF PASS on all three),0.633,,,,0.073,,0,39662,469624,B0 29 checks; 89.37 mW; A0 and A1 DEFs equal to signoff-s8; B0 scan shift own check stopped by the SRAM models (fixed in 1cb4136); release 30 31 30 checks
 signoff-s12,2026-12-21,1cb4136,full sign-off of three levels from one make signoff beside the lock (A0 and B0 SIGNOFF PASS; A1 routing check killed for memory; A1 run again alone SIGNOFF PASS),0.633,,,,0.073,,0,39662,469624,layouts and figures equal to signoff-s11; every own check passed (B0 scan shift with SRAM stand-ins)
+place-b0,2026-12-22,9f5158a,place (B0 placement stage only),-2.072,-357.58,3.512,2.084,0.043,,,36523,428581,committed B0 setup; 4287 repair buffers at placement; 429 nets across the entry row at global placement; u_ent0 read address +2.422 ns and chip select +0.980 ns; placed twice with equal databases
+place-b0-a0limit,2026-12-22,9f5158a,place (B0 placement stage only),-0.174,-1.15,2.417,1.774,0.044,,,40555,463646,A0's design-wide 0.75 ns transition limit and no SRAM pin limit; 8220 repair buffers at placement; 386 nets across the entry row
+place-b0-nostaging,2026-12-22,9f5158a,place (B0 placement stage only),-2.139,-129.23,3.348,2.346,0.067,,,36249,427394,no fill response staging region; staging and MSHR cells stay in the centre band; 372 nets across the entry row; u_ent0 read address +0.918 ns
+place-b0-gap0,2026-12-22,9f5158a,place (B0 placement stage only),-1.253,-50.99,3.328,2.388,0.066,,,36413,427475,staging region against the entry row's halo; u_ent0 read address +0.959 ns and chip select +1.180 ns; 413 nets across the entry row

@@ -1271,8 +1271,8 @@ Transition limit. The shared constraints set 0.75 ns design-wide only to
 hold the SRAM address and mask pins, whose own 0.04 ns limit no cell
 drives. B0 holds those pins to 0.75 ns in the flow's run-time copies of
 the SRAM views, and every other pin to the library's own 1.5 ns. The
-repair at placement then inserted 4,185 buffers in place of 7,839 and left
-31,900 um2 less cell area (runs/place-b0.rst).
+repair at placement then inserted 4,287 buffers in place of 8,220 and left
+35,065 um2 less cell area (run place-b0).
 
 16.4 Macro clock gates
 ----------------------
@@ -1387,17 +1387,18 @@ the third is a gating fault that only this check finds.
 The fill response staging of ``u_lookup`` (``lane_response``,
 ``lane_port`` and ``lane_valid``, 164 registers) holds up to four fill
 responses, so that a single 38-bit response word crosses the entry row to
-the ports. With B0's netlist the placer took the staging into the north
-band beside the ports, and 624 cells of the MSHR fill and slot registers
-followed it there: 478 nets crossed the entry row at global placement,
-against 353 with A1's netlist, and global routing overflowed at the row's
-middle opening. A region of 200 x 60 um in the centre band, 60 um below
-the entry row's halo and centred under the middle opening, holds the
-staging registers. The MSHRs then stay in the centre band, as section
-12.2 places them, and 366 nets cross the entry row at global placement.
-The 60 um gap keeps the opening's mouth for the entry banks' read selects:
-with the region against the halo, the read select of ``u_ent0`` came out
-3.2 ns worse at placement (runs/place-b0.rst).
+the ports. In B0's first layout the placer took the staging into the north
+band beside the ports, the MSHR fill and slot registers followed it there,
+and global routing overflowed at the row's middle opening. A region of
+200 x 60 um in the centre band, 60 um below the entry row's halo and
+centred under the middle opening, holds the staging registers. The MSHRs
+then stay in the centre band, as section 12.2 places them, but for 5 of
+their 2,332 registers and clock gates, and 429 nets cross the entry row at
+global placement. With the current netlist the placer keeps both in the
+centre band without the region as well, and 372 nets cross. The 60 um gap
+keeps the opening's mouth for the entry banks' read selects: with the
+region against the halo, the read address of ``u_ent0`` came out 1.46 ns
+worse at placement, and its chip select 0.20 ns better (run place-b0).
 
 16.6 Scan chains by clock leaf
 ------------------------------
