@@ -35,6 +35,17 @@ signoff-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
 	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench
 
+.PHONY: signoff-bench-a1 signoff-bench-b0
+
+# A1 and B0
+signoff-bench-a1: a1-rtl
+	$(SIGNOFF) run signoff/$(TOP)_a1.toml --only lock,design,bench \
+	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench-a1
+
+signoff-bench-b0: b0-rtl
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml --only lock,design,bench \
+	    -j $(NUM_CORES) --out $(BUILD)/signoff-bench-b0
+
 # The full sign-off rebuilds both revisions first: A0's routed layout and
 # A1's, rewired from it. The supply is fed where the SoC grid joins the
 # straps, which A1 keeps. Each level is judged by the sign-off command and
@@ -230,6 +241,14 @@ a1-synth: a1-rtl
 
 a1-bench: a1-rtl
 	$(A1_MAKE) bench
+
+.PHONY: a1-early
+
+# Run on the synthesized netlist, so no taps are judged: A1's layout is
+# A0's routed one rewired, which CI does not build.
+a1-early: a1-synth $(PNR_VIEWS)/views.done
+	$(SIGNOFF) run signoff/$(TOP)_a1.toml --early build/a1/synth/mapcache.v \
+	    -j $(NUM_CORES) --out build/a1/early
 
 # Chosen bench runs on a gate-level netlist, such as the routed A0 netlist,
 # or an A1 netlist with NETLIST_REV=+rev=a1. The -bad target runs the A1
@@ -478,10 +497,15 @@ B0_VARS     = LAYOUT=$(B0_LAYOUT) FLOW_CONFIG=flow/b0/config.mk PNR_VARIANT=b0 M
               PNR_NETLIST=$(B0_NETLIST) PNR_SDC=constraints/b0/flow.sdc CHECKS_DIR=$(BUILD)/checks-b0
 B0_MAKE     = $(MAKE) --no-print-directory $(B0_VARS)
 
-.PHONY: b0-place b0-final power-sources-b0
+.PHONY: b0-place b0-early b0-final power-sources-b0
 
 b0-place: b0-synth
 	$(B0_MAKE) place
+
+# On the placed layout that b0-place leaves
+b0-early:
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml --early $(B0_LAYOUT)/mapcache_placed.def \
+	    -j $(NUM_CORES) --out $(B0_LAYOUT)/early
 
 b0-final: b0-synth
 	$(B0_MAKE) final

@@ -26,8 +26,11 @@ step() {
     fi
 }
 
-# Function: lock, design and bench
+# Function: lock, design and bench of each level, with A0's mutants and
+# coverage
 step signoff-bench make signoff-bench
+step signoff-bench-a1 make signoff-bench-a1
+step signoff-bench-b0 make signoff-bench-b0
 
 # The review run with the probe of the kept A1 quota flag
 step bench-kept make bench-kept
@@ -63,6 +66,10 @@ step equiv make equiv
 # Constraints and taps on the placed layout
 step early make early
 
+# A1's constraints on its synthesized netlist. CI builds no A1 layout,
+# which is A0's routed one rewired, so its taps are left to A0's run.
+step a1-early make a1-early
+
 # Floorplan and scan targets, and the check's own failure on a bad input
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
@@ -94,6 +101,9 @@ step b0-equiv-bad make b0-equiv-bad
 # a cut-down abstract
 step b0-place make b0-place
 step pins-compare-bad make pins-compare-bad PINS_REFERENCE=tests/cases/pins_small.lef
+
+# B0's constraints and taps on its placed layout
+step b0-early make b0-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

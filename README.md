@@ -296,15 +296,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the replay-entry probe and the clock gate edge check with their
+checks, and its lock, design and bench checks of A1 and B0, the
+replay-entry probe and the clock gate edge check with their
 failing copies, the park order proofs with their failing claim and
 design, the A1 bench on the
 patched RTL, the flow from synthesis through placement with its placement
 gate, the equivalence proof of the placed netlist, the early sign-off on the
-placed layout, the floorplan check, and the scan-shift, four-state reset,
+placed layout, and A1's on its synthesized netlist, the floorplan check, and
+the scan-shift, four-state reset,
 spare-map and kept-net checks on the placed netlist, B0's bench, its
-gated-clock check and its equivalence with A1, and B0's placement, each
-gate also on a bad input that it must fail.
+gated-clock check and its equivalence with A1, and B0's placement and its
+early sign-off, each gate also on a bad input that it must fail.
 
 The full sign-off of all three levels is one command from a clean checkout:
 
