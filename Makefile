@@ -72,7 +72,8 @@ signoff: final a1-final a1-synth power-sources b0-synth b0-final power-sources-b
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for check in b0-checks handoff-b0 pins-compare pins-compare-bad b0-macro-clocks b0-macro-clocks-bad \
-	             b0-macro-clocks-routed b0-equiv b0-equiv-bad; do \
+	             b0-macro-clocks-routed b0-repairs b0-repairs-bad b0-macro-pin-slew b0-macro-pin-slew-bad \
+	             b0-equiv b0-equiv-bad; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

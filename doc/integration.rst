@@ -80,6 +80,13 @@ reset the AXI4 path to DRAM together with the block, or hold ``rst_n`` until
 no transaction is outstanding. With ``scan_mode`` high the synchronizers are
 bypassed and ``rst_n`` acts directly.
 
+The pass-through has no reset of its own, so a reset of the block stops it
+too. Its valid flops clear when ``rst_n`` falls, which can drop the two
+beats in its stages, and a beat offered before the second dclk edge after
+the release is ignored. The front end must therefore hold ``pt_in_valid``
+low from two dclk cycles before ``rst_n`` falls until two dclk edges after
+it rises.
+
 4 Pins
 ======
 
@@ -361,9 +368,14 @@ models, not A0's. The entry banks' SRAM clocks are gated by their ports
 written, and is lower when the block is idle. The scan chains keep their
 ports, lengths, domains and lockup latches, but the flops inside each
 segment are in a new order (section 16.6), so the test patterns of A0 do
-not serve B0 and must be generated from B0's netlist. The views are built
-by ``make handoff-b0`` into ``build/handoff/b0``, from B0's routed database,
-and are checked in the same way as those of A0 and A1 (section 8). The
+not serve B0 and must be generated from B0's netlist. B0 also has the
+repairs of the specification's section 16.7: installs rotate among the
+MSHRs, and FLUSH_BUSY falls without waiting for writebacks that started
+after the walk's last step, so with traffic running a writeback can still
+be outstanding when it falls. The views are built by ``make handoff-b0``
+into ``build/handoff/b0``, from B0's routed database and B0's own
+constraints, and are checked in the same way as those of A0 and A1
+(section 8). The
 figures of run signoff-s11 are given in the table below.
 
 ============================  ======================  ======================

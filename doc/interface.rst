@@ -333,8 +333,13 @@ The fields are defined as follows.
   function of both INVALIDATE and EVICT. Each command keeps the
   INVAL_FUNCTION and EVICT_SET of the write that started it.
 * FLUSH writes back all dirty lines and leaves them valid and clean. It is
-  ignored while FLUSH_BUSY is set or before INIT_DONE. FLUSH_BUSY stays set
-  until the walk has ended and all write responses have arrived.
+  ignored while FLUSH_BUSY is set or before INIT_DONE. In A0 and A1,
+  FLUSH_BUSY stays set until the walk has ended and all write responses
+  have arrived. In B0 it stays set until the walk has ended and every write
+  of a line that was dirty when the flush started has had its response,
+  whether the walk wrote the line or an install evicted it first.
+  Writebacks that start after the walk may still be outstanding when it
+  falls.
 * INVALIDATE drops all lines of function INVAL_FUNCTION, dirty lines without
   writeback, and lowers its OCCUPANCY to match. It is ignored unless that
   function is disabled (by the value in FUNC_ENABLE when the CTRL write takes

@@ -1209,7 +1209,14 @@ are repaired on the global routes.
 
 The sign-off limit on clock-pin slew is 150 ps at the typical corner. A
 clkbuf_16 leaf that drove 197 fF (27 registers over 200 um) gave 208 ps
-there, so a leaf takes at most 24 registers within 100 um, about 110 fF.
+there, so a leaf's registers are split until their estimated load (the
+clock pins, and a Steiner wire of the half perimeter times the root of the
+pin count over 1.6, at 0.16 fF/um) is at most 100 fF. With 120 fF a
+clkbuf_16 leaf of nine registers gave 151.6 ps, and with 100 fF the worst
+pin had 121.4 ps (run signoff-s13). A gate's buffer stands beside the gate
+and drives at most four leaves within a leaf span (200 um); further groups
+of its leaves get buffers of their own beside it, because one buffer
+carrying seven leaves over 520 um passed an edge of 224 ps to them.
 The flow's own aim for the clock path, 0.25 ns at the slow corner with
 the worst-case extraction, serves the repairs only, since the leaves are
 sized by their clusters.

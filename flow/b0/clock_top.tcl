@@ -369,18 +369,34 @@ proc gate_buffer {clock_pin clock} {
         $iterm connect $buffered
     }
     leaves $buffered $clock
-    set count 0
+
+    # Leaves spread wider than a leaf span are shared among buffers beside
+    # the gate, CLOCK_GATED_LEAVES at most on each, because one buffer that
+    # carries them all has an edge slow enough to reach the registers
+    # through the leaves.
+    set leaf_inputs {}
     foreach iterm [$buffered getITerms] {
         if {[$iterm isInputSignal]} {
-            incr count
+            lappend leaf_inputs $iterm
         }
     }
-    if {$count > $::env(CLOCK_GATED_STRONG_LEAVES)} {
-        foreach iterm [$buffered getITerms] {
-            if {[$iterm isOutputSignal]} {
-                [$iterm getInst] swapMaster [master $::env(CLOCK_GATED_STRONG)]
+    set driven $buffered
+    foreach group [split_pins $leaf_inputs $::env(CLOCK_GATED_LEAVES) $::leaf_span] {
+        if {$driven eq ""} {
+            set driven [add_buffer $::buffer_cell $gclk $x $y ${clock}_gated]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $driven
             }
         }
+        if {[llength $group] > $::env(CLOCK_GATED_STRONG_LEAVES)} {
+            foreach iterm [$driven getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getInst] swapMaster [master $::env(CLOCK_GATED_STRONG)]
+                }
+            }
+        }
+        set driven ""
     }
 }
 

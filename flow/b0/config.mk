@@ -68,8 +68,9 @@ export CLOCK_LEAF_SINKS     = 32
 export CLOCK_LEAF_CELLS     = 3 clkbuf_8 32 clkbuf_16
 export CLOCK_GATED_STRONG   = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATED_STRONG_LEAVES = 3
+export CLOCK_GATED_LEAVES   = 4
 export CLOCK_LEAF_SPAN      = 200
-export CLOCK_LEAF_LOAD      = 120
+export CLOCK_LEAF_LOAD      = 100
 
 # Delay cells that balance regions, gates and taps after the tree
 export CLOCK_TRIM_CELL      = sky130_fd_sc_hd__clkbuf_2

@@ -12,12 +12,11 @@ source [file join $b0_dir .. floorplan.tcl]
 # The staging registers hold up to four fill responses so that a single
 # 38-bit response word crosses the entry row. The placer can take them
 # into the north band beside the ports instead, and the MSHR's fill and
-# slot registers follow them there: with B0's netlist 624 MSHR cells went
-# north and 478 nets crossed the entry row at global placement, and global
-# routing overflowed at the opening. A region below the opening holds the
-# staging registers in the centre band, as the RTL intends. It stands
-# FLOORPLAN_STAGING_GAP below the row's halo, so that the read selects of
-# the entry banks still pass straight through the opening's mouth.
+# slot registers then follow them there and overflow global routing at the
+# opening. A region below the opening holds the staging registers in the
+# centre band, as the RTL intends. It stands FLOORPLAN_STAGING_GAP below
+# the row's halo, so that the read selects of the entry banks still pass
+# straight through the opening's mouth.
 set opening_west [lindex $entry_boxes 1 2]
 set opening_east [lindex $entry_boxes 2 0]
 set opening_x    [expr {($opening_west + $opening_east) / 2}]
