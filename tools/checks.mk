@@ -20,7 +20,7 @@ RESET_NETLIST     ?= $(CHECK_NETLIST)
 CHECK_SIM_FLAGS   := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed 1 \
                      --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-netlist reset-x-bad \
+.PHONY: scan-shift scan-shift-bad scan-ends-bad reset-x reset-x-rtl reset-x-netlist reset-x-bad \
         spare-map spare-map-bad measure clock-report
 
 $(PLACED_VIEWS)/3_place.v $(PLACED_VIEWS)/3_place.def &: $(CHECK_RESULTS)/3_place.odb
@@ -71,6 +71,15 @@ scan-shift: $(CHECK_NETLIST)
 	$(call check_sim,$(CHECKS_DIR)/scan_shift,$(CHECK_NETLIST),scan_shift_tb,-nospecify,SCAN SHIFT PASS,$(SCAN_SHIFT_MODELS))
 
 # A copy of the netlist with one scan input moved must fail the shift.
+# A chain whose last flop samples a constant, as a synchronizer's first
+# stage does, must fail the chain-end rule.
+scan-ends-bad: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)/scan_ends_bad
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_ends_bad --tie-end 3 \
+	    > $(CHECKS_DIR)/scan_ends_bad/scan_shift.log 2>&1; \
+	    status=$$?; grep -E '^(TIE|FAIL|scan_shift)' $(CHECKS_DIR)/scan_ends_bad/scan_shift.log; \
+	    test $$status -eq 1 && grep -q '^FAIL  chains/ends ' $(CHECKS_DIR)/scan_ends_bad/scan_shift.log
+
 scan-shift-bad: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_shift_bad \
 	    --break-chain 3 | grep -E '^(BREAK|scan_shift)'
