@@ -516,7 +516,7 @@ b0-pnr-%: b0-synth
 
 # B0's own checks, each the A0 check on B0's layout and netlist, with its
 # results in build/checks-b0
-B0_CHECKS := scan-shift reset-x spare-map measure clock-report victim-loop cell-classes \
+B0_CHECKS := scan-shift scan-ends-bad reset-x spare-map measure clock-report victim-loop cell-classes \
              repair-groups crossings bench-netlist bench-netlist-bad
 
 B0_CHECK_VARS = DESIGN=$(B0_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \

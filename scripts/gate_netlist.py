@@ -188,10 +188,13 @@ class Graph:
         self.driver = {}
         self.pin_net = {}
         unknown = set()
+        self.macro_nets = set()
         for inst, (master, pins) in module.cells.items():
             pin_dirs = directions.get(master)
             if pin_dirs is None:
                 unknown.add(master)
+                for nets in pins.values():
+                    self.macro_nets.update(self.resolve(net) for net in nets)
                 continue
             for pin, nets in pins.items():
                 if len(nets) != 1:
@@ -269,8 +272,12 @@ class Graph:
             net = self.net(cell, inputs[0])
         return None
 
+    # An SRAM output or an input port drives a net that no cell of the
+    # library drives, so only a net that neither reaches is undriven.
     def samples_constant(self, inst):
         net = self.net(inst, "D")
+        if net is not None and (net in self.input_ports or net in self.macro_nets):
+            return False
         if net is None or net not in self.driver:
             return True
         cell, _ = self.driver[net]

@@ -144,6 +144,17 @@ def write_broken(netlist_path, out_path, graph, chains, chain):
           f"{position - 2}), so {flops[position - 1]} drops out of the chain")
 
 
+def tie_end(graph, chains, chain):
+    """Ties the data input of a chain's last flop to a constant in the
+    graph, as a synchronizer's first stage has it."""
+    flops = [inst for kind, inst, _, _ in chains[chain] if kind == "flop"]
+    ties = [net for net, (cell, _) in graph.driver.items() if gate_netlist.TIE.search(graph.master(cell))]
+    if not flops or not ties:
+        raise SystemExit(f"chain {chain}: no last flop or no tie cell to take")
+    graph.pin_net[flops[-1], "D"] = ties[0]
+    print(f"TIE   chain {chain}: {flops[-1]} D now from tie net {ties[0]}")
+
+
 # ------------------------------------------------------------------
 # Testbench
 # ------------------------------------------------------------------
@@ -316,6 +327,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--report", default="")
     parser.add_argument("--break-chain", type=int, default=None)
+    parser.add_argument("--tie-end", type=int, default=None)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -343,6 +355,8 @@ def main():
         print(f"      chain {number}: {len(flops)} flops, {lockups} lockup, domains {' > '.join(map(str, domains))}, "
               f"{inverting} inverting links, ends on {flops[-1][1] if flops else '-'}")
 
+    if args.tie_end is not None:
+        tie_end(graph, chains, args.tie_end)
     lengths = check_rules(graph, chains, problems)
     if args.report:
         if os.path.exists(args.report):
