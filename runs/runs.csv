@@ -102,3 +102,8 @@ place-b0,2026-12-22,9f5158a,place (B0 placement stage only),-2.072,-357.58,3.512
 place-b0-a0limit,2026-12-22,9f5158a,place (B0 placement stage only),-0.174,-1.15,2.417,1.774,0.044,,,40555,463646,A0's design-wide 0.75 ns transition limit and no SRAM pin limit; 8220 repair buffers at placement; 386 nets across the entry row
 place-b0-nostaging,2026-12-22,9f5158a,place (B0 placement stage only),-2.139,-129.23,3.348,2.346,0.067,,,36249,427394,no fill response staging region; staging and MSHR cells stay in the centre band; 372 nets across the entry row; u_ent0 read address +0.918 ns
 place-b0-gap0,2026-12-22,9f5158a,place (B0 placement stage only),-1.253,-50.99,3.328,2.388,0.066,,,36413,427475,staging region against the entry row's halo; u_ent0 read address +0.959 ns and chip select +1.180 ns; 413 nets across the entry row
+b2-1,2026-12-22,9f5158a,routed B0 (full sign-off),0.107,,,,0.114,,0,39864,474047,repaired RTL with the flow of release 1.1; 89.44 mW; clock-pin slew 152.6 ps (clocks failed); clk spread 0.360 ns on the flow's extraction
+b2-2,2026-12-22,9f5158a,routed B0 (sign-off groups clocks slack electrical),0.633,,,,0.110,,,,,a gate's leaves shared among buffers beside it (at most 4); clock-pin slew 151.6 ps (clocks failed)
+b2-3,2026-12-22,ab48267,routed B0 (sign-off groups clocks slack electrical),0.665,,,,0.127,,,,,b2-2 with leaves split to 100 fF; clock-pin slew 121.4 ps; clk spread 0.577 ns on the flow's extraction; the layout of signoff-s13
+b2-4,2026-12-22,ab48267,routed B0 (sign-off groups clocks slack electrical),0.625,,,,0.076,,,,,b2-1 with leaves split to 100 fF and one gate buffer (CLOCK_GATED_LEAVES=1000); clock-pin slew 118.4 ps; clk spread 0.569 ns; ftl2_req_valid left without an input buffer (electrical failed)
+signoff-s13,2026-12-22,ab48267,full sign-off of three levels from one make signoff beside the lock (SIGNOFF PASS on all three),0.665,,,,0.127,,0,40471,477041,B0 29 checks; 90.20 mW; A0 and A1 DEFs equal to signoff-s8; B0 scan shift own check failed on its chain-end rule (fixed in 1c138c9)

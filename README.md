@@ -11,25 +11,34 @@ for sky130hd at 75 MHz with nine SRAM macros. The specification is
 A1 is a metal-only respin of the same layout with two changes
 (specification, section 11), made by rewiring spare cells. B0 is an
 all-layer stepping that carries A1's function on a new layout in the same
-outline and pins, with clock trees that the flow designs and the entry
-banks' SRAM clocks gated by their ports (specification, section 16).
+outline and pins, with clock trees that the flow designs, the entry
+banks' SRAM clocks gated by their ports, and repairs of miss handling and
+the flush that A0 and A1 do not have (specification, section 16).
 
 ![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-![Routed layout of B0, run signoff-s11](doc/mapcache_b0_routed.png)
+![Routed layout of B0, run signoff-s13](doc/mapcache_b0_routed.png)
 
-Run signoff-s11, a clean checkout of commit `ce5f880` built beside the
+Run signoff-s13, a clean checkout of commit `ab48267` built beside the
 lock with one `make signoff SIGNOFF_ARGS=--record`, gave **SIGNOFF PASS**
 on all three levels: A0 (29 checks), A1 (30 checks) and B0 (29 checks),
-the lock check among them. A0's and A1's layouts equal those of run
-signoff-s8 byte for byte, and B0 meets both of its goals, 89.37 mW against
-at most 100 and 469,624 um2 of cells against at most 500,000. Every own
-check passed but B0's scan shift, whose chains shifted through while the
-SRAM models stopped the run on same-row accesses that the shifting drove;
-the check now takes SRAM stand-ins (commit `1cb4136`). `signoff run
---release` on that build, with the lock in place, gave **SIGNOFF PASS**
-on all three (30, 31 and 30 checks), and release 1.1 (tag `v1.1`) is made
-from it (`runs/signoff-s11.rst`).
+the lock check among them, with the locked bench whose install run now
+ends with hits answered into drained queues. A0's and A1's layouts equal
+those of run signoff-s8 byte for byte. B0 is laid out anew from its
+repaired RTL (specification, section 16.7) and meets both of its goals,
+90.20 mW against at most 100 and 477,041 um2 of cells against at most
+500,000 (`runs/signoff-s13.rst`, `runs/b0-repairs.rst`). Every own check
+passed but B0's scan shift, whose chain-end rule took a register fed by an
+SRAM output for a synchronizer's first stage; the rule is mended in commit
+`1c138c9`, and the check then passed on that build.
+
+A0 and A1 carry faults that B0 repairs, and one that all three carry, as
+the section below lists.
+
+Run signoff-s11 (commit `ce5f880`) signed off all three levels before the
+repairs, and `signoff run --release` on its build gave **SIGNOFF PASS** on
+all three (30, 31 and 30 checks); release 1.1 (tag `v1.1`) is made from it
+(`runs/signoff-s11.rst`).
 
 Run signoff-s12 repeated the whole command on commit `1cb4136`, with the
 same three layouts byte for byte and the same figures. Every own check
@@ -53,39 +62,53 @@ figures except the mutant check's. `signoff run --release` on the build
 of signoff-s6 passed both levels, and release 1.0 (tag `v1.0`) was made
 from it.
 
+## Faults of A0 and A1
+
+The faults below were found after release 1.1 with inputs that are legal
+at the ports. A0 and A1 are released layouts and keep them. B0 repairs the
+first three (specification, section 16.7), and all three levels carry the
+fourth.
+
+| Fault | Effect | A0, A1 | B0 |
+|---|---|---|---|
+| 1 | A read-error completion reverses no occupancy step when a retry gave its MSHR a way after the completion's slot was granted. OCCUPANCY then drifts until reset, and a count one short later wraps from 0. | carried | repaired |
+| 2 | Under sustained misses only the lowest MSHRs install. The others keep their fill data, and their requests are answered, only once the traffic stops, and an INVALIDATE that waits for them does not end. | carried | repaired |
+| 3 | A FLUSH does not end while misses with dirty victims go on, and EVICT and INVALIDATE wait behind it. | carried | repaired |
+| 4 | One `rst_n` resets all three clock domains. No domain can be reset alone, and a reset of the map cache stops the pass-through, which can drop the two beats in its stages (integration notes, section 3). | carried | carried |
+
 ## Targets and results
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. The figures of all three levels come from run signoff-s11 (commit
-`ce5f880`, `runs/signoff-s11.rst`); A0's and A1's are those of runs
-signoff-s8 and signoff-s9 on the same layouts. `runs/signoff.csv` holds the
-recorded figures.
+named. The figures of all three levels come from run signoff-s13 (commit
+`ab48267`, `runs/signoff-s13.rst`); A0's and A1's equal those of runs
+signoff-s8 and signoff-s11 on the same layouts. `runs/signoff.csv` holds
+the recorded figures.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run 30 | **SIGNOFF PASS**, 30 checks; release run 31 | **SIGNOFF PASS**, 29 checks; release run 30 |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.633 ns |
-| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.073 ns |
-| Electrical limits | slew 0.75 ns (B0: 0.75 ns at the SRAM pins, 1.5 ns elsewhere), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items |
-| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 0.951 ns |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.665 ns |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.127 ns |
+| Electrical limits | slew 0.75 ns (B0: 1.5 ns, and 0.75 ns at the SRAM address and mask pins), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items; SRAM pins at most 0.422 ns (`make b0-macro-pin-slew`) |
+| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.067 ns |
 | Metal-only change | A1: base layers as A0 | - | XOR empty; frozen 6 of 6 | - |
 | Cells of each change | at most 30 | - | 25, and 6 plus one tie-off | in the RTL |
-| Equivalence | routed netlist equal to the RTL | pass | pass | pass |
+| Equivalence | routed netlist equal to the RTL | pass | pass | pass; equal to A1's RTL with the same repairs but for the gated clock pins |
 | Hit latency, throughput | at most 7 cycles; at least 99.5% | 5 cycles; 100% | 5 cycles; 100% | 5 cycles; 100% |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 36,351 placed; 39,662 routed |
+| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 36,532 placed; 40,471 routed |
 | Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's (`make pins-compare`) |
-| Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains of 1,057 and 1,058 flops, ordered by clock leaf |
-| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.70%, 70 tiles |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 141.4 ps; 0.111 ns |
-| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **386, missed** |
-| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 89.37 mW, met |
-| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 469,624 um2, met |
+| Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains of 1,058 and 1,059 flops, ordered by clock leaf |
+| Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.66%, 70 tiles |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 121.4 ps; 0.290 ns |
+| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **420, missed** |
+| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 90.20 mW, met |
+| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 477,041 um2, met |
 | Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.40% |
 | DRC, LVS, antenna, routing | clean | pass | pass | pass |
 | Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
-| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | 100% (1,063 of 1,063), 99.49% (394 of 396) |
+| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | 100%, 99.51% |
 
 The table below compares B0 with A1 as released in 1.0. The clock
 figures of the first rows come from the project's clock report on the
@@ -94,19 +117,19 @@ extraction), the cell counts from the cell-class check, and power and area
 from the sign-off command. The targets of the B0 plan are in the last
 column.
 
-| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s11) | B0 target |
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s13) | B0 target |
 |---|---|---|---|
-| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.938 to 4.266 ns | at most 2.5 ns, **missed** |
-| clk spread | 0.252 ns | 0.327 ns | at most 0.25 ns, **missed** |
-| Clock-pin slew at typical | 67.9 ps | 141.4 ps | at most 150 ps, met |
-| Clock tree cells, all clocks | 3,246 | 1,459 and 520 delay cells | at most 1,284, **missed** |
-| Hold buffers | 939 | 217 | at most 469, met |
-| Clock and gate power | 13.96 mW | 11.00 mW | - |
-| SRAM power, Liberty | 31.1 mW | 18.9 mW | - |
-| Slew, capacitance and setup repair cells | 11,388 | 4,926 | - |
-| Power | 105.6 mW | 89.37 mW | at most 100 mW, met |
-| Standard-cell area | 549,930 um2 | 469,624 um2 | at most 500,000 um2, met |
-| Routed cells | 47,939 | 39,662 | - |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.928 to 4.525 ns | at most 2.5 ns, **missed** |
+| clk spread | 0.252 ns | 0.597 ns | at most 0.25 ns, **missed** |
+| Clock-pin slew at typical | 67.9 ps | 121.4 ps | at most 150 ps, met |
+| Clock tree cells, all clocks | 3,246 | 1,739 and 591 delay cells | at most 1,284, **missed** |
+| Hold buffers | 939 | 235 | at most 469, met |
+| Clock and gate power | 13.96 mW | 11.81 mW | - |
+| SRAM power, Liberty | 31.1 mW | 18.8 mW | - |
+| Slew, capacitance and setup repair cells | 11,388 | 5,217 | - |
+| Power | 105.6 mW | 90.20 mW | at most 100 mW, met |
+| Standard-cell area | 549,930 um2 | 477,041 um2 | at most 500,000 um2, met |
+| Routed cells | 47,939 | 40,471 | - |
 
 ## State
 
@@ -179,9 +202,11 @@ Closed:
   macro rows' openings, region drivers, gates moved to their registers
   and copied across bands, taps and leaves sized from their load, and
   delay cells that balance the trees on global routes (`flow/b0`,
-  `runs/clock-2.rst`). The clock and its gates draw 11.0 mW against
-  13.96 mW in release 1.0, with 1,979 cells against 3,246. The spread
-  does not grow between the balance and the sign-off (`runs/clock-3.rst`).
+  `runs/clock-2.rst`). A gate's leaves are shared among buffers beside
+  it, four at most on each, and a leaf's registers are split to 100 fF of
+  estimated load, which leaves 121.4 ps of clock-pin slew against 150
+  (`runs/b0-repairs.rst`). The clock and its gates draw 11.81 mW against
+  13.96 mW in release 1.0, with 2,330 cells against 3,246.
 * B0's entry bank clocks are gated by their ports (specification, section
   16.4), as B0's own patch `eco/mapcache_b0.patch` on A1's RTL, described
   by `design_b0.json`: the entry banks' SRAM clock power fell from 16.6 to
@@ -189,8 +214,28 @@ Closed:
   routed netlist (`make b0-bench`, `make b0-check-bench-netlist`), the
   gated-clock check passes on both and fails its three broken copies
   (`make b0-macro-clocks`, `-routed`, `-bad`), and B0's RTL equals A1's
-  on every output and every SRAM pin but the eight gated clock pins
-  (`make b0-equiv`, and `make b0-equiv-bad` on a changed address).
+  RTL with the same repairs on every output and every SRAM pin but the
+  eight gated clock pins (`make b0-equiv`, and `make b0-equiv-bad` on a
+  changed address).
+* B0's repairs of faults 1 to 3 (specification, section 16.7), as the
+  patch `eco/mapcache_b0_repairs.patch` after the gated clocks. Their
+  directed tests (`tests/mc_tb_repairs.sv`) pass at 8 and 24 MSHR entries
+  and every run fails on release 1.1's B0 RTL (`make b0-repairs`,
+  `make b0-repairs-bad`, `runs/b0-repairs.rst`).
+* B0's SRAM address and mask pins: the sign-off holds them to B0's
+  design-wide 1.5 ns, since an SDC limit cannot name macro pins, and
+  `make b0-macro-pin-slew` measures them against 0.75 ns on the
+  sign-off's extraction (0.422 ns at worst in run signoff-s13), with its
+  failing copy `make b0-macro-pin-slew-bad`. B0's hand-off views are
+  written from B0's own constraints and SRAM views.
+* The interface and the specification say what the block does in eleven
+  places where a reader could not tell (register port flow control,
+  command operands, the quota switch-over cycle, the first grant and the
+  ready cycles after reset, replay pacing, the eviction order, WAY_WAIT,
+  the pass-through data after a reset, the ranks, and a failed flush
+  write).
+* B0's placement figures of the specification, sections 16.3 and 16.5,
+  come from run place-b0 on the current netlist (`runs/place-b0.rst`).
 * B0's fill response staging is held in the centre band (specification,
   section 16.5), the library's 1.5 ns slew limit holds outside the SRAM
   address and mask pins (section 16.3), and the scan chains are ordered by
@@ -205,20 +250,43 @@ Closed:
 * The pin comparison of B0's abstract against A0's (`make pins-compare`,
   and `make pins-compare-bad` on a moved and a removed pin), and B0's
   hand-off views with their checks (`make handoff-b0`).
-* B0's own checks in `make signoff`: scan shift, four-state reset, spare
-  map, measurements, clock report, victim loop, cell classes, repair
-  groups, row crossings, the bench on the routed netlist, hand-off views,
-  the pin comparison, the gated-clock check and the equivalence with A1.
+* B0's own checks in `make signoff`: scan shift and the chain-end rule's
+  failing input, four-state reset, spare map, measurements, clock report,
+  victim loop, cell classes, repair groups, row crossings, the bench on
+  the routed netlist, hand-off views, the pin comparison, the gated-clock
+  check, the repair tests, the SRAM pin slew and the equivalence with A1's
+  repaired RTL.
+* CI runs the sign-off command's lock, design and bench checks on all
+  three levels, and the early sign-off on A0's and B0's placed layouts and
+  on A1's synthesized netlist.
 
 Open:
 
+* Fault 4 of the section above is not mended. A reset for each domain,
+  the pass-through's from the front end, needs input pins that the locked
+  testbench does not drive, and that testbench requires `rst_n` to hold
+  `pt_out_valid` low and to reset the registers, so such a design fails
+  its bench, gate-level and mutant checks (`runs/b0-repairs.rst`,
+  section 5). The specification's section 2.2 and the integration notes
+  say what the shared reset does.
+* The repair tests have known gaps: the retry rule of fault 1 has no
+  directed test, the flush run catches the old FLUSH_BUSY rule at 8
+  entries only, and its bound is loose (`runs/b0-repairs.rst`, section 2).
 * B0's clock targets of the specification, section 16.2, are missed but
-  for the hold buffers: insertion 3.94 to 4.27 ns against 2.5 ns, spread
-  0.327 ns against 0.25 ns, 1,979 tree and delay cells against 1,284. The
-  insertion comes from the tree's depth and the spread from the step of
-  the balance, one delay cell of about 0.25 ns (`runs/clock-3.rst`).
-* B0's clock-pin slew is 141.4 ps against 150 ps at typical, on a pclk
-  leaf; the leaves were not resized for more room.
+  for the hold buffers: insertion 3.93 to 4.53 ns against 2.5 ns, spread
+  0.597 ns against 0.25 ns, 2,330 tree and delay cells against 1,284, on
+  the sign-off's extraction. On the flow's extraction the spread was
+  0.360 ns in layout b2-1 of the repaired RTL, and the leaves split to
+  100 fF for the clock-pin slew raised it to 0.569 ns without the shared
+  gate buffers (layout b2-4) and 0.577 ns with them (b2-3, the layout of
+  run signoff-s13). It was not worked down (`runs/b0-repairs.rst`).
+* The pass-through's stage gate in B0 also clocks a lockup latch of the
+  dclk chain 1.4 mm away, and that net's edge is 1.10 ns at the slow
+  corner, inside the design-wide 1.5 ns but over the flow's 0.75 ns aim.
+* With the current netlist the fill response staging region no longer
+  cuts the entry-row crossings at placement (429 with it, 372 without,
+  run place-b0); whether to keep it needs a routed comparison, which was
+  not run.
 * The FTL-to-tag port paths of B0 were not changed at their route: a
   layer assignment on met3 and met4 (0.05 to 0.25 ns on their nets) and a
   region for their last gates were measured or estimated and not applied
@@ -233,7 +301,7 @@ Open:
 * B0's scan chains are in a new order inside each segment, so the SoC's
   test patterns for B0 differ from A0's (`doc/integration.rst`,
   section 11).
-* 375 signal nets cross the entry row of A0 and A1 (386 in B0), against 300 (DR-10, its row in
+* 375 signal nets cross the entry row of A0 and A1 (420 in B0), against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
 * Survivor 18 stays a survivor of the sign-off draw on both levels: no
@@ -287,7 +355,8 @@ checks) and `mapcache_b0` (30 checks), the lock and record checks among
 them; at a release the mutant check counts the design's own bench alone,
 which catches 28 of 30 (93%) on each level (`runs/signoff-s11.rst`). A0
 and A1 are those of release 1.0, byte for byte. The open items above go
-with the release.
+with the release, and its three levels carry faults 1 to 4 of the section
+on faults.
 
 ## Building and testing
 
@@ -296,17 +365,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, and its lock, design and bench checks of A1 and B0, the
-replay-entry probe and the clock gate edge check with their
-failing copies, the park order proofs with their failing claim and
-design, the A1 bench on the
-patched RTL, the flow from synthesis through placement with its placement
-gate, the equivalence proof of the placed netlist, the early sign-off on the
-placed layout, and A1's on its synthesized netlist, the floorplan check, and
-the scan-shift, four-state reset,
-spare-map and kept-net checks on the placed netlist, B0's bench, its
-gated-clock check and its equivalence with A1, and B0's placement and its
-early sign-off, each gate also on a bad input that it must fail.
+checks on A0 and its lock, design and bench checks on A1 and B0; the
+replay-entry probe and the clock gate edge check with their failing
+copies; the park order proofs with their failing claim and design; the A1
+bench on the patched RTL; A0's flow from synthesis through placement with
+its placement gate, the equivalence proof of the placed netlist, the early
+sign-off on the placed layout, the floorplan check, and the scan-shift,
+four-state reset, spare-map and kept-net checks on the placed netlist;
+A1's early sign-off on its synthesized netlist; and B0's bench, gated-clock
+check, repair tests and equivalence with A1's repaired RTL, B0's placement
+and its early sign-off. Each gate also runs on a bad input that it must
+fail.
 
 The full sign-off of all three levels is one command from a clean checkout:
 
@@ -316,13 +385,14 @@ It builds A0's routed layout and GDS from the RTL, rewires A1 from a copy
 of it, resynthesizes the patched RTL and lays B0 out from it, runs the
 sign-off command on the three levels side by side, and then the own checks
 of each (B0's with `make b0-checks`, `make handoff-b0`,
-`make pins-compare`, `make b0-macro-clocks`, `make b0-macro-clocks-routed`
-and `make b0-equiv`). Those of A0 and A1 are: scan shift,
+`make pins-compare`, `make b0-macro-clocks`, `make b0-macro-clocks-routed`,
+`make b0-repairs`, `make b0-macro-pin-slew` and `make b0-equiv`, each
+with its failing input). Those of A0 and A1 are: scan shift,
 four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took about 1 hour 15 minutes on 15 cores in run signoff-s12. Other targets are `make bench`,
+both. It took 52 minutes on 15 cores in run signoff-s13. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
 `make a1-final`, `make equiv`, `make early`, `make handoff`,
 `make formal` and `make model`. `build/` may be a link to a folder elsewhere.
@@ -340,7 +410,7 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the A1 RTL change, and B0's gated entry bank clocks, as patches |
+| `eco/` | the A1 RTL change, and B0's gated entry bank clocks and repairs, as patches |
 | `tb/` | testbench, reference model, SRAM simulation models |
 | `model/murphi/` | protocol models |
 | `model/formal/` | proofs on the park order of the issue arbiter |
@@ -351,4 +421,4 @@ sky130hd platform and the sky130 SRAM macros of the installed PDK.
 | `signoff/` | sign-off configurations of both levels, locked limits, pending list |
 | `spec/`, `doc/` | specification and block documents |
 | `runs/` | run table, run records and sign-off report excerpts |
-| `tests/` | B0's gated-clock check, the scan shift check's SRAM stand-ins, and (`tests/cases/`) inputs that the checks must fail on |
+| `tests/` | B0's gated-clock check and repair tests, the scan shift check's SRAM stand-ins, and (`tests/cases/`) inputs that the checks must fail on |
