@@ -1279,7 +1279,11 @@ hold the SRAM address and mask pins, whose own 0.04 ns limit no cell
 drives. B0 holds those pins to 0.75 ns in the flow's run-time copies of
 the SRAM views, and every other pin to the library's own 1.5 ns. The
 repair at placement then inserted 4,287 buffers in place of 8,220 and left
-35,065 um2 less cell area (run place-b0).
+35,065 um2 less cell area (run place-b0). An SDC limit cannot name macro
+pins, so B0's sign-off holds the SRAM pins to the design-wide 1.5 ns, and
+``make b0-macro-pin-slew`` measures them against 0.75 ns on the
+sign-off's database and slow-corner extraction (0.422 ns at worst in run
+signoff-s13).
 
 16.4 Macro clock gates
 ----------------------
