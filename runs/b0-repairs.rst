@@ -1,6 +1,6 @@
-================================================================
+====================================================================
 b0-repairs : B0 repairs of miss handling, the flush and clock leaves
-================================================================
+====================================================================
 
 1 Faults and mends
 ==================
