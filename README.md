@@ -269,6 +269,9 @@ Open:
   its bench, gate-level and mutant checks (`runs/b0-repairs.rst`,
   section 5). The specification's section 2.2 and the integration notes
   say what the shared reset does.
+* The lock also holds the limits of a C0 speed grade (B0's function at
+  90 MHz in the same outline and pins, `signoff/mapcache_c0.limits.toml`).
+  No C0 configuration, design or layout exists yet.
 * The repair tests have known gaps: the retry rule of fault 1 has no
   directed test, the flush run catches the old FLUSH_BUSY rule at 8
   entries only, and its bound is loose (`runs/b0-repairs.rst`, section 2).
