@@ -55,9 +55,11 @@ A0_CHECKS := scan-shift reset-x spare-map kept-nets measure clock-report victim-
 A1_CHECKS := a1-scan-shift a1-reset-x a1-kept-nets xor xor-bad eco-count eco-count-bad \
              a1-victim-loop a1-bench-netlist a1-bench-netlist-bad handoff handoff-bad
 
-# The three levels are judged side by side, each on a third of the cores,
-# since DRC takes most of each run on few of them.
-SIGNOFF_JOBS ?= 5
+# The three levels are judged side by side, since DRC takes most of each
+# run on few cores. Four jobs each, not five: with five, one level's
+# routing check was stopped by the kernel for memory (47 GB) in runs
+# signoff-s12 and signoff-s14.
+SIGNOFF_JOBS ?= 4
 
 signoff: final a1-final a1-synth power-sources b0-synth b0-final power-sources-b0
 	status=0; \
