@@ -30,7 +30,12 @@ repaired RTL (specification, section 16.7) and meets both of its goals,
 500,000 (`runs/signoff-s13.rst`, `runs/b0-repairs.rst`). Every own check
 passed but B0's scan shift, whose chain-end rule took a register fed by an
 SRAM output for a synchronizer's first stage; the rule is mended in commit
-`1c138c9`, and the check then passed on that build.
+`1c138c9`. Run signoff-s14 repeated the whole command on commit `ea6926f`
+with the same three layouts and recorded figures, and every own check
+passed. A0 and A1 gave SIGNOFF PASS; B0's routing check was stopped by the
+kernel for memory while the three levels shared the machine, and B0's
+sign-off run again alone on that build gave **SIGNOFF PASS** (29 checks,
+`runs/signoff-s14.rst`).
 
 A0 and A1 carry faults that B0 repairs, and one that all three carry, as
 the section below lists.
