@@ -117,6 +117,10 @@ module mapcache_tb;
     .pclk           (pclk),
     .dclk           (dclk),
     .rst_n          (rst_n),
+`ifdef MC_TB_PT_RESET
+    // the pass-through's own reset, asserted with rst_n in every run here
+    .pt_rst_n       (rst_n),
+`endif
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),
