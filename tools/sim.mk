@@ -17,9 +17,10 @@ SIM_DESIGN_FILES := $(shell python3 -c 'import json; d = json.load(open("$(DESIG
 SIM_BENCH_FILES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["bench"]["files"]))')
 SIM_BENCH_TOP    := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["bench"]["top"])')
 SIM_PERIOD_NS    := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(d["clocks"][0]["period_ns"])')
+SIM_DEFINES      := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join("-D" + n for n in d["bench"].get("defines", [])))')
 SIM_MODELS       := $(wildcard tb/sram/*.v)
 
-SIM_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+SIM_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --timescale 1ns/1ps \
              --threads $(SIM_THREADS) --build-threads $(SIM_JOBS) \
              --top $(SIM_BENCH_TOP) --seed $(SIM_SEED)
 
@@ -304,7 +305,8 @@ macro-clocks-bad:
 
 REPAIRS_DIR   ?= $(or $(BUILD),build)/repairs
 REPAIRS_RTL   ?= $(SIM_DESIGN_FILES)
-REPAIRS_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 --build-threads $(SIM_JOBS) \
+REPAIRS_DEFINES ?= $(SIM_DEFINES)
+REPAIRS_FLAGS  = -DFUNCTIONAL -DUNIT_DELAY= $(REPAIRS_DEFINES) --timescale 1ns/1ps --threads 1 --build-threads $(SIM_JOBS) \
                  --top mc_tb_repairs --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS)
 REPAIRS_RUNS  := +test=occupancy_error;+test=install_progress;+test=flush_traffic; \
                  +test=occupancy_error -GMSHR_ENTRIES=24 +mshr_entries=24; \
