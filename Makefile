@@ -431,9 +431,10 @@ repair-groups-bad:
 # B0 stepping: A1's function laid out anew in A0's outline
 # ------------------------------------------------------------------
 
-# B0's RTL is A1's patched RTL with one further patch, the gated clocks of
-# the entry banks' ports (Map Cache Specification, section 16.4). A0 and A1
-# do not take it.
+# B0's RTL is A1's patched RTL with three further patches: the gated clocks
+# of the entry banks' ports, the repairs of miss handling and the flush, and
+# the pass-through's own reset (Map Cache Specification, sections 16.4, 16.7
+# and 2.2). A0 and A1 take none of them.
 B0_DESIGN    := design_b0.json
 B0_RTL_DIR   := build/b0/rtl
 B0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN)"))["files"]))')
@@ -445,7 +446,8 @@ b0-rtl: $(B0_RTL_DIR)/patched
 
 build/b0/inputs.sha256: FORCE
 	mkdir -p $(@D)
-	sha256sum eco/mapcache_a1.patch eco/mapcache_b0.patch eco/mapcache_b0_repairs.patch $(A0_RTL_FILES) > $@.new
+	sha256sum eco/mapcache_a1.patch eco/mapcache_b0.patch eco/mapcache_b0_repairs.patch eco/mapcache_b0_pt_reset.patch \
+	    $(A0_RTL_FILES) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(B0_RTL_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
@@ -454,12 +456,13 @@ $(B0_RTL_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
 	cp $(A1_RTL_FILES) $(B0_RTL_DIR)/
 	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
 	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_repairs.patch
+	patch -p1 -d $(dir $(B0_RTL_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_pt_reset.patch
 	touch $@
 
 $(B0_RTL_FILES): $(B0_RTL_DIR)/patched
 
-# The reference of B0's equivalence is A1's RTL with the same repairs, so
-# that the proof isolates the gated clocks.
+# The reference of B0's equivalence is A1's RTL with the same repairs and
+# reset, so that the proof isolates the gated clocks.
 B0_GOLDEN_DIR   := build/b0/golden/rtl
 B0_GOLDEN_FILES := $(patsubst $(A1_RTL_DIR)/%,$(B0_GOLDEN_DIR)/%,$(A1_RTL_FILES))
 
@@ -472,6 +475,7 @@ $(B0_GOLDEN_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
 	mkdir -p $(B0_GOLDEN_DIR)
 	cp $(A1_RTL_FILES) $(B0_GOLDEN_DIR)/
 	patch -p1 -d $(dir $(B0_GOLDEN_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_repairs.patch
+	patch -p1 -d $(dir $(B0_GOLDEN_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_pt_reset.patch
 	touch $@
 
 # Release 1.1's B0 RTL, without the repairs, on which the repair tests fail
@@ -486,6 +490,22 @@ $(B0_PREVIOUS_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
 	mkdir -p $(B0_PREVIOUS_DIR)
 	cp $(A1_RTL_FILES) $(B0_PREVIOUS_DIR)/
 	patch -p1 -d $(dir $(B0_PREVIOUS_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
+	touch $@
+
+# B0's RTL without the pass-through's own reset, on which the reset tests
+# fail
+B0_SHARED_RESET_DIR := build/b0/shared-reset/rtl
+
+.PHONY: b0-shared-reset-rtl
+
+b0-shared-reset-rtl: $(B0_SHARED_RESET_DIR)/patched
+
+$(B0_SHARED_RESET_DIR)/patched: build/b0/inputs.sha256 $(A1_RTL_DIR)/patched
+	rm -rf $(B0_SHARED_RESET_DIR)
+	mkdir -p $(B0_SHARED_RESET_DIR)
+	cp $(A1_RTL_FILES) $(B0_SHARED_RESET_DIR)/
+	patch -p1 -d $(dir $(B0_SHARED_RESET_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0.patch
+	patch -p1 -d $(dir $(B0_SHARED_RESET_DIR)) --no-backup-if-mismatch -s < eco/mapcache_b0_repairs.patch
 	touch $@
 
 b0-synth: b0-rtl
@@ -556,7 +576,7 @@ b0-repairs: b0-rtl
 	$(B0_RTL_MAKE) repairs
 
 b0-repairs-bad: b0-previous-rtl
-	$(B0_RTL_MAKE) repairs-bad REPAIRS_RTL="$(patsubst $(B0_RTL_DIR)/%,$(B0_PREVIOUS_DIR)/%,$(B0_RTL_FILES))"
+	$(B0_RTL_MAKE) repairs-bad REPAIRS_RTL="$(patsubst $(B0_RTL_DIR)/%,$(B0_PREVIOUS_DIR)/%,$(B0_RTL_FILES))" REPAIRS_DEFINES=
 
 # ------------------------------------------------------------------
 # B0 stepping: SRAM address and mask transitions

@@ -94,6 +94,11 @@ set start  [expr {$middle - ([llength $pt_in] - 1) * $pitch / 2}]
 pin_row $pt_in  met3 west $start $pitch
 pin_row $pt_out met3 east $start $pitch
 
+# B0's pass-through reset comes from the front end with pt_in, one pitch
+# below pt_in_valid. A0 and A1 have no such port.
+set pt_reset [port_names $block {pt_rst_n}]
+pin_row $pt_reset met3 west [expr {$start - $pitch}] $pitch
+
 # ------------------------------------------------------------------
 # Every port placed
 # ------------------------------------------------------------------

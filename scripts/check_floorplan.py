@@ -26,7 +26,7 @@ TAP_ROW_UM             = 14.0
 BAND_TOLERANCE_UM      = 10.0
 SPARE_AREA_PCT         = 2.0
 PIN_SIDES = [
-    (r"^pt_in_", "west"),
+    (r"^(pt_in_|pt_rst_n$)", "west"),
     (r"^pt_out_", "east"),
     (r"^ftl", "north"),
     (r"^(m_axi_|s_axil_|scan_)", "south"),

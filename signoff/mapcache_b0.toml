@@ -29,7 +29,7 @@ model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 top = "mapcache_tb"
 files = ["tb/mc_tb_gate_edges.sv", "tb/mc_ref_model.sv", "tb/mc_tb_dram.sv", "tb/mc_tb_axil.sv", "tb/mc_tb_passthru.sv", "tb/mapcache_tb.sv"]
 inc = ["tb"]
-defines = ["MC_TB_GATE_EDGES"]
+defines = ["MC_TB_GATE_EDGES", "MC_TB_PT_RESET"]
 plusargs = ["+test=replay,review3 +rev=a1", "+test=workload +rev=a1", "+test=passthru +rev=a1"]
 
 # Synthesis, modes and constraints
@@ -59,6 +59,12 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "other"
+from = ["pt_rst_n"]
+modes = ["shift"]
+reason = "the tester holds pt_rst_n high in scan mode, where it reaches only the dclk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
 from = ["ftl*", "m_axi_*", "s_axil_*", "pt_in_*"]
 modes = ["shift"]
 reason = "the tester holds the functional inputs while the chains shift, and the shift constraints leave them untimed"
@@ -67,7 +73,13 @@ reason = "the tester holds the functional inputs while the chains shift, and the
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each of the clk, pclk and dclk domains"
+reason = "asserted asynchronously and released through a two-flop synchronizer in each of the clk and pclk domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["pt_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in the dclk domain"
 
 [[inserted]]
 hold = { scan_en = 0 }

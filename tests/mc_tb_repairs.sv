@@ -295,6 +295,9 @@ module mc_tb_repairs #(
     .pclk           (pclk),
     .dclk           (dclk),
     .rst_n          (rst_n),
+`ifdef MC_TB_PT_RESET
+    .pt_rst_n       (rst_n),
+`endif
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),

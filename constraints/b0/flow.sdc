@@ -11,6 +11,7 @@ if {![file exists $b0_constraints/../flow.sdc] && [info exists ::env(SDC_FILE)]}
 }
 source [file join $b0_constraints .. flow.sdc]
 source [file join $b0_constraints limits.sdc]
+source [file join $b0_constraints pt_reset.sdc]
 
 # Clock-path limit of the repairs at the slow corner. The leaves of the
 # trees are sized by their clusters against sign-off's 150 ps at the

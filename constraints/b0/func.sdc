@@ -6,3 +6,4 @@
 set b0_mode_dir [file dirname [file normalize [info script]]]
 source [file join $b0_mode_dir .. func.sdc]
 source [file join $b0_mode_dir limits.sdc]
+source [file join $b0_mode_dir pt_reset.sdc]
