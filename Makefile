@@ -640,31 +640,41 @@ PINS_LAYOUT    ?= $(BUILD)/handoff/b0/mapcache.lef
 PINS_DIR       := $(BUILD)/checks-b0/pins
 PINS_MOVE      ?= ftl0_req_valid
 PINS_REMOVE    ?= scan_out[3]
-PINS_RUN        = $(PYTHON_EXE) scripts/compare_pins.py --macro $(TOP) --reference $(PINS_REFERENCE)
+PINS_OWN       ?= pt_rst_n
+PINS_COMPARE    = $(PYTHON_EXE) scripts/compare_pins.py --macro $(TOP) --reference $(PINS_REFERENCE)
+PINS_RUN        = $(PINS_COMPARE) $(foreach pin,$(PINS_OWN),--own $(pin))
 
 .PHONY: pins-compare pins-compare-bad
 
 # B0 drops into the SoC floorplan of A0, so its size, pins and supply
-# straps must match A0's exactly.
+# straps must match A0's exactly. Its one pin more, the pass-through reset,
+# must be there and be the only one.
 pins-compare:
 	mkdir -p $(PINS_DIR)
 	$(PINS_RUN) --layout $(PINS_LAYOUT) > $(PINS_DIR)/compare_pins.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|compare_pins)' $(PINS_DIR)/compare_pins.log \
+	    status=$$?; grep -E '^(FAIL|OWN|compare_pins)' $(PINS_DIR)/compare_pins.log \
 	        || echo "compare_pins: FAIL exit $$status without a verdict"; \
-	    test $$status -eq 0 && tail -n 1 $(PINS_DIR)/compare_pins.log | grep -q '^compare_pins: PASS '
+	    test $$status -eq 0 && tail -n 1 $(PINS_DIR)/compare_pins.log \
+	        | grep -qx 'compare_pins: PASS [0-9]* pins equal ([0-9]* shapes), 1 own pin of the layout: $(PINS_OWN)'
 
-# A copy of A0 with one pin moved by a site and another removed must fail
-# on exactly those two pins.
+# A copy of B0 with one pin moved by a site and another removed must fail
+# on exactly those two pins, and B0 itself must fail on its own pin when
+# the comparison is not told of it.
 pins-compare-bad:
 	mkdir -p $(PINS_DIR)/bad
-	$(PYTHON_EXE) tests/cases/move_pins.py $(PINS_REFERENCE) $(PINS_DIR)/bad/mapcache.lef \
+	$(PYTHON_EXE) tests/cases/move_pins.py $(PINS_LAYOUT) $(PINS_DIR)/bad/mapcache.lef \
 	    --move '$(PINS_MOVE)' --dx 0.46 --remove '$(PINS_REMOVE)'
 	$(PINS_RUN) --layout $(PINS_DIR)/bad/mapcache.lef > $(PINS_DIR)/bad/compare_pins.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|compare_pins)' $(PINS_DIR)/bad/compare_pins.log; \
+	    status=$$?; grep -E '^(FAIL|OWN|compare_pins)' $(PINS_DIR)/bad/compare_pins.log; \
 	    test $$status -eq 1 \
 	        && grep -qE '^FAIL  moved PIN $(PINS_MOVE) by dx 0\.46 dy 0 ' $(PINS_DIR)/bad/compare_pins.log \
 	        && grep -qF 'FAIL  missing PIN $(PINS_REMOVE) (' $(PINS_DIR)/bad/compare_pins.log \
 	        && tail -n 1 $(PINS_DIR)/bad/compare_pins.log | grep -qE '^compare_pins: FAIL 2 of [0-9]+ pins differ$$'
+	$(PINS_COMPARE) --layout $(PINS_LAYOUT) > $(PINS_DIR)/bad/compare_unlisted.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|OWN|compare_pins)' $(PINS_DIR)/bad/compare_unlisted.log; \
+	    test $$status -eq 1 \
+	        && grep -qF 'FAIL  extra PIN $(PINS_OWN) (' $(PINS_DIR)/bad/compare_unlisted.log \
+	        && tail -n 1 $(PINS_DIR)/bad/compare_unlisted.log | grep -qE '^compare_pins: FAIL 1 of [0-9]+ pins differ$$'
 
 # ------------------------------------------------------------------
 # Documentation picture, drawn from the placed layout

@@ -22,14 +22,17 @@ SUPPLIES     = {"VDD": "POWER", "VSS": "GROUND"}
 FAST_SLOW_RATIO = 0.75
 
 
+REVISIONS = ("a0", "a1", "b0")
+
+
 def arcs(clock, *types):
     return {(clock, kind) for kind in types}
 
 
-# Ports by interface: name pattern, direction, and the sets of arcs that
-# the functional model may give each pin. Scan chains start and end in
-# different domains, though never end in dclk, whose scan_out would not be
-# timed against clk.
+# Ports by interface: name pattern, direction, the sets of arcs that the
+# functional model may give each pin, and the revisions that a row is
+# limited to. Scan chains start and end in different domains, though never
+# end in dclk, whose scan_out would not be timed against clk.
 INTERFACES = [
     ("clock clk",        r"clk",                "input",
      [arcs("clk", "min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")]),
@@ -44,7 +47,10 @@ INTERFACES = [
     ("pass-through in",  r"pt_in_\w+",          "input",  [arcs("dclk", "setup_rising", "hold_rising")]),
     ("pass-through out", r"pt_out_\w+",         "output", [arcs("dclk", "rising_edge")]),
     ("reset",            r"rst_n",              "input",
-     [arcs("clk", "setup_rising") | arcs("pclk", "setup_rising") | arcs("dclk", "setup_rising")]),
+     [arcs("clk", "setup_rising") | arcs("pclk", "setup_rising") | arcs("dclk", "setup_rising")], ("a0", "a1")),
+    ("reset",            r"rst_n",              "input",
+     [arcs("clk", "setup_rising") | arcs("pclk", "setup_rising")], ("b0",)),
+    ("pass-through reset", r"pt_rst_n",         "input",  [arcs("dclk", "setup_rising")], ("b0",)),
     ("scan controls",    r"scan_en|scan_mode",  "input",  [set()]),
     ("scan in",          r"scan_in",            "input",
      [arcs(clock, "setup_rising", "hold_rising") for clock in ("clk", "pclk", "dclk")]),
@@ -292,7 +298,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--revision", required=True, choices=("a0", "a1", "b0"))
+    parser.add_argument("--revision", required=True, choices=REVISIONS)
     parser.add_argument("--gds", action="store_true", help="also read the GDS outline")
     parser.add_argument("--allow-warning", action="append", default=[],
                         help="pattern of a warning that a read-back log may hold")
@@ -384,11 +390,12 @@ def main():
                     bad_arcs.append(f"{port} tied or unread {sorted(pin['arcs'])}")
                 continue
             rule = next((rule for rule in INTERFACES
-                         if re.fullmatch(rule[1], base(port)) and rule[2] == pin["direction"]), None)
+                         if re.fullmatch(rule[1], base(port)) and rule[2] == pin["direction"]
+                         and args.revision in (rule[4:] or [REVISIONS])[0]), None)
             if rule is None:
                 unmatched.append(port)
                 continue
-            label, _, _, allowed = rule
+            label, _, _, allowed = rule[:4]
             counts[label] = counts.get(label, 0) + 1
             if pin["arcs"] not in allowed:
                 bad_arcs.append(f"{port} {sorted(pin['arcs'])}")

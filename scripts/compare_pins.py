@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # compare_pins.py : abstract LEF pins of a stepping against A0
 # ------------------------------------------------------------------
-# python3 scripts/compare_pins.py --reference A0.lef --layout B0.lef [--macro mapcache]
+# python3 scripts/compare_pins.py --reference A0.lef --layout B0.lef [--macro mapcache] [--own PIN ...]
 
 import argparse
 import sys
@@ -378,7 +378,7 @@ def compare_shapes(name, reference, layout):
             f"shapes unmatched (first reference {first_reference}, first layout {first_layout})"]
 
 
-def compare(reference, layout):
+def compare(reference, layout, own):
     header = []
     for key in ("size", "foreign", "origin", "class"):
         old = reference.header.get(key)
@@ -396,7 +396,8 @@ def compare(reference, layout):
             pins[name] = [f"missing PIN {name} (reference {summary(old)})"]
             continue
         if old is None:
-            pins[name] = [f"extra PIN {name} (layout {summary(new)})"]
+            if name not in own:
+                pins[name] = [f"extra PIN {name} (layout {summary(new)})"]
             continue
 
         lines = []
@@ -420,7 +421,10 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--macro", default="mapcache")
+    parser.add_argument("--own", action="append", default=[],
+                        help="a pin that only the layout has, by design")
     arguments = parser.parse_args()
+    own = set(arguments.own)
 
     macros = []
     for label, path in (("reference", arguments.reference), ("layout", arguments.layout)):
@@ -430,7 +434,17 @@ def main():
             print(f"compare_pins: FAIL {label} {path} unreadable, {error}")
             return 1
 
-    header, pins = compare(*macros)
+    header, pins = compare(*macros, own)
+
+    # Pins of the layout's own must be there, and only there
+    for name in sorted(own):
+        if name in macros[0].pins:
+            pins[name] = [f"own PIN {name} is also in the reference"]
+        elif name not in macros[1].pins:
+            pins[name] = [f"own PIN {name} is missing from the layout"]
+        else:
+            print(f"OWN   PIN {name} (layout {summary(macros[1].pins[name])})")
+
     for line in header:
         print(f"FAIL  {line}")
     for lines in pins.values():
@@ -446,7 +460,8 @@ def main():
         return 1
 
     shapes = sum(len(pin.shapes) for pin in reference.pins.values())
-    print(f"compare_pins: PASS {total} pins equal ({shapes} shapes)")
+    own_text = f", {len(own)} own pin{'s' if len(own) != 1 else ''} of the layout: {' '.join(sorted(own))}" if own else ""
+    print(f"compare_pins: PASS {len(reference.pins)} pins equal ({shapes} shapes){own_text}")
     return 0
 
 

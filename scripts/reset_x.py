@@ -105,6 +105,8 @@ def write_testbench(path, top, ports, references, bad):
     for name, direction, width in ports:
         if name in ("clk", "pclk", "dclk", "rst_n") or direction == "output":
             connections.append(f".{name}({name})")
+        elif name == "pt_rst_n":
+            connections.append(f".{name}(rst_n)")
         else:
             connections.append(f".{name}({width}'d0)")
     add(f"  {top} dut (")

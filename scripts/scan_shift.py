@@ -188,6 +188,9 @@ def write_testbench(path, graph, chains, lengths, top):
             connections.append(f".{name}(1'b1)")
         elif name in ("rst_n", "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
+        elif name == "pt_rst_n":
+            # The tester holds the pass-through reset high in scan mode
+            connections.append(f".{name}(1'b1)")
         elif direction == "input":
             width = 1 if msb is None else abs(msb - lsb) + 1
             connections.append(f".{name}({width}'d0)")
