@@ -92,7 +92,7 @@ scan-shift-bad: $(CHECK_NETLIST)
 reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
-	python3 scripts/reset_x.py --rtl rtl/$(TOP).sv --top $(TOP) --out $(CHECKS_DIR)/reset_x_rtl
+	python3 scripts/reset_x.py --rtl $(filter %/$(TOP).sv,$(SIM_DESIGN_FILES)) --top $(TOP) --out $(CHECKS_DIR)/reset_x_rtl
 	$(call check_sim,$(CHECKS_DIR)/reset_x_rtl,$(SIM_DESIGN_FILES),reset_x_tb,,RESET X PASS)
 
 reset-x-netlist: $(RESET_NETLIST)
