@@ -339,3 +339,82 @@ repairs:
 
 repairs-bad:
 	@$(call repairs_runs,$(REPAIRS_DIR)/bad,FAIL)
+
+# ----------------------------------------------------------------------------
+# Directed tests of B0's pass-through reset (tests/mc_tb_pt_reset.sv), each
+# at 8 and 24 MSHR entries: map_reset pulses rst_n alone, pt_reset pulses
+# pt_rst_n alone. The -bad target runs map_reset on PT_RESET_SHARED_RTL,
+# B0's RTL in which rst_n also resets the pass-through and which has no
+# pt_rst_n port, and pt_reset on two copies of the RTL with broken reset
+# wiring. It passes only when every one of those runs ends in BENCH FAIL.
+# ----------------------------------------------------------------------------
+
+PT_RESET_DIR        ?= $(or $(BUILD),build)/pt-reset
+PT_RESET_RTL        ?= $(SIM_DESIGN_FILES)
+PT_RESET_DEFINES    ?= $(SIM_DEFINES)
+PT_RESET_SHARED_RTL ?=
+PT_RESET_FLAGS      := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 --build-threads $(SIM_JOBS) \
+                       --top mc_tb_pt_reset --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS)
+PT_RESET_MAP_RUNS   := +test=map_reset;+test=map_reset -GMSHR_ENTRIES=24 +mshr_entries=24
+PT_RESET_PT_RUNS    := +test=pt_reset;+test=pt_reset -GMSHR_ENTRIES=24 +mshr_entries=24
+
+# The broken copies, each one sed substitution in mc_reset.sv that must
+# change exactly one line into the given line: pt_rst_n also resets the clk
+# domain, or the dclk synchronizer takes rst_n.
+PT_RESET_CLK_SED    = "/u_clk_sync (/,/);/ s/^\(    \.rst_n      \)(rst_n),\$$/\1(rst_n \& pt_rst_n),/"
+PT_RESET_CLK_LINE   = "    .rst_n      (rst_n & pt_rst_n),"
+PT_RESET_DCLK_SED   = "/u_dclk_sync (/,/);/ s/^\(    \.rst_n      \)(pt_rst_n),\$$/\1(rst_n),/"
+PT_RESET_DCLK_LINE  = "    .rst_n      (rst_n),"
+
+# $(1) folder, $(2) RTL files, $(3) defines, $(4) runs separated by ';',
+# $(5) the verdict that every run must give. Sets other to 1 when a run
+# gave another verdict; a run that does not end with a bench verdict is an
+# ERROR.
+define pt_reset_runs
+mkdir -p $(1); \
+printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+  $(2) $(SIM_BENCH_FILES) tests/mc_tb_pt_reset.sv > $(1)/mapcache.f; \
+other=0; \
+while read -r args; do \
+  name=$$(echo $$args | tr -d '+' | tr ' =' ',-'); log=$(1)/poppy.$$name.log; \
+  start=$$(date +%s); \
+  $(POPPY) sim -f $(1)/mapcache.f $(PT_RESET_FLAGS) $(3) $$args > $$log 2>&1; code=$$?; \
+  last=$$(grep -v -E '^(FIGURE |poppy: )|: warning: |^ *$$' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; \
+  elif echo "$$last" | grep -q '^BENCH FAIL'; then verdict=FAIL; else verdict=ERROR; fi; \
+  test $$verdict = $(5) || other=1; \
+  printf '%-5s %-50s %4ss  %s\n' $$verdict "$$args" $$(( $$(date +%s) - start )) \
+    "$$(grep -m 1 -E '^ERROR|^BENCH FAIL|: error' $$log | cut -c1-150)"; \
+done < <(echo "$(4)" | tr ';' '\n' | sed -e 's/^ *//' -e '/^$$/d')
+endef
+
+# $(1) folder, $(2) sed expression, $(3) the line that it leaves
+define pt_reset_mutant
+rm -rf $(1) && mkdir -p $(1)/rtl && cp $(PT_RESET_RTL) $(1)/rtl/ && \
+sed -i -e $(2) $(1)/rtl/mc_reset.sv && \
+changed=$$(diff $(filter %/mc_reset.sv,$(PT_RESET_RTL)) $(1)/rtl/mc_reset.sv | grep '^>'); \
+if [ "$$changed" != "> "$(3) ]; then \
+  echo "MUTATION NOT APPLIED: $(1)/rtl/mc_reset.sv"; exit 1; fi; \
+echo "  $$changed"
+endef
+
+.PHONY: pt-reset pt-reset-bad
+pt-reset:
+	@$(call pt_reset_runs,$(PT_RESET_DIR),$(PT_RESET_RTL),$(PT_RESET_DEFINES),$(PT_RESET_MAP_RUNS);$(PT_RESET_PT_RUNS),PASS); \
+	exit $$other
+
+pt-reset-bad:
+	@test -n "$(PT_RESET_SHARED_RTL)" || { echo "PT_RESET_SHARED_RTL names no RTL"; exit 1; }; \
+	status=0; \
+	echo "== shared reset: rst_n also resets the pass-through"; \
+	$(call pt_reset_runs,$(PT_RESET_DIR)/bad-shared,$(PT_RESET_SHARED_RTL),,$(PT_RESET_MAP_RUNS),FAIL); \
+	status=$$(( status | other )); \
+	echo "== clk reset: pt_rst_n also resets the clk domain"; \
+	$(call pt_reset_mutant,$(PT_RESET_DIR)/bad-clk,$(PT_RESET_CLK_SED),$(PT_RESET_CLK_LINE)); \
+	$(call pt_reset_runs,$(PT_RESET_DIR)/bad-clk,$(addprefix $(PT_RESET_DIR)/bad-clk/rtl/,$(notdir $(PT_RESET_RTL))),$(PT_RESET_DEFINES),$(PT_RESET_PT_RUNS),FAIL); \
+	status=$$(( status | other )); \
+	echo "== dclk reset: the dclk synchronizer takes rst_n"; \
+	$(call pt_reset_mutant,$(PT_RESET_DIR)/bad-dclk,$(PT_RESET_DCLK_SED),$(PT_RESET_DCLK_LINE)); \
+	$(call pt_reset_runs,$(PT_RESET_DIR)/bad-dclk,$(addprefix $(PT_RESET_DIR)/bad-dclk/rtl/,$(notdir $(PT_RESET_RTL))),$(PT_RESET_DEFINES),$(PT_RESET_PT_RUNS),FAIL); \
+	status=$$(( status | other )); \
+	exit $$status
