@@ -74,8 +74,8 @@ signoff: final a1-final a1-synth power-sources b0-synth b0-final power-sources-b
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for check in b0-checks handoff-b0 pins-compare pins-compare-bad b0-macro-clocks b0-macro-clocks-bad \
-	             b0-macro-clocks-routed b0-repairs b0-repairs-bad b0-macro-pin-slew b0-macro-pin-slew-bad \
-	             b0-equiv b0-equiv-bad; do \
+	             b0-macro-clocks-routed b0-repairs b0-repairs-bad b0-pt-reset b0-pt-reset-bad \
+	             b0-macro-pin-slew b0-macro-pin-slew-bad b0-equiv b0-equiv-bad; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -577,6 +577,23 @@ b0-repairs: b0-rtl
 
 b0-repairs-bad: b0-previous-rtl
 	$(B0_RTL_MAKE) repairs-bad REPAIRS_RTL="$(patsubst $(B0_RTL_DIR)/%,$(B0_PREVIOUS_DIR)/%,$(B0_RTL_FILES))" REPAIRS_DEFINES=
+
+# ------------------------------------------------------------------
+# B0 stepping: directed tests of the pass-through's own reset
+# ------------------------------------------------------------------
+
+# They pass on B0's RTL. Every run must fail on bad inputs: the map cache
+# reset test on B0's RTL without the pass-through's own reset, which has no
+# pt_rst_n port and so takes no bench define, and the pass-through reset
+# test on two copies of B0's RTL with broken reset wiring.
+.PHONY: b0-pt-reset b0-pt-reset-bad
+
+b0-pt-reset: b0-rtl
+	$(B0_RTL_MAKE) pt-reset
+
+b0-pt-reset-bad: b0-rtl b0-shared-reset-rtl
+	$(B0_RTL_MAKE) pt-reset-bad \
+	    PT_RESET_SHARED_RTL="$(patsubst $(B0_RTL_DIR)/%,$(B0_SHARED_RESET_DIR)/%,$(B0_RTL_FILES))"
 
 # ------------------------------------------------------------------
 # B0 stepping: SRAM address and mask transitions

@@ -90,13 +90,16 @@ step kept-nets-bad make kept-nets-bad
 
 # B0's RTL: the bench, the gated macro clock check and its failure on
 # three broken copies, the repair tests and their failure on release
-# 1.1's RTL, and the equivalence with A1's repaired RTL and its failure on
-# a changed address
+# 1.1's RTL, the pass-through reset tests and their failure on the shared
+# reset and on two broken copies, and the equivalence with A1's repaired
+# RTL and its failure on a changed address
 step b0-bench make b0-bench
 step b0-macro-clocks make b0-macro-clocks
 step b0-macro-clocks-bad make b0-macro-clocks-bad
 step b0-repairs make b0-repairs
 step b0-repairs-bad make b0-repairs-bad
+step b0-pt-reset make b0-pt-reset
+step b0-pt-reset-bad make b0-pt-reset-bad
 step b0-equiv make b0-equiv
 step b0-equiv-bad make b0-equiv-bad
 
