@@ -968,6 +968,21 @@ module mc_tb_pt_reset #(
              register_mismatches - mismatches_before);
   endtask
 
+  // Status, events, counters and occupancy are judged by the comparison
+  // with the reference, which sees their read data.
+  task automatic read_status_registers();
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    reg_read(REG_EVENT, value);
+    reg_read(REG_AT_QUOTA, value);
+    reg_read(REG_HIT_COUNT, value);
+    reg_read(REG_MISS_COUNT, value);
+    reg_read(REG_EVICT_COUNT, value);
+    reg_read(REG_WRITEBACK_COUNT, value);
+    for (int f = 0; f < 16; f++)
+      reg_read(reg_occupancy(f), value);
+  endtask
+
   task automatic register_traffic();
     bit [31:0] value;
     int        resets_before;
@@ -1095,6 +1110,7 @@ module mc_tb_pt_reset #(
     wait_ports_idle(5000, "end of run");
     stop_register_traffic();
     check_registers("end of run");
+    read_status_registers();
     repeat (8)
       @(posedge dclk);
 
@@ -1317,6 +1333,7 @@ module mc_tb_pt_reset #(
       $display("CHECK: reset %0d: %0d beats in the stages at the fall and %0d offered in reset, none of which may leave",
                pulse, u_beats.dropped - dropped_before, u_beats.ignored - ignored_before);
       check_registers($sformatf("after pass-through reset %0d", pulse));
+      read_status_registers();
       wait_cycles(random.range(200, 400));
     end
 
