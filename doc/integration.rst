@@ -67,7 +67,8 @@ and ``rst_n`` carry budgets (section 6).
 =======
 
 ``rst_n`` is active low, asserted asynchronously and released inside the block
-through a two-flop synchronizer per clock. The SoC can release it at any time,
+through a two-flop synchronizer in each domain that it resets: clk, pclk and
+dclk in A0 and A1, clk and pclk in B0. The SoC can release it at any time,
 and each clock must run for two edges before its domain leaves reset. A domain
 whose clock is stopped stays in reset. After the clk domain leaves reset, the
 block initializes its tags for 256 clk cycles, and firmware must program the
@@ -78,14 +79,23 @@ A reset drops all cached lines. Firmware must flush (CTRL.FLUSH, then wait
 for STATUS.FLUSH_BUSY to fall) before it resets the block, and the SoC must
 reset the AXI4 path to DRAM together with the block, or hold ``rst_n`` until
 no transaction is outstanding. With ``scan_mode`` high the synchronizers are
-bypassed and ``rst_n`` acts directly.
+bypassed and ``rst_n`` acts directly on every domain, dclk included.
 
-The pass-through has no reset of its own, so a reset of the block stops it
-too. Its valid flops clear when ``rst_n`` falls, which can drop the two
-beats in its stages, and a beat offered before the second dclk edge after
-the release is ignored. The front end must therefore hold ``pt_in_valid``
-low from two dclk cycles before ``rst_n`` falls until two dclk edges after
-it rises.
+In A0 and A1 the pass-through has no reset of its own, so a reset of the block
+stops it too. Its valid flops clear when ``rst_n`` falls, which can drop the
+two beats in its stages, and a beat offered before the second dclk edge after
+the release is ignored. The front end must therefore hold ``pt_in_valid`` low
+from two dclk cycles before ``rst_n`` falls until two dclk edges after it
+rises.
+
+In B0 the pass-through has its own reset, ``pt_rst_n``, and a reset of the
+block does not reach it, so the front end need not hold ``pt_in_valid`` low
+around ``rst_n``. ``pt_rst_n`` is driven by the NVMe front end. It is active
+low and asserted asynchronously, and the front end can release it at any
+time. dclk must run for two edges after the release before the pass-through
+leaves reset. The beats in the two stages when ``pt_rst_n`` falls are dropped
+(Map Cache Interface, section 6). In scan mode the tester must hold
+``pt_rst_n`` high.
 
 4 Pins
 ======
@@ -93,16 +103,18 @@ it rises.
 Pins are placed by edge, following the neighbours, as given in the table
 below.
 
-=====  =====================================  ====  ========================
-Edge   Ports                                  Pins  Layer
-=====  =====================================  ====  ========================
-North  FTL ports 0 to 3, west to east         464   met2, 4.6 um pitch
-South  AXI4 write channels, clocks and reset  406   met2
+=====  =====================================  ============  ===================
+Edge   Ports                                  Pins          Layer
+=====  =====================================  ============  ===================
+North  FTL ports 0 to 3, west to east         464           met2, 4.6 um pitch
+South  AXI4 write channels, clocks and reset  406           met2
        at the middle, AXI4 read channels,
        AXI4-Lite, scan
-West   ``pt_in_valid``, ``pt_in_data``        145   met3, 1.36 um pitch
-East   ``pt_out_valid``, ``pt_out_data``      145   met3, 1.36 um pitch
-=====  =====================================  ====  ========================
+West   ``pt_in_valid``, ``pt_in_data``, and   145 (B0 146)  met3, 1.36 um pitch
+       in B0 ``pt_rst_n`` one pitch below
+       ``pt_in_valid``
+East   ``pt_out_valid``, ``pt_out_data``      145           met3, 1.36 um pitch
+=====  =====================================  ============  ===================
 
 The FTL controllers are near neighbours on the north side, and DRAM fabric and
 firmware bus on the south. The pass-through pins lie in a 200 um window at the
@@ -177,12 +189,13 @@ Pass-through       dclk    5.5         5.5
 Scan (shift)       20 MHz  10.0        10.0
 =================  ======  ==========  ==========
 
-In functional mode ``rst_n`` is asynchronous and reaches only the reset
-synchronizers, within 10 ns of the pin. In shift mode ``scan_mode`` bypasses
-the synchronizers, and the tester drives every reset pin through ``rst_n``. It
-must change ``rst_n`` only while the shift clock is stopped and start the
-clock no sooner than 25 ns later; the block's reset paths settle within that
-bound.
+In functional mode ``rst_n`` and B0's ``pt_rst_n`` are asynchronous and reach
+only the reset synchronizers, within 10 ns of the pin. In shift mode
+``scan_mode`` bypasses the synchronizers, and the tester drives every reset
+pin through ``rst_n``. It must change ``rst_n`` only while the shift clock is
+stopped and start the clock no sooner than 25 ns later; the block's reset
+paths settle within that bound. B0's ``pt_rst_n`` is not timed in shift mode
+(section 3).
 
 All FTL and AXI4 outputs leave registers, and inputs are driven by a
 sky130_fd_sc_hd__buf_4 in the block's constraints, with 15 fF of load on each
@@ -353,12 +366,14 @@ Placed cells               about 39,000 (section 1)
 ==============
 
 B0 carries A1's function on a new layout of every layer (Map Cache
-Specification, section 16). For the SoC nothing changes at the boundary:
-the die, the pin names, directions, layers and positions, and the met5
-strap ends of the supply are those of A0, which ``make pins-compare``
-checks on the abstracts (1,162 pins and 1,424 shapes equal in run
-signoff-s11). A B0 block drops into the place that holds A0 or A1, with
-the same clocks, resets, port budgets and scan chains' ports.
+Specification, section 16). At the boundary it adds one input, the
+pass-through's reset ``pt_rst_n`` (sections 3 and 4), so that a reset of the
+block no longer stops the pass-through. The die, every other pin's name,
+direction, layer and position, and the met5 strap ends of the supply are
+those of A0, which ``make pins-compare`` checks on the abstracts, listing
+``pt_rst_n`` as B0's own pin. A B0 block drops into the place that holds A0
+or A1, with the same clocks, port budgets and scan chains' ports, once the
+front end drives ``pt_rst_n``.
 
 What changes is inside. The clock trees are the flow's own (specification,
 section 16.2), so the insertion delay and the registers' arrival at the

@@ -7,8 +7,8 @@ Map Cache Interface
 
 The map cache ``mapcache`` has the ports listed in the table below, where n
 runs from 0 to 3. Its only parameter is ``MSHR_ENTRIES`` (default 8, legal 8
-to 24). All signals are active high except ``rst_n``. A valid and its ready
-share a row.
+to 24). All signals are active high except ``rst_n`` and ``pt_rst_n``. A
+valid and its ready share a row.
 
 ===================================  =======  =====  =====  ========================
 Port                                 Dir      Width  Clock  Notes
@@ -63,6 +63,8 @@ Port                                 Dir      Width  Clock  Notes
 ``s_axil_rdata``                     out      32     pclk
 ``s_axil_rresp``                     out      2      pclk   always OKAY
 ``s_axil_rvalid`` / ``rready``       out/in   1      pclk
+``pt_rst_n``                         in       1             B0 only, asynchronous,
+                                                            active low
 ``pt_in_valid``                      in       1      dclk
 ``pt_in_data``                       in       144    dclk
 ``pt_out_valid``                     out      1      dclk
@@ -392,10 +394,12 @@ range errors.
 6 Reset Behaviour
 =================
 
-``rst_n`` resets all three domains at once. Each domain's reset ends at the
-second rising edge of its clock after ``rst_n`` rises, and the cycle that
-starts at that edge is the first cycle after its reset. The behaviour of each
-domain is given in the table below.
+``rst_n`` resets the clk and pclk domains, and in A0 and A1 the dclk domain
+of the pass-through as well. In B0 the dclk domain has its own reset input,
+``pt_rst_n``. Each domain's reset ends at the second rising edge of its clock
+after its reset input rises, and the cycle that starts at that edge is the
+first cycle after its reset. The behaviour of each domain is given in the
+table below.
 
 ======  ==============================  ========================================
 Domain  While in reset                  From the first cycle after reset
@@ -415,14 +419,17 @@ pclk    AWREADY, WREADY, ARREADY,       A transfer offered in the first cycle
                                         written before INIT_DONE is ignored.
 dclk    ``pt_out_valid`` is low and     A beat offered in the first cycle
         ``pt_in_valid`` is ignored.     appears at the outputs two cycles
-                                        later.
+        The beats in the two stages     later.
+        when the reset starts are
+        dropped.
 ======  ==============================  ========================================
 
-A clk reset drops all cached lines, dirty ones included, and abandons AXI4
-transactions in flight (section 4). A pclk reset returns the registers to
-their reset values and leaves cached lines, events and counters as they are. A
-dclk reset touches only the pass-through. With ``scan_mode`` high, ``rst_n``
-acts directly, without synchronizers.
+A reset by ``rst_n`` drops all cached lines, dirty ones included, abandons
+AXI4 transactions in flight (section 4) and returns the registers to their
+reset values. In B0 it leaves the pass-through running, and every beat
+appears at the outputs two dclk cycles after it was offered (section 7). With
+``scan_mode`` high, ``rst_n`` acts directly on every domain, dclk included,
+without synchronizers, and ``pt_rst_n`` must be held high.
 
 7 Pass-Through
 ==============

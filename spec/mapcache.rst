@@ -98,13 +98,22 @@ crosses between dclk and the other clocks.
 2.2 Resets
 ----------
 
-``rst_n`` is asserted asynchronously in all three domains at once. Each domain
-leaves reset through a separate two-flop synchronizer in ``mc_reset``, at the
-second rising edge of its clock after ``rst_n`` rises. A domain whose clock is
-stopped stays in reset until its clock runs. With ``scan_mode`` high the
-synchronizers are bypassed, so that the tester controls reset. While a domain
-is in reset its ports accept nothing, and all its ready and valid outputs are
-low. What a reset does in each domain is given in the table below.
+The reset inputs are given in the table below. They are active low and
+asserted asynchronously.
+
+============  ======================  =======================================
+Input         Domains in A0 and A1    Domains in B0
+============  ======================  =======================================
+``rst_n``     clk, pclk and dclk      clk and pclk
+``pt_rst_n``  no such input           dclk (section 16.8)
+============  ======================  =======================================
+
+Each domain leaves reset through a separate two-flop synchronizer in
+``mc_reset``, at the second rising edge of its clock after its reset input
+rises. A domain whose clock is stopped stays in reset until its clock runs.
+While a domain is in reset its ports accept nothing, and all its ready and
+valid outputs are low. What a reset does in each domain is given in the table
+below.
 
 =======  ======================================================================
 Domain   Effect of its reset
@@ -114,16 +123,21 @@ clk      Pipeline, MSHRs, writeback buffer, replay and response queues,
          are lost, dirty ones included, and AXI4 transactions in flight are
          abandoned. Initialization follows (section 2.3).
 pclk     The register file returns to its reset values, so all requests are
-         range errors until firmware programs it. Events, counters and cache
-         contents are held on clk and are kept.
-dclk     Both pass-through valid flops are cleared. The data flops are not
-         reset.
+         range errors until firmware programs it.
+dclk     Both pass-through valid flops are cleared, so the beats in the two
+         stages are dropped. The data flops are not reset. A beat offered in
+         the first dclk cycle after the reset ends appears at the outputs two
+         dclk cycles later.
 =======  ======================================================================
 
-The three domains share ``rst_n``, so none of them can be reset alone, and
-a reset of the map cache also stops the pass-through for its length. Because
-clk and pclk come from one source, they leave reset within four clk cycles of
-each other, which falls inside initialization.
+clk and pclk come from one source and share ``rst_n``. They leave reset
+within four clk cycles of each other, which falls inside initialization. In
+A0 and A1 the dclk domain shares ``rst_n`` as well, so a reset of the map
+cache also stops the pass-through for its length.
+
+With ``scan_mode`` high the synchronizers are bypassed, and ``rst_n`` drives
+the reset of every domain's registers directly, those of dclk included, so
+that the tester controls reset.
 
 2.3 Initialization
 ------------------
@@ -1044,7 +1058,8 @@ sign-off allows (2% of the period or 300 ps, 3% or 500 ps with macros).
 13.4 Crossings
 --------------
 
-``rst_n`` is an asynchronous input and reaches only the three synchronizers.
+``rst_n`` and B0's ``pt_rst_n`` are asynchronous inputs and reach only the
+reset synchronizers.
 pclk and clk are related clocks of fixed phase. No path joins dclk to the other
 two. In shift mode the three clocks are one tester clock, and the chains
 cross domains only through lockup latches.
@@ -1124,11 +1139,11 @@ a report, a review finding or a failing test, and is recorded with it.
 
 B0 is an all-layer stepping that carries the function of A1 (the patched
 RTL of section 11, with the entry banks' clocks gated by their ports as
-section 16.4 gives and the repairs of section 16.7, synthesized anew) on a
-new layout. It keeps the outline,
-the pin names, layers and positions and the power grid of A0, so that it
-drops into the SoC floorplan that holds A0, and it meets every target of
-A0 and A1. Its own goals, at most 100 mW and at most 500,000 um2 of
+section 16.4 gives, the repairs of section 16.7 and the pass-through reset
+of section 16.8, synthesized anew) on a new layout. It keeps the outline,
+the pins and the power grid of A0, so that it drops into the SoC floorplan
+that holds A0, and it meets every target of A0 and A1. It has one pin more
+than A0, ``pt_rst_n`` (section 16.8). Its own goals, at most 100 mW and at most 500,000 um2 of
 standard cells (taps and fill left out), are read against A1 as signed off
 in release 1.0 (105.6 mW, 549,930 um2). Change 1 and change 2 are in the
 RTL, so B0 has no spare tiles beside the victim logic and keeps no net for
@@ -1137,7 +1152,8 @@ a respin; the even grid of spare tiles stays (section 10.2).
 B0 has a flow variant and a layout folder of its own
 (``build/layout_b0``), so that A0's and A1's databases are never written.
 Its abstract's pins are compared with A0's by ``make pins-compare``, which
-fails on a moved, missing, added or changed pin or a changed size.
+reports every moved, missing, added or changed pin and a changed size. For
+B0 it must list ``pt_rst_n`` as an added pin and nothing else.
 
 16.2 Clock trees
 ----------------
@@ -1380,9 +1396,10 @@ them, so a gated macro clock never crosses a macro row. The gate's enable
 setup is timed by the sign-off's clock-gating check.
 
 Checks. The locked bench passes on B0's RTL and routed netlist, with the
-four-state reset check. An equivalence run compares B0's RTL with A1's on
-every output and on every macro pin but the entry banks' clock pins, in
-every cycle, with the macros' outputs shared. A simulation check outside
+four-state reset check. An equivalence run compares B0's RTL with A1's,
+carrying the same repairs and pass-through reset, on every output and on
+every macro pin but the entry banks' clock pins, in every cycle, with the
+macros' outputs shared. A simulation check outside
 the locked bench (``make b0-macro-clocks``) follows each entry bank port
 and fails when a cycle whose chip select is low reaches the macro without
 a rising edge, or when a cycle passes without an edge while the macro's
@@ -1440,8 +1457,9 @@ without the new order (runs/b0-round2.rst).
 ------------
 
 B0's RTL differs from A1's in the rules of miss handling and the flush
-below, besides its gated clocks. A0 and A1 keep the earlier rules, and the faults
-that they allow are listed in the README.
+below, besides its gated clocks and its pass-through reset (section 16.8).
+A0 and A1 keep the earlier rules, and the faults that they allow are listed
+in the README.
 
 ==================  ==========================  ===============================
 Rule                A0 and A1                   B0
@@ -1483,3 +1501,28 @@ so it ends in bounded time while misses with dirty victims go on.
 The tests of ``tests/mc_tb_repairs.sv`` (``make b0-repairs``) drive each
 case through the ports at 8 and 24 MSHR entries, and every run fails on
 release 1.1's B0 RTL, which has A1's rules (``make b0-repairs-bad``).
+
+16.8 Pass-through reset
+-----------------------
+
+B0 has one input more than A0 and A1, ``pt_rst_n``, the pass-through's own
+reset, which the NVMe front end drives. It resets the dclk domain alone,
+with the effect and the release that section 2.2 gives. ``rst_n`` resets
+clk and pclk and does not reach the pass-through, so every beat leaves two
+dclk cycles after it was offered, also while the map cache is in reset.
+
+In scan mode the tester holds ``pt_rst_n`` high and resets the dclk domain
+through ``rst_n`` (section 2.2). ``pt_rst_n`` then reaches only the two flops
+of the dclk synchronizer.
+
+The pin and the constraints of ``pt_rst_n`` are given in the table below.
+
+=================  ============================================================
+Item               Value
+=================  ============================================================
+Pin                west edge, met3, one corridor pitch (1.36 um) below
+                   ``pt_in_valid``
+func mode, flow    at most 10 ns (one dclk period) from the pin, with clock
+                   latency ignored and no hold check, as ``rst_n``
+shift mode         not timed, as the other pass-through inputs
+=================  ============================================================
