@@ -1,6 +1,6 @@
 diff -ru a/rtl/mapcache.sv b/rtl/mapcache.sv
---- a/rtl/mapcache.sv	2026-12-22 06:08:37.059866821 +0000
-+++ b/rtl/mapcache.sv	2026-12-22 06:08:37.246213104 +0000
+--- a/rtl/mapcache.sv	2026-12-22 06:31:02.687406430 +0000
++++ b/rtl/mapcache.sv	2026-12-22 06:31:02.693581479 +0000
 @@ -92,6 +92,7 @@
    input  logic         s_axil_rready,
  
@@ -18,8 +18,8 @@ diff -ru a/rtl/mapcache.sv b/rtl/mapcache.sv
      .clk_rst_n  (clk_rst_n),
      .pclk_rst_n (pclk_rst_n),
 diff -ru a/rtl/mc_reset.sv b/rtl/mc_reset.sv
---- a/rtl/mc_reset.sv	2026-12-22 06:08:37.060026309 +0000
-+++ b/rtl/mc_reset.sv	2026-12-22 06:08:37.246546069 +0000
+--- a/rtl/mc_reset.sv	2026-12-22 06:31:02.687763139 +0000
++++ b/rtl/mc_reset.sv	2026-12-22 06:31:02.846803891 +0000
 @@ -8,6 +8,7 @@
    input  logic pclk,
    input  logic dclk,
@@ -46,8 +46,8 @@ diff -ru a/rtl/mc_reset.sv b/rtl/mc_reset.sv
    );
  
 +  // The pass-through has its own reset from the front end, so that a reset
-+  // of the map cache never drops a beat. The tester still resets every
-+  // domain through rst_n in scan mode.
++  // of the map cache never drops a beat. In scan mode rst_n resets every
++  // domain and pt_rst_n reaches no flop.
    mc_sync_reset u_dclk_sync (
      .clk        (dclk),
 -    .rst_n      (rst_n),
@@ -57,9 +57,9 @@ diff -ru a/rtl/mc_reset.sv b/rtl/mc_reset.sv
      .rst_n_sync (dclk_rst_n)
    );
 diff -ru a/rtl/mc_sync_reset.sv b/rtl/mc_sync_reset.sv
---- a/rtl/mc_sync_reset.sv	2026-12-22 06:08:37.059983199 +0000
-+++ b/rtl/mc_sync_reset.sv	2026-12-22 06:08:37.246743108 +0000
-@@ -6,6 +6,7 @@
+--- a/rtl/mc_sync_reset.sv	2026-12-22 06:31:02.687656168 +0000
++++ b/rtl/mc_sync_reset.sv	2026-12-22 06:31:02.846650193 +0000
+@@ -6,15 +6,20 @@
  module mc_sync_reset (
    input  logic clk,
    input  logic rst_n,
@@ -67,10 +67,26 @@ diff -ru a/rtl/mc_sync_reset.sv b/rtl/mc_sync_reset.sv
    input  logic scan_mode,
    output logic rst_n_sync
  );
-@@ -24,6 +25,6 @@
+ 
+   logic first_stage;
+   logic second_stage;
++  logic flop_rst_n;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  // The tester drives reset directly in scan mode, these two flops included
++  assign flop_rst_n = scan_mode ? test_rst_n : rst_n;
++
++  always_ff @(posedge clk or negedge flop_rst_n) begin
++    if (!flop_rst_n) begin
+       first_stage  <= 1'b0;
+       second_stage <= 1'b0;
+     end else begin
+@@ -23,7 +28,6 @@
+     end
    end
  
-   // The tester drives reset directly in scan mode
+-  // The tester drives reset directly in scan mode
 -  assign rst_n_sync = scan_mode ? rst_n : second_stage;
 +  assign rst_n_sync = scan_mode ? test_rst_n : second_stage;
  

@@ -189,8 +189,8 @@ def write_testbench(path, graph, chains, lengths, top):
         elif name in ("rst_n", "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
         elif name == "pt_rst_n":
-            # The tester holds the pass-through reset high in scan mode
-            connections.append(f".{name}(1'b1)")
+            # Held asserted, since in scan mode it must reach no flop
+            connections.append(f".{name}(1'b0)")
         elif direction == "input":
             width = 1 if msb is None else abs(msb - lsb) + 1
             connections.append(f".{name}({width}'d0)")

@@ -59,12 +59,6 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "other"
-from = ["pt_rst_n"]
-modes = ["shift"]
-reason = "the tester holds pt_rst_n high in scan mode, where it reaches only the dclk reset synchronizer"
-
-[[crossing]]
-scheme = "other"
 from = ["ftl*", "m_axi_*", "s_axil_*", "pt_in_*"]
 modes = ["shift"]
 reason = "the tester holds the functional inputs while the chains shift, and the shift constraints leave them untimed"

@@ -7,5 +7,4 @@ set b0_mode_dir [file dirname [file normalize [info script]]]
 source [file join $b0_mode_dir .. shift.sdc]
 source [file join $b0_mode_dir limits.sdc]
 
-# In scan mode rst_n resets all three domains. The tester holds pt_rst_n
-# high, so it falls under the shared file's cut of the pass-through inputs.
+# In scan mode rst_n resets all three domains and pt_rst_n reaches no flop.
