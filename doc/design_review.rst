@@ -14,7 +14,9 @@ has a directed test against the RTL. The plan of the B0 stepping was
 reviewed in the same way, and its five findings (B0-1 to B0-5) are closed
 by runs or checks. The plan of B0's second round was read against the RTL,
 the SRAMs' Liberty and the flow's scripts, and its findings are B0-6 to
-B0-10. Severity is high
+B0-10. B0's reset of the pass-through of its own (specification, section
+16.8) was reviewed from the requirements and the plan alone, and its four
+findings are B0-11 to B0-14. Severity is high
 for wrong data, a hang or a missed tape-out requirement, and medium for lost
 visibility, wasted area or a risk to the respin. The findings are given in the
 table below. A finding stays open until its test or run has landed and
@@ -318,4 +320,45 @@ last changed this file.
        free clocks (specification, section 16.4).
      - ``make b0-equiv``, which compares every tag and age pin in every
        cycle
+     - closed
+   * - B0-11
+     - ``pt_rst_n`` falls between dclk edges while a beat is at the
+       outputs, so ``pt_out_valid`` falls inside the flash side's setup
+       window for the next edge, outside the port budget.
+     - high
+     - The assertion stays asynchronous, as a reset's must, and the flash
+       side ignores the pass-through outputs in the dclk cycle in which
+       ``pt_rst_n`` falls (integration notes, section 3; specification,
+       section 16.8).
+     - documents only; no test can show a setup window in a zero-delay
+       simulation
+     - closed
+   * - B0-12
+     - ``pt_rst_n`` rises within the first synchronizer flop's recovery
+       time before a dclk edge, so the reset ends at the third edge, and
+       a beat offered after the second is dropped without notice.
+     - high
+     - The documents give the second or third edge, and the front end
+       offers its first beat no sooner than the third dclk edge after an
+       asynchronous release; A0's and A1's rule for ``rst_n`` is corrected
+       alike (integration notes, section 3).
+     - documents only; the directed tests release the reset away from an
+       edge
+     - closed
+   * - B0-13
+     - In scan mode ``pt_rst_n`` still cleared the two dclk synchronizer
+       flops, which are on a chain, so a front end that shifts a 0 onto it
+       breaks the chain in SoC test.
+     - medium
+     - In scan mode the synchronizer flops take ``rst_n`` too, and
+       ``pt_rst_n`` reaches no flop.
+     - the scan shift simulation, which holds ``pt_rst_n`` low; the
+       sign-off's constrained and crossings checks in shift mode
+     - closed
+   * - B0-14
+     - The plan named no test of either reset alone in B0.
+     - medium
+     - Directed tests of each reset alone in mid-traffic and of the first
+       cycle after each (specification, section 16.8).
+     - ``make b0-pt-reset``, ``make b0-pt-reset-bad``
      - closed

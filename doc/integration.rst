@@ -84,18 +84,24 @@ bypassed and ``rst_n`` acts directly on every domain, dclk included.
 In A0 and A1 the pass-through has no reset of its own, so a reset of the block
 stops it too. Its valid flops clear when ``rst_n`` falls, which can drop the
 two beats in its stages, and a beat offered before the second dclk edge after
-the release is ignored. The front end must therefore hold ``pt_in_valid`` low
-from two dclk cycles before ``rst_n`` falls until two dclk edges after it
-rises.
+the release, or the third when the release falls within the synchronizer's
+recovery time before an edge, is ignored. The front end must therefore hold
+``pt_in_valid`` low from two dclk cycles before ``rst_n`` falls until the
+third dclk edge after it rises.
 
 In B0 the pass-through has its own reset, ``pt_rst_n``, and a reset of the
 block does not reach it, so the front end need not hold ``pt_in_valid`` low
 around ``rst_n``. ``pt_rst_n`` is driven by the NVMe front end. It is active
 low and asserted asynchronously, and the front end can release it at any
 time. dclk must run for two edges after the release before the pass-through
-leaves reset. The beats in the two stages when ``pt_rst_n`` falls are dropped
-(Map Cache Interface, section 6). In scan mode the tester must hold
-``pt_rst_n`` high.
+leaves reset, or three when the release falls within the synchronizer's
+recovery time before an edge. A front end that releases ``pt_rst_n``
+without regard to dclk must therefore offer its first beat no sooner than
+the third dclk edge after the release. The beats in the two stages when
+``pt_rst_n`` falls are dropped (Map Cache Interface, section 6), and
+``pt_out_valid`` can fall between dclk edges, so the flash side must ignore
+the pass-through outputs in the dclk cycle in which ``pt_rst_n`` falls. In
+scan mode ``pt_rst_n`` reaches no flop, and its value does not matter.
 
 4 Pins
 ======

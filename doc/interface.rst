@@ -397,8 +397,9 @@ range errors.
 ``rst_n`` resets the clk and pclk domains, and in A0 and A1 the dclk domain
 of the pass-through as well. In B0 the dclk domain has its own reset input,
 ``pt_rst_n``. Each domain's reset ends at the second rising edge of its clock
-after its reset input rises, and the cycle that starts at that edge is the
-first cycle after its reset. The behaviour of each domain is given in the
+after its reset input rises, or at the third when the release falls within
+the synchronizer's recovery time before an edge, and the cycle that starts
+at that edge is the first cycle after its reset. The behaviour of each domain is given in the
 table below.
 
 ======  ==============================  ========================================
@@ -429,7 +430,9 @@ AXI4 transactions in flight (section 4) and returns the registers to their
 reset values. In B0 it leaves the pass-through running, and every beat
 appears at the outputs two dclk cycles after it was offered (section 7). With
 ``scan_mode`` high, ``rst_n`` acts directly on every domain, dclk included,
-without synchronizers, and ``pt_rst_n`` must be held high.
+without synchronizers, and ``pt_rst_n`` reaches no flop. ``pt_rst_n`` falls
+asynchronously, so ``pt_out_valid`` can fall between dclk edges in the cycle
+in which it is asserted.
 
 7 Pass-Through
 ==============

@@ -110,7 +110,9 @@ Input         Domains in A0 and A1    Domains in B0
 
 Each domain leaves reset through a separate two-flop synchronizer in
 ``mc_reset``, at the second rising edge of its clock after its reset input
-rises. A domain whose clock is stopped stays in reset until its clock runs.
+rises. A release within the first flop's recovery time before an edge can
+be counted from the next edge, so the reset then ends at the third. A domain
+whose clock is stopped stays in reset until its clock runs.
 While a domain is in reset its ports accept nothing, and all its ready and
 valid outputs are low. What a reset does in each domain is given in the table
 below.
@@ -1511,9 +1513,14 @@ with the effect and the release that section 2.2 gives. ``rst_n`` resets
 clk and pclk and does not reach the pass-through, so every beat leaves two
 dclk cycles after it was offered, also while the map cache is in reset.
 
-In scan mode the tester holds ``pt_rst_n`` high and resets the dclk domain
-through ``rst_n`` (section 2.2). ``pt_rst_n`` then reaches only the two flops
-of the dclk synchronizer.
+In scan mode ``rst_n`` resets the dclk domain too, the two flops of its
+synchronizer included (section 2.2), and ``pt_rst_n`` reaches no flop, so
+the front end's value of it cannot disturb a chain.
+
+``pt_rst_n`` is asserted asynchronously, so ``pt_out_valid`` can fall between
+two dclk edges, outside the port budget of section 13.3. The flash side must
+ignore the pass-through outputs in the dclk cycle in which ``pt_rst_n``
+falls.
 
 The pin and the constraints of ``pt_rst_n`` are given in the table below.
 
@@ -1526,3 +1533,19 @@ func mode, flow    at most 10 ns (one dclk period) from the pin, with clock
                    latency ignored and no hold check, as ``rst_n``
 shift mode         not timed, as the other pass-through inputs
 =================  ============================================================
+
+The tests of ``tests/mc_tb_pt_reset.sv`` (``make b0-pt-reset``) run at 8 and
+24 MSHR entries. One holds ``rst_n`` low while a beat is offered in every
+dclk cycle and FTL and register traffic run, and checks that every beat
+leaves two dclk cycles after it was offered with its data, and that a
+request and a register access offered in the first cycle after the reset
+are accepted as the Map Cache Interface, section 6 gives. The other pulses
+``pt_rst_n`` while a second copy of the block takes the same inputs
+without the pulse, and checks that every output but the pass-through's
+and the registers, status, events and counters equal the copy's in every
+cycle, that ``pt_out_valid`` falls with the reset and beats offered during
+it never appear, and that a beat offered in the first cycle after the
+reset leaves two cycles later. ``make b0-pt-reset-bad`` runs them on B0's
+RTL with the shared reset and on two broken copies, and every run fails.
+The four-state reset check drives ``pt_rst_n`` with ``rst_n``, and the
+scan shift simulation holds it low.
