@@ -108,3 +108,5 @@ b2-3,2026-12-22,ab48267,routed B0 (sign-off groups clocks slack electrical),0.66
 b2-4,2026-12-22,ab48267,routed B0 (sign-off groups clocks slack electrical),0.625,,,,0.076,,,,,b2-1 with leaves split to 100 fF and one gate buffer (CLOCK_GATED_LEAVES=1000); clock-pin slew 118.4 ps; clk spread 0.569 ns; ftl2_req_valid left without an input buffer (electrical failed)
 signoff-s13,2026-12-22,ab48267,full sign-off of three levels from one make signoff beside the lock (SIGNOFF PASS on all three),0.665,,,,0.127,,0,40471,477041,B0 29 checks; 90.20 mW; A0 and A1 DEFs equal to signoff-s8; B0 scan shift own check failed on its chain-end rule (fixed in 1c138c9)
 signoff-s14,2026-12-22,ea6926f,full sign-off of three levels from one make signoff beside the lock (A0 and A1 SIGNOFF PASS; B0 routing check killed for memory; B0 run again alone SIGNOFF PASS),0.665,,,,0.127,,0,40471,477041,layouts and recorded figures equal to signoff-s13; every own check passed (B0 scan shift with the chain-end fix)
+p1,2026-12-22,f2e7246,routed B0 (sign-off stopped before DRC),,,,,,,,,,pass-through reset pt_rst_n; constrained failed in shift mode (pt_rst_n reached the dclk synchronizer's clear pins with no input delay); runs/b0-pt-reset.rst
+p2,2026-12-22,a3a8f3b,routed B0 (full sign-off),0.099,,,,0.060,,0,39963,477041,p1 with the dclk synchronizer's flops on rst_n in scan mode; 89.84 mW; clock-pin slew 119.3 ps; worst path ftl3_req_data[39] to tag bank 3 address; the layout of signoff-s15

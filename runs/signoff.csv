@@ -40,13 +40,13 @@ mapcache_b0,cell_area_um2,477041
 mapcache_b0,core_area_um2,5.23941e+06
 mapcache_b0,die_area_um2,5.33927e+06
 mapcache_b0,die_aspect,1.59345
-mapcache_b0,excepted_endpoints,24115
-mapcache_b0,exceptions,12
-mapcache_b0,hold_slack_ns,0.126768
+mapcache_b0,excepted_endpoints,24111
+mapcache_b0,exceptions,14
+mapcache_b0,hold_slack_ns,0.059633
 mapcache_b0,max_delays_ns,35
 mapcache_b0,period_ns,13.333
-mapcache_b0,power_mw,90.2042
-mapcache_b0,setup_slack_ns,0.664834
-mapcache_b0,synth_cells,29576
-mapcache_b0,timed_endpoints,38964
-mapcache_b0,wire_length_um,4.89189e+06
+mapcache_b0,power_mw,89.8429
+mapcache_b0,setup_slack_ns,0.09903
+mapcache_b0,synth_cells,29890
+mapcache_b0,timed_endpoints,38957
+mapcache_b0,wire_length_um,4.69764e+06
