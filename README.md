@@ -12,33 +12,28 @@ A1 is a metal-only respin of the same layout with two changes
 (specification, section 11), made by rewiring spare cells. B0 is an
 all-layer stepping that carries A1's function on a new layout in the same
 outline and pins, with clock trees that the flow designs, the entry
-banks' SRAM clocks gated by their ports, and repairs of miss handling and
-the flush that A0 and A1 do not have (specification, section 16).
+banks' SRAM clocks gated by their ports, repairs of miss handling and
+the flush, and a reset of the pass-through of its own, which A0 and A1 do
+not have (specification, section 16).
 
 ![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-![Routed layout of B0, run signoff-s13](doc/mapcache_b0_routed.png)
+![Routed layout of B0, run signoff-s15](doc/mapcache_b0_routed.png)
 
-Run signoff-s13, a clean checkout of commit `ab48267` built beside the
+Run signoff-s15, a clean checkout of commit `8029538` built beside the
 lock with one `make signoff SIGNOFF_ARGS=--record`, gave **SIGNOFF PASS**
 on all three levels: A0 (29 checks), A1 (30 checks) and B0 (29 checks),
-the lock check among them, with the locked bench whose install run now
-ends with hits answered into drained queues. A0's and A1's layouts equal
-those of run signoff-s8 byte for byte. B0 is laid out anew from its
-repaired RTL (specification, section 16.7) and meets both of its goals,
-90.20 mW against at most 100 and 477,041 um2 of cells against at most
-500,000 (`runs/signoff-s13.rst`, `runs/b0-repairs.rst`). Every own check
-passed but B0's scan shift, whose chain-end rule took a register fed by an
-SRAM output for a synchronizer's first stage; the rule is mended in commit
-`1c138c9`. Run signoff-s14 repeated the whole command on commit `ea6926f`
-with the same three layouts and recorded figures, and every own check
-passed. A0 and A1 gave SIGNOFF PASS; B0's routing check was stopped by the
-kernel for memory while the three levels shared the machine, and B0's
-sign-off run again alone on that build gave **SIGNOFF PASS** (29 checks,
-`runs/signoff-s14.rst`).
+and every own check passed (`runs/signoff-s15.rst`). A0's and A1's
+layouts equal those of run signoff-s8 byte for byte. B0 is laid out anew
+with the pass-through's own reset `pt_rst_n` (specification, section
+16.8, `runs/b0-pt-reset.rst`) and meets both of its goals, 89.84 mW
+against at most 100 and 477,041 um2 of cells against at most 500,000.
 
-A0 and A1 carry faults that B0 repairs, and one that all three carry, as
-the section below lists.
+Run signoff-s13 (commit `ab48267`) had signed off B0's repairs of faults 1
+to 3 on an earlier layout (`runs/signoff-s13.rst`, `runs/b0-repairs.rst`),
+and run signoff-s14 repeated it on commit `ea6926f`.
+
+A0 and A1 carry faults that B0 repairs, as the section below lists.
 
 Run signoff-s11 (commit `ce5f880`) signed off all three levels before the
 repairs, and `signoff run --release` on its build gave **SIGNOFF PASS** on
@@ -70,50 +65,49 @@ from it.
 ## Faults of A0 and A1
 
 The faults below were found after release 1.1 with inputs that are legal
-at the ports. A0 and A1 are released layouts and keep them. B0 repairs the
-first three (specification, section 16.7), and all three levels carry the
-fourth.
+at the ports. A0 and A1 are released layouts and keep them. B0 repairs
+all four (specification, sections 16.7 and 16.8).
 
 | Fault | Effect | A0, A1 | B0 |
 |---|---|---|---|
 | 1 | A read-error completion reverses no occupancy step when a retry gave its MSHR a way after the completion's slot was granted. OCCUPANCY then drifts until reset, and a count one short later wraps from 0. | carried | repaired |
 | 2 | Under sustained misses only the lowest MSHRs install. The others keep their fill data, and their requests are answered, only once the traffic stops, and an INVALIDATE that waits for them does not end. | carried | repaired |
 | 3 | A FLUSH does not end while misses with dirty victims go on, and EVICT and INVALIDATE wait behind it. | carried | repaired |
-| 4 | One `rst_n` resets all three clock domains. No domain can be reset alone, and a reset of the map cache stops the pass-through, which can drop the two beats in its stages (integration notes, section 3). | carried | carried |
+| 4 | One `rst_n` resets all three clock domains, so a reset of the map cache stops the pass-through, which can drop the two beats in its stages (integration notes, section 3). | carried | repaired: `pt_rst_n` resets the pass-through alone |
 
 ## Targets and results
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. The figures of all three levels come from run signoff-s13 (commit
-`ab48267`, `runs/signoff-s13.rst`); A0's and A1's equal those of runs
+named. The figures of all three levels come from run signoff-s15 (commit
+`8029538`, `runs/signoff-s15.rst`); A0's and A1's equal those of runs
 signoff-s8 and signoff-s11 on the same layouts. `runs/signoff.csv` holds
 the recorded figures.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.665 ns |
-| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.127 ns |
-| Electrical limits | slew 0.75 ns (B0: 1.5 ns, and 0.75 ns at the SRAM address and mask pins), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items; SRAM pins at most 0.422 ns (`make b0-macro-pin-slew`) |
-| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.067 ns |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.099 ns |
+| Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.060 ns |
+| Electrical limits | slew 0.75 ns (B0: 1.5 ns, and 0.75 ns at the SRAM address and mask pins), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items; SRAM pins at most 0.427 ns (`make b0-macro-pin-slew`) |
+| Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.498 ns |
 | Metal-only change | A1: base layers as A0 | - | XOR empty; frozen 6 of 6 | - |
 | Cells of each change | at most 30 | - | 25, and 6 plus one tie-off | in the RTL |
-| Equivalence | routed netlist equal to the RTL | pass | pass | pass; equal to A1's RTL with the same repairs but for the gated clock pins |
+| Equivalence | routed netlist equal to the RTL | pass | pass | pass; equal to A1's RTL with the same repairs and reset but for the gated clock pins |
 | Hit latency, throughput | at most 7 cycles; at least 99.5% | 5 cycles; 100% | 5 cycles; 100% | 5 cycles; 100% |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 36,532 placed; 40,471 routed |
-| Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's (`make pins-compare`) |
+| Placed cells | about 39,000 | 40,527 placed; 47,939 routed | the same | 36,635 placed; 39,963 routed |
+| Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's and one more, `pt_rst_n` (`make pins-compare`) |
 | Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains of 1,058 and 1,059 flops, ordered by clock leaf |
 | Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.66%, 70 tiles |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 121.4 ps; 0.290 ns |
-| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **420, missed** |
-| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 90.20 mW, met |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 119.3 ps; 0.321 ns |
+| Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **392, missed** |
+| Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 89.84 mW, met |
 | Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 477,041 um2, met |
 | Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.40% |
 | DRC, LVS, antenna, routing | clean | pass | pass | pass |
 | Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
-| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | 100%, 99.51% |
+| Coverage | 90% lines and branches | 100%, 99.49% | 100%, 99.49% | 100%, 99.27% |
 
 The table below compares B0 with A1 as released in 1.0. The clock
 figures of the first rows come from the project's clock report on the
@@ -122,19 +116,19 @@ extraction), the cell counts from the cell-class check, and power and area
 from the sign-off command. The targets of the B0 plan are in the last
 column.
 
-| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s13) | B0 target |
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s15) | B0 target |
 |---|---|---|---|
-| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.928 to 4.525 ns | at most 2.5 ns, **missed** |
-| clk spread | 0.252 ns | 0.597 ns | at most 0.25 ns, **missed** |
-| Clock-pin slew at typical | 67.9 ps | 121.4 ps | at most 150 ps, met |
-| Clock tree cells, all clocks | 3,246 | 1,739 and 591 delay cells | at most 1,284, **missed** |
-| Hold buffers | 939 | 235 | at most 469, met |
-| Clock and gate power | 13.96 mW | 11.81 mW | - |
-| SRAM power, Liberty | 31.1 mW | 18.8 mW | - |
-| Slew, capacitance and setup repair cells | 11,388 | 5,217 | - |
-| Power | 105.6 mW | 90.20 mW | at most 100 mW, met |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.619 to 4.392 ns | at most 2.5 ns, **missed** |
+| clk spread | 0.252 ns | 0.772 ns | at most 0.25 ns, **missed** |
+| Clock-pin slew at typical | 67.9 ps | 119.3 ps | at most 150 ps, met |
+| Clock tree cells, all clocks | 3,246 | 1,693 and 498 delay cells | at most 1,284, **missed** |
+| Hold buffers | 939 | 149 | at most 469, met |
+| Clock and gate power | 13.96 mW | 11.36 mW | - |
+| SRAM power, Liberty | 31.1 mW | 18.9 mW | - |
+| Slew, capacitance and setup repair cells | 11,388 | 4,671 | - |
+| Power | 105.6 mW | 89.84 mW | at most 100 mW, met |
 | Standard-cell area | 549,930 um2 | 477,041 um2 | at most 500,000 um2, met |
-| Routed cells | 47,939 | 40,471 | - |
+| Routed cells | 47,939 | 39,963 | - |
 
 ## State
 
@@ -209,9 +203,10 @@ Closed:
   delay cells that balance the trees on global routes (`flow/b0`,
   `runs/clock-2.rst`). A gate's leaves are shared among buffers beside
   it, four at most on each, and a leaf's registers are split to 100 fF of
-  estimated load, which leaves 121.4 ps of clock-pin slew against 150
-  (`runs/b0-repairs.rst`). The clock and its gates draw 11.81 mW against
-  13.96 mW in release 1.0, with 2,330 cells against 3,246.
+  estimated load, which leaves 119.3 ps of clock-pin slew against 150
+  in run signoff-s15 (`runs/b0-repairs.rst`). The clock and its gates
+  draw 11.36 mW against 13.96 mW in release 1.0, with 2,191 cells
+  against 3,246.
 * B0's entry bank clocks are gated by their ports (specification, section
   16.4), as B0's own patch `eco/mapcache_b0.patch` on A1's RTL, described
   by `design_b0.json`: the entry banks' SRAM clock power fell from 16.6 to
@@ -227,10 +222,19 @@ Closed:
   directed tests (`tests/mc_tb_repairs.sv`) pass at 8 and 24 MSHR entries
   and every run fails on release 1.1's B0 RTL (`make b0-repairs`,
   `make b0-repairs-bad`, `runs/b0-repairs.rst`).
+* B0's reset of the pass-through of its own (fault 4; specification,
+  section 16.8), as the patch `eco/mapcache_b0_pt_reset.patch` after the
+  repairs: `pt_rst_n` on the west edge resets the dclk domain alone, and
+  `rst_n` resets clk and pclk. Its directed tests (`tests/mc_tb_pt_reset.sv`)
+  pass at 8 and 24 MSHR entries and every bad run fails on B0 with the
+  shared reset and on two broken copies (`make b0-pt-reset`,
+  `make b0-pt-reset-bad`). The design review of the change gave B0-11 to
+  B0-14 (`doc/design_review.rst`). B0 was laid out anew and signed off in
+  run signoff-s15 (`runs/b0-pt-reset.rst`).
 * B0's SRAM address and mask pins: the sign-off holds them to B0's
   design-wide 1.5 ns, since an SDC limit cannot name macro pins, and
   `make b0-macro-pin-slew` measures them against 0.75 ns on the
-  sign-off's extraction (0.422 ns at worst in run signoff-s13), with its
+  sign-off's extraction (0.427 ns at worst in run signoff-s15), with its
   failing copy `make b0-macro-pin-slew-bad`. B0's hand-off views are
   written from B0's own constraints and SRAM views.
 * The interface and the specification say what the block does in eleven
@@ -259,7 +263,7 @@ Closed:
   failing input, four-state reset, spare map, measurements, clock report,
   victim loop, cell classes, repair groups, row crossings, the bench on
   the routed netlist, hand-off views, the pin comparison, the gated-clock
-  check, the repair tests, the SRAM pin slew and the equivalence with A1's
+  check, the repair tests, the pass-through reset tests, the SRAM pin slew and the equivalence with A1's
   repaired RTL.
 * CI runs the sign-off command's lock, design and bench checks on all
   three levels, and the early sign-off on A0's and B0's placed layouts and
@@ -267,13 +271,15 @@ Closed:
 
 Open:
 
-* Fault 4 of the section above is not mended. A reset for each domain,
-  the pass-through's from the front end, needs input pins that the locked
-  testbench does not drive, and that testbench requires `rst_n` to hold
-  `pt_out_valid` low and to reset the registers, so such a design fails
-  its bench, gate-level and mutant checks (`runs/b0-repairs.rst`,
-  section 5). The specification's section 2.2 and the integration notes
-  say what the shared reset does.
+* The tests of B0's pass-through reset have known gaps: RTL only, one
+  seed, no scan mode, no overlap of the two resets, fixed pulse phases,
+  and no FLUSH, INVALIDATE, EVICT or DRAM error during a pulse
+  (`runs/b0-pt-reset.rst`, section 2). The fall of `pt_out_valid` between
+  dclk edges when `pt_rst_n` is asserted is left to the flash side
+  (integration notes, section 3), and no check covers it.
+* B0's worst setup path is +0.099 ns, from `ftl3_req_data[39]` to tag
+  bank 3's address (`runs/b0-pt-reset.rst`, section 3), down from
+  +0.665 ns on the layout of run signoff-s13.
 * The lock also holds the limits of a C0 speed grade (B0's function at
   90 MHz in the same outline and pins, `signoff/mapcache_c0.limits.toml`).
   No C0 configuration, design or layout exists yet.
@@ -281,9 +287,10 @@ Open:
   directed test, the flush run catches the old FLUSH_BUSY rule at 8
   entries only, and its bound is loose (`runs/b0-repairs.rst`, section 2).
 * B0's clock targets of the specification, section 16.2, are missed but
-  for the hold buffers: insertion 3.93 to 4.53 ns against 2.5 ns, spread
-  0.597 ns against 0.25 ns, 2,330 tree and delay cells against 1,284, on
-  the sign-off's extraction. On the flow's extraction the spread was
+  for the hold buffers: insertion 3.62 to 4.39 ns against 2.5 ns, spread
+  0.772 ns against 0.25 ns, 2,191 tree and delay cells against 1,284, on
+  the sign-off's extraction in run signoff-s15 (0.597 ns in run
+  signoff-s13). On the flow's extraction the spread was
   0.360 ns in layout b2-1 of the repaired RTL, and the leaves split to
   100 fF for the clock-pin slew raised it to 0.569 ns without the shared
   gate buffers (layout b2-4) and 0.577 ns with them (b2-3, the layout of
@@ -400,7 +407,7 @@ four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took 52 minutes on 15 cores in run signoff-s13. Other targets are `make bench`,
+both. It took 54 minutes on 15 cores in run signoff-s15. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
 `make a1-final`, `make equiv`, `make early`, `make handoff`,
 `make formal` and `make model`. `build/` may be a link to a folder elsewhere.
