@@ -106,7 +106,7 @@ step b0-equiv-bad make b0-equiv-bad
 # B0 placement with its own gate, and the pin comparison's own failure on
 # a cut-down abstract
 step b0-place make b0-place
-step pins-compare-bad make pins-compare-bad PINS_REFERENCE=tests/cases/pins_small.lef
+step pins-compare-bad make pins-compare-bad PINS_REFERENCE=tests/cases/pins_small.lef PINS_LAYOUT=tests/cases/pins_small_b0.lef
 
 # B0's constraints and taps on its placed layout
 step b0-early make b0-early
