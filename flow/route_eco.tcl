@@ -131,7 +131,9 @@ proc loop_repair {} {
 # held, then route the changed nets again
 # ------------------------------------------------------------------
 
-proc eco_round {round} {
+# Every cell's master and every net's pins, so that an edit's changes can
+# be found afterwards
+proc eco_snapshot {} {
     set block [ord::get_db_block]
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -143,21 +145,15 @@ proc eco_round {round} {
             dict set before [$net getName] [net_pins $net]
         }
     }
+    return [list $masters $before]
+}
 
-    global_route -start_incremental
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-
-    # The worst-case extraction also shortens a few setup paths: one FTL
-    # request path into a tag macro's address missed by 90 ps in run
-    # route-r29, where the estimate had met it.
-    if {$round == 1} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-        if {$::env(VICTIM_RESERVE) > 0} {
-            loop_repair
-        }
-    }
-
-    # New and resized cells are legalized; the others stay where they are.
+# New and resized cells are legalized; the others stay where they are.
+# The nets whose pins changed are then routed again, inside the global
+# router's incremental session that the edit opened.
+proc eco_place_route {snapshot label} {
+    lassign $snapshot masters before
+    set block [ord::get_db_block]
     set held {}
     set resized 0
     foreach inst [$block getInsts] {
@@ -193,11 +189,30 @@ proc eco_round {round} {
         }
     }
     set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-    utl::info FLW 910 "routed-layout repair, round $round: $added cells added,\
+    utl::info FLW 910 "$label: $added cells added,\
         $resized resized, $changed nets routed again"
 
     global_route -end_incremental
     detailed_route {*}$::all_args
+}
+
+proc eco_round {round} {
+    set snapshot [eco_snapshot]
+
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+    # The worst-case extraction also shortens a few setup paths: one FTL
+    # request path into a tag macro's address missed by 90 ps in run
+    # route-r29, where the estimate had met it.
+    if {$round == 1} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        if {$::env(VICTIM_RESERVE) > 0} {
+            loop_repair
+        }
+    }
+
+    eco_place_route $snapshot "routed-layout repair, round $round"
 }
 
 # Both modes hold scan_mode by case analysis, so timing gives its net no
@@ -234,3 +249,29 @@ if {$misses > 0} {
 }
 set_case_analysis 0 [get_ports scan_mode]
 set_max_transition 0.15 -clock_path [all_clocks]
+
+# Where the level finishes a clock tree on the routed layout (B0's
+# clock_finish.tcl), its cells are resized on the last extraction, with
+# the modes' own constraints, and only their nets are routed again.
+if {[info exists ::env(ROUTE_CLOCK_TCL)] && $::env(ROUTE_CLOCK_TCL) ne ""} {
+    source $::env(ROUTE_CLOCK_TCL)
+    # The layout before the finish is kept with its extraction, as a worse
+    # input for the clock report's spread limit.
+    file copy -force [file join $::env(RESULTS_DIR) 5_2_route_eco.spef] \
+        [file join $::env(RESULTS_DIR) 5_2_route_unfinished.spef]
+    write_db [file join $::env(RESULTS_DIR) 5_2_route_unfinished.odb]
+    set misses [eco_slew_violations]
+    # The steps are found on the extraction, then made again inside the
+    # global router's incremental session: a cell moved inside it loses its
+    # nets' extracted parasitics.
+    clock_finish::run $::env(CLOCK_MAIN) $::env(CLOCK_FINISH_ROUNDS)
+    set steps [clock_finish::steps]
+    clock_finish::restore
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    clock_finish::apply $steps
+    eco_place_route $snapshot "clock finish"
+    eco_extract
+    clock_finish::report $::env(CLOCK_MAIN) routed
+    utl::info FLW 917 "clock finish: [eco_slew_violations] pins over the modes' slew limits after, $misses before"
+}

@@ -87,6 +87,15 @@ export CLOCK_TRIM_PARASITICS = global_routing
 
 export POST_CTS_TCL        = $(B0_DIR)/cts_repair.tcl
 
+# On the routed layout, after its repair, the clock cells above the
+# earliest and the latest clk sink are resized, a step a round, until no
+# step narrows the range (clock_finish.tcl); only their nets are routed
+# again.
+export ROUTE_CLOCK_TCL      = $(B0_DIR)/clock_finish.tcl
+export CLOCK_FINISH_ROUNDS  = 60
+# A resized cell moves at most this far (um), to free sites near its place
+export CLOCK_FINISH_REACH   = 10
+
 # Design repair works to the worst-case extraction throughout, so it aims
 # 10% under the limits up to global routing. The routed layout is
 # extracted by OpenROAD's extractor with the sign-off's rules and cut
