@@ -21,7 +21,7 @@ CHECK_SIM_FLAGS   := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed 1 \
                      --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
 
 .PHONY: scan-shift scan-shift-bad scan-ends-bad reset-x reset-x-rtl reset-x-netlist reset-x-bad \
-        spare-map spare-map-bad measure clock-report
+        spare-map spare-map-bad measure clock-report clock-report-bad
 
 $(PLACED_VIEWS)/3_place.v $(PLACED_VIEWS)/3_place.def &: $(CHECK_RESULTS)/3_place.odb
 	mkdir -p $(PLACED_VIEWS)
@@ -137,18 +137,37 @@ CLOCK_LIBS_slow    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildca
 CLOCK_LIBS_fast    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(wildcard $(PNR_VIEWS)/*.lib)
 CLOCK_SPEF_slow    ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 CLOCK_SPEF_fast    ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
+# Spread limits at each corner, as "clk 0.5"; none where empty
+CLOCK_SPREAD_MAX_slow ?=
+CLOCK_SPREAD_MAX_fast ?=
 
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock
 	status=0; for corner in slow fast; do \
 	    log=$(CHECKS_DIR)/clock/$$corner.log; \
-	    if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; spef="$(CLOCK_SPEF_slow)"; \
-	    else libs="$(CLOCK_LIBS_fast)"; spef="$(CLOCK_SPEF_fast)"; fi; \
+	    if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; spef="$(CLOCK_SPEF_slow)"; spread="$(CLOCK_SPREAD_MAX_slow)"; \
+	    else libs="$(CLOCK_LIBS_fast)"; spef="$(CLOCK_SPEF_fast)"; spread="$(CLOCK_SPREAD_MAX_fast)"; fi; \
 	    CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CHECK_ODB) CLOCK_SDC=$(PNR_SDC) CLOCK_LIBS="$$libs" \
-	        CLOCK_SPEF="$$spef" $(PNR_EXE) -exit -no_init -threads $(CHECK_PNR_THREADS) \
+	        CLOCK_SPEF="$$spef" CLOCK_SPREAD_MAX="$$spread" $(PNR_EXE) -exit -no_init -threads $(CHECK_PNR_THREADS) \
 	        scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^($$corner |corner |clock_report)" $$log; \
 	done; exit $$status
+
+# The slow corner's spread limit on a worse layout and its extraction
+# (CLOCK_BAD_ODB, CLOCK_BAD_SPEF): the report must fail on the limit alone.
+CLOCK_BAD_ODB  ?=
+CLOCK_BAD_SPEF ?=
+
+clock-report-bad:
+	mkdir -p $(CHECKS_DIR)/clock-bad
+	test -n "$(CLOCK_SPREAD_MAX_slow)" && test -f "$(CLOCK_BAD_ODB)" && test -f "$(CLOCK_BAD_SPEF)"
+	log=$(CHECKS_DIR)/clock-bad/slow.log; \
+	    CLOCK_CORNER=slow CLOCK_LAYOUT=$(CLOCK_BAD_ODB) CLOCK_SDC=$(PNR_SDC) CLOCK_LIBS="$(CLOCK_LIBS_slow)" \
+	        CLOCK_SPEF="$(CLOCK_BAD_SPEF)" CLOCK_SPREAD_MAX="$(CLOCK_SPREAD_MAX_slow)" \
+	        $(PNR_EXE) -exit -no_init -threads $(CHECK_PNR_THREADS) scripts/clock_report.tcl > $$log 2>&1; \
+	    status=$$?; grep -E "^(slow |corner |clock_report)" $$log; \
+	    test $$status -ne 0 && grep -q "^clock_report: .* spread .* is above" $$log \
+	    && grep -q "^slow: parasitics extracted" $$log && ! grep -q "no clock tree" $$log
 
 # ----------------------------------------------------------------------------
 # Repair cells by net group and step
