@@ -150,8 +150,9 @@ proc eco_snapshot {} {
 
 # New and resized cells are legalized; the others stay where they are.
 # The nets whose pins changed are then routed again, inside the global
-# router's incremental session that the edit opened.
-proc eco_place_route {snapshot label} {
+# router's incremental session that the edit opened, with the detailed
+# router's further options route_args.
+proc eco_place_route {snapshot label {route_args {}}} {
     lassign $snapshot masters before
     set block [ord::get_db_block]
     set held {}
@@ -193,7 +194,7 @@ proc eco_place_route {snapshot label} {
         $resized resized, $changed nets routed again"
 
     global_route -end_incremental
-    detailed_route {*}$::all_args
+    detailed_route {*}$::all_args {*}$route_args
 }
 
 proc eco_round {round} {
@@ -270,7 +271,9 @@ if {[info exists ::env(ROUTE_CLOCK_TCL)] && $::env(ROUTE_CLOCK_TCL) ne ""} {
     set snapshot [eco_snapshot]
     global_route -start_incremental
     clock_finish::apply $steps
-    eco_place_route $snapshot "clock finish"
+    # The finish adds no cell, so antennas on the nets routed again are
+    # mended with metal alone.
+    eco_place_route $snapshot "clock finish" -bridge_antennas
     eco_extract
     clock_finish::report $::env(CLOCK_MAIN) routed
     utl::info FLW 917 "clock finish: [eco_slew_violations] pins over the modes' slew limits after, $misses before"
