@@ -538,10 +538,21 @@ b0-pnr-%: b0-synth
 
 # B0's own checks, each the A0 check on B0's layout and netlist, with its
 # results in build/checks-b0
-B0_CHECKS := scan-shift scan-ends-bad reset-x spare-map measure clock-report victim-loop cell-classes \
+B0_CHECKS := scan-shift scan-ends-bad reset-x spare-map measure clock-report clock-report-bad victim-loop cell-classes \
              repair-groups crossings bench-netlist bench-netlist-bad
 
-B0_CHECK_VARS = DESIGN=$(B0_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
+# The clk spread that the README states for B0, on the sign-off's
+# extraction at the slow corner. The clock report fails above it, and must
+# fail on the layout before the clock finish (clock-report-bad).
+B0_CLK_SPREAD := 0.551
+B0_RESULTS    := $(B0_LAYOUT)/results/sky130hd/mapcache/b0
+B0_SIGNOFF_RC := $(BUILD)/signoff/$(TOP)_b0/parasitics
+
+B0_CHECK_VARS = CLOCK_SPEF_slow=$(B0_SIGNOFF_RC)/ss_100C_1v60.spef CLOCK_SPEF_fast=$(B0_SIGNOFF_RC)/ff_n40C_1v95.spef \
+                CLOCK_SPREAD_MAX_slow="clk $(B0_CLK_SPREAD)" \
+                CLOCK_BAD_ODB=$(abspath $(B0_RESULTS))/5_2_route_unfinished.odb \
+                CLOCK_BAD_SPEF=$(abspath $(B0_RESULTS))/5_2_route_unfinished.spef \
+                DESIGN=$(B0_DESIGN) NETLIST=$(abspath $(B0_LAYOUT))/mapcache_final.v NETLIST_REV=+rev=a1 \
                 NETLIST_DIR=$(BUILD)/checks-b0/bench-netlist VICTIM_MARGIN=0 \
                 VICTIM_ODB=$(BUILD)/signoff/$(TOP)_b0/layout/final.odb \
                 VICTIM_SPEF=$(BUILD)/signoff/$(TOP)_b0/parasitics/ss_100C_1v60.spef \

@@ -74,6 +74,7 @@ puts "$corner: parasitics $parasitics"
 # Insertion delay at the register and macro clock pins
 # ------------------------------------------------------------------
 
+set spreads [dict create]
 puts [format "%-5s %-6s %7s %9s %9s %9s %9s" corner clock pins min_ns mean_ns max_ns spread_ns]
 foreach clock $clocks {
     set pins [all_registers -clock [get_clocks $clock] -clock_pins]
@@ -90,6 +91,7 @@ foreach clock $clocks {
         continue
     }
     set sorted [lsort -real $arrivals]
+    dict set spreads $clock [format %.3f [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts [format "%-5s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $corner $clock [llength $arrivals] \
         [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
@@ -117,8 +119,28 @@ foreach clock $clocks {
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 
+# A limit on a clock's spread at this corner, as CLOCK_SPREAD_MAX="clk 0.5"
+set over {}
+if {[info exists ::env(CLOCK_SPREAD_MAX)] && $::env(CLOCK_SPREAD_MAX) ne ""} {
+    foreach {clock most} $::env(CLOCK_SPREAD_MAX) {
+        if {![dict exists $spreads $clock]} {
+            lappend over "$clock has no spread to compare with $most ns"
+        } elseif {[dict get $spreads $clock] > $most} {
+            lappend over [format "%s spread %.3f ns is above %.3f ns" $clock [dict get $spreads $clock] $most]
+        } else {
+            puts [format "%-5s %-6s spread %.3f ns within %.3f ns" $corner $clock [dict get $spreads $clock] $most]
+        }
+    }
+}
+foreach line $over {
+    puts "clock_report: $line"
+}
+
 if {[llength $missing] > 0} {
     puts "clock_report: no clock tree for [join [lsort -unique $missing] {, }], so these figures are not those of a tree"
+    exit 1
+}
+if {[llength $over] > 0} {
     exit 1
 }
 puts "clock_report: $corner done"
