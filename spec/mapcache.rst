@@ -1225,6 +1225,21 @@ trees, well inside the 1.5 ns that the port budgets of shift mode allow.
 Once balanced, the trees are held against resizing, and setup and hold
 are repaired on the global routes.
 
+On the routed layout, after its last repair, the clk tree is finished by
+resizing alone. Each round takes the clock cells from the earliest and
+from the latest clk sink up to its region driver, with the other clock
+cells on the nets that feed them, tries each one step up and one step
+down its drive ladder (clkbuf_1 to clkbuf_16, clkinv_1 to clkinv_16,
+sdlclkp_1 to sdlclkp_4) on the sign-off's extraction, and takes the step
+that narrows the range of arrivals most. A step stands only where the
+cell fits in free sites within 10 um of its place, so that its wires
+barely change, where no register's or SRAM's clock pin gets a slower edge
+than the worst of its kind before, and where setup and hold slack stay at
+or above the lower of their value before and 0.1 ns. Leaf and gate
+buffers are then stepped down, largest first, until the resizing adds no
+area. Only the resized cells' nets are routed again, with antennas mended
+by metal, and no cell is added.
+
 The sign-off limit on clock-pin slew is 150 ps at the typical corner. A
 clkbuf_16 leaf that drove 197 fF (27 registers over 200 um) gave 208 ps
 there, so a leaf's registers are split until their estimated load (the
@@ -1239,11 +1254,18 @@ The flow's own aim for the clock path, 0.25 ns at the slow corner with
 the worst-case extraction, serves the repairs only, since the leaves are
 sized by their clusters.
 
-The trees' spread does not grow between the balance on global routes and
-the sign-off (runs/clock-3.rst). It is left by the balance, which stops
-once each unit is within one delay cell of the target, about 0.25 ns, and
-by the registers below one unit, up to 0.15 ns apart. The targets of
-insertion, spread and tree cells above are not met; the hold buffers are.
+The balance leaves the units within about one delay cell, 0.25 ns, of
+each other. Below a gate whose buffers stand beside it and drive leaves
+up to 360 um away, the leaves end up to 0.41 ns apart. Together they gave
+0.772 ns of clk spread on the sign-off's extraction before the finish,
+and 0.551 ns after it (runs/clock-4.rst). The finish stops where the
+latest sinks, the registers of MSHR 1's slot 2, would need a larger gate
+buffer, gate or region driver and no free sites lie within 10 um of these,
+and where the earliest sinks, replay entries of port 0 under two gates,
+arrive together, so that no single step delays both. The targets are a
+clk insertion of at most 2.5 ns at the slow corner, a spread of at most
+0.25 ns, at most 1,284 tree and delay cells and at most 469 hold buffers.
+Only the hold buffers are met.
 
 16.3 Repair plan
 ----------------
