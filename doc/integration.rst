@@ -397,26 +397,27 @@ be outstanding when it falls. The views are built by ``make handoff-b0``
 into ``build/handoff/b0``, from B0's routed database and B0's own
 constraints, and are checked in the same way as those of A0 and A1
 (section 8). The
-figures of run signoff-s11 are given in the table below.
+figures of run signoff-s16, which signed off the B0 layout that is
+delivered, are given in the table below.
 
 ============================  ======================  ======================
-Figure                        A1 (release 1.0)        B0 (run signoff-s11)
+Figure                        A1 (release 1.0)        B0 (run signoff-s16)
 ============================  ======================  ======================
-Power, SRAMs at 4 mW each     105.6 mW                89.37 mW
+Power, SRAMs at 4 mW each     105.6 mW                89.84 mW
 SRAM power, Liberty           31.1 mW                 18.9 mW
-Clock and gate power          13.96 mW                11.00 mW
+Clock and gate power          13.96 mW                11.36 mW
 Static IR drop                0.42%                   0.40%
-Standard-cell area            549,930 um2             469,624 um2
-Routed cells                  47,939                  39,662
-clk insertion, slow corner    3.739 to 3.991 ns       3.938 to 4.266 ns
-Clock-pin slew, typical       67.9 ps                 141.4 ps
-Port skew                     0.135 ns                0.111 ns
-Setup, hold                   +0.467 ns, +0.126 ns    +0.633 ns, +0.073 ns
+Standard-cell area            549,930 um2             477,021 um2
+Routed cells                  47,939                  39,963
+clk insertion, slow corner    3.739 to 3.991 ns       3.741 to 4.292 ns
+Clock-pin slew, typical       67.9 ps                 119.3 ps
+Port skew                     0.135 ns                0.247 ns
+Setup, hold                   +0.467 ns, +0.126 ns    +0.098 ns, +0.060 ns
 ============================  ======================  ======================
 
 The spare cells of B0 are those of the even grid only: 70 tiles of 23
 cells, with one spare flop each on a clk leaf and a scan chain. Their map
 is ``spare_map/spare_cells.csv`` of B0's views, and no cell of it is used.
 
-B0 is signed off in run signoff-s11 (SIGNOFF PASS, 29 checks), with its
+B0 is signed off in run signoff-s16 (SIGNOFF PASS, 29 checks), with its
 power and cell-area goals met.

@@ -110,3 +110,8 @@ signoff-s13,2026-12-22,ab48267,full sign-off of three levels from one make signo
 signoff-s14,2026-12-22,ea6926f,full sign-off of three levels from one make signoff beside the lock (A0 and A1 SIGNOFF PASS; B0 routing check killed for memory; B0 run again alone SIGNOFF PASS),0.665,,,,0.127,,0,40471,477041,layouts and recorded figures equal to signoff-s13; every own check passed (B0 scan shift with the chain-end fix)
 p1,2026-12-22,f2e7246,routed B0 (sign-off stopped before DRC),,,,,,,,,,pass-through reset pt_rst_n; constrained failed in shift mode (pt_rst_n reached the dclk synchronizer's clear pins with no input delay); runs/b0-pt-reset.rst
 p2,2026-12-22,a3a8f3b,routed B0 (full sign-off),0.099,,,,0.060,,0,39963,477041,p1 with the dclk synchronizer's flops on rst_n in scan mode; 89.84 mW; clock-pin slew 119.3 ps; worst path ftl3_req_data[39] to tag bank 3 address; the layout of signoff-s15
+c1,2026-12-22,uncommitted,routed B0 (flow's extraction only),,,,,,,,,,clock finish by resizing on the chains of the two end sinks with the legalizer placing the grown cells; found 0.538 ns of clk spread and routed 0.635 (cells moved up to 33 um); runs/clock-4.rst
+c2,2026-12-22,uncommitted,routed B0 (flow's extraction only),,,,,,,,,,c1 with steps held to free sites within 10 um and the feeding nets' cells in the chains; the search stopped at 0.616 ns (cells moved during the search); routed 0.617
+c3,2026-12-22,5f69611,routed B0 (full sign-off),0.098,,,,0.060,,0,39967,477031,c2 with cells kept in place during the search; clk spread 0.551 ns on the sign-off's extraction; four antenna diodes added by the finish's reroute; 89.84 mW
+c4,2026-12-22,e642c4c,routed B0 (full sign-off),0.098,,,,0.060,,0,39963,477021,c3 with the finish's antennas mended by metal alone; cell list equal to signoff-s15's; clk spread 0.551 ns; 89.84 mW; 11.36 mW clock and gates; the layout of signoff-s16
+signoff-s16,2026-12-22,09c35fc,full sign-off of three levels from one make signoff beside the lock (SIGNOFF PASS on all three),0.098,,,,0.060,,0,39963,477021,B0 29 checks with the clock finish (layout c4); 89.84 mW; clk spread 0.551 ns on the sign-off extraction; A0 and A1 DEFs equal to signoff-s8; every own check passed

@@ -36,7 +36,7 @@ mapcache_a1,wire_length_um,4.55752e+06
 mapcache_b0,bench_hit_latency_cycles,5
 mapcache_b0,bench_hit_throughput_pct,100
 mapcache_b0,bench_passthru_latency_cycles,2
-mapcache_b0,cell_area_um2,477041
+mapcache_b0,cell_area_um2,477021
 mapcache_b0,core_area_um2,5.23941e+06
 mapcache_b0,die_area_um2,5.33927e+06
 mapcache_b0,die_aspect,1.59345
@@ -45,8 +45,8 @@ mapcache_b0,exceptions,14
 mapcache_b0,hold_slack_ns,0.059633
 mapcache_b0,max_delays_ns,35
 mapcache_b0,period_ns,13.333
-mapcache_b0,power_mw,89.8429
-mapcache_b0,setup_slack_ns,0.09903
+mapcache_b0,power_mw,89.8418
+mapcache_b0,setup_slack_ns,0.097693
 mapcache_b0,synth_cells,29890
 mapcache_b0,timed_endpoints,38957
-mapcache_b0,wire_length_um,4.69764e+06
+mapcache_b0,wire_length_um,4.6976e+06

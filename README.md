@@ -18,16 +18,22 @@ not have (specification, section 16).
 
 ![Routed layout of A0, runs signoff-s6 and signoff-s8](doc/mapcache_routed.png)
 
-![Routed layout of B0, run signoff-s15](doc/mapcache_b0_routed.png)
+![Routed layout of B0, run signoff-s16](doc/mapcache_b0_routed.png)
 
-Run signoff-s15, a clean checkout of commit `8029538` built beside the
+Run signoff-s16, a clean checkout of commit `09c35fc` built beside the
 lock with one `make signoff SIGNOFF_ARGS=--record`, gave **SIGNOFF PASS**
 on all three levels: A0 (29 checks), A1 (30 checks) and B0 (29 checks),
-and every own check passed (`runs/signoff-s15.rst`). A0's and A1's
-layouts equal those of run signoff-s8 byte for byte. B0 is laid out anew
-with the pass-through's own reset `pt_rst_n` (specification, section
-16.8, `runs/b0-pt-reset.rst`) and meets both of its goals, 89.84 mW
-against at most 100 and 477,041 um2 of cells against at most 500,000.
+and every own check passed (`runs/signoff-s16.rst`). A0's and A1's
+layouts equal those of run signoff-s8 byte for byte. B0 has the
+pass-through's own reset `pt_rst_n` (specification, section 16.8,
+`runs/b0-pt-reset.rst`), and its clk tree is finished on the routed
+layout by resizing (section 16.2, `runs/clock-4.rst`), which brings the
+clk spread on the sign-off's extraction to 0.551 ns. It meets both of its
+goals, 89.84 mW against at most 100 and 477,021 um2 of cells against at
+most 500,000.
+
+Run signoff-s15 (commit `8029538`) had signed off B0 with the
+pass-through reset before the clock finish (`runs/signoff-s15.rst`).
 
 Run signoff-s13 (commit `ab48267`) had signed off B0's repairs of faults 1
 to 3 on an earlier layout (`runs/signoff-s13.rst`, `runs/b0-repairs.rst`),
@@ -79,15 +85,15 @@ all four (specification, sections 16.7 and 16.8).
 
 The table below gives each target of the specification against its
 figure, at the slow corner for setup and the fast corner for hold unless
-named. The figures of all three levels come from run signoff-s15 (commit
-`8029538`, `runs/signoff-s15.rst`); A0's and A1's equal those of runs
+named. The figures of all three levels come from run signoff-s16 (commit
+`09c35fc`, `runs/signoff-s16.rst`); A0's and A1's equal those of runs
 signoff-s8 and signoff-s11 on the same layouts. `runs/signoff.csv` holds
 the recorded figures.
 
 | Target | Specification | A0 (`mapcache`) | A1 (`mapcache_a1`) | B0 (`mapcache_b0`) |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks |
-| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.099 ns |
+| Setup, every clock and mode | clk 75 MHz, pclk 37.5 MHz, dclk 100 MHz; shift 20 MHz | +1.018 ns | +0.467 ns | +0.098 ns |
 | Hold, every corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | +0.060 ns |
 | Electrical limits | slew 0.75 ns (B0: 1.5 ns, and 0.75 ns at the SRAM address and mask pins), Liberty capacitance | 19 of 19 items | 19 of 19 items | 19 of 19 items; SRAM pins at most 0.427 ns (`make b0-macro-pin-slew`) |
 | Victim-loop setup slack | A0: at least 1.5 ns; A1, B0: setup met | 1.601 ns | 0.478 ns | 1.498 ns |
@@ -100,10 +106,10 @@ the recorded figures.
 | Die, pins | frozen outline | 2,916.82 x 1,830.51 um | the same | the same; 1,162 pins equal to A0's and one more, `pt_rst_n` (`make pins-compare`) |
 | Scan | 8 chains within 1% | 8 chains of 1,056 flops | the same | 8 chains of 1,058 and 1,059 flops, ordered by clock leaf |
 | Spare cells | at least 2% of cell area | 2.42% | 1,569 of 1,600 free | 2.66%, 70 tiles |
-| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 119.3 ps; 0.321 ns |
+| Clock slew, port skew | 150 ps; 0.5 ns (func), 1.5 ns (shift) | 67.9 ps; 0.135 ns | 67.9 ps; 0.135 ns | 119.3 ps; 0.247 ns |
 | Nets across the entry row | at most 300 | **375, missed** (DR-10) | the same | **392, missed** |
 | Power | B0: at most 100 mW | 105.5 mW | 105.6 mW | 89.84 mW, met |
-| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 477,041 um2, met |
+| Cell area | B0: at most 500,000 um2 | 549,930 um2 | 549,930 um2 | 477,021 um2, met |
 | Static IR drop | at most 3% per rail | 0.41% | 0.42% | 0.40% |
 | DRC, LVS, antenna, routing | clean | pass | pass | pass |
 | Mutants | 85% of 30, 70% of 20 control | 97%, 100% | 97%, 100% | 97%, 100% |
@@ -111,15 +117,15 @@ the recorded figures.
 
 The table below compares B0 with A1 as released in 1.0. The clock
 figures of the first rows come from the project's clock report on the
-sign-off's extraction at the slow corner (`make clock-report` with that
-extraction), the cell counts from the cell-class check, and power and area
-from the sign-off command. The targets of the B0 plan are in the last
+sign-off's extraction at the slow corner (`make b0-check-clock-report`,
+which fails above the clk spread given here), the cell counts from the
+cell-class check, and power and area from the sign-off command. The targets of the B0 plan are in the last
 column.
 
-| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s15) | B0 target |
+| Figure | A1, release 1.0 (signoff-s8) | B0 (signoff-s16) | B0 target |
 |---|---|---|---|
-| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.619 to 4.392 ns | at most 2.5 ns, **missed** |
-| clk spread | 0.252 ns | 0.772 ns | at most 0.25 ns, **missed** |
+| clk insertion at the slow corner | 3.739 to 3.991 ns | 3.741 to 4.292 ns | at most 2.5 ns, **missed** |
+| clk spread | 0.252 ns | 0.551 ns | at most 0.25 ns, **missed** |
 | Clock-pin slew at typical | 67.9 ps | 119.3 ps | at most 150 ps, met |
 | Clock tree cells, all clocks | 3,246 | 1,693 and 498 delay cells | at most 1,284, **missed** |
 | Hold buffers | 939 | 149 | at most 469, met |
@@ -127,7 +133,7 @@ column.
 | SRAM power, Liberty | 31.1 mW | 18.9 mW | - |
 | Slew, capacitance and setup repair cells | 11,388 | 4,671 | - |
 | Power | 105.6 mW | 89.84 mW | at most 100 mW, met |
-| Standard-cell area | 549,930 um2 | 477,041 um2 | at most 500,000 um2, met |
+| Standard-cell area | 549,930 um2 | 477,021 um2 | at most 500,000 um2, met |
 | Routed cells | 47,939 | 39,963 | - |
 
 ## State
@@ -204,9 +210,15 @@ Closed:
   `runs/clock-2.rst`). A gate's leaves are shared among buffers beside
   it, four at most on each, and a leaf's registers are split to 100 fF of
   estimated load, which leaves 119.3 ps of clock-pin slew against 150
-  in run signoff-s15 (`runs/b0-repairs.rst`). The clock and its gates
-  draw 11.36 mW against 13.96 mW in release 1.0, with 2,191 cells
-  against 3,246.
+  in run signoff-s16 (`runs/b0-repairs.rst`). On the routed layout the
+  clk tree is finished by resizing 19 of its cells, within free sites
+  and with no cell added (`flow/b0/clock_finish.tcl`), which took the
+  clk spread on the sign-off's extraction from 0.772 to 0.551 ns
+  (`runs/clock-4.rst`). B0's clock report in `make signoff` fails above
+  0.551 ns, and fails as it must on the layout before the finish
+  (`make b0-check-clock-report-bad`). The clock and its gates draw
+  11.36 mW against 13.96 mW in release 1.0, with 2,191 cells against
+  3,246.
 * B0's entry bank clocks are gated by their ports (specification, section
   16.4), as B0's own patch `eco/mapcache_b0.patch` on A1's RTL, described
   by `design_b0.json`: the entry banks' SRAM clock power fell from 16.6 to
@@ -229,12 +241,12 @@ Closed:
   pass at 8 and 24 MSHR entries and every bad run fails on B0 with the
   shared reset and on two broken copies (`make b0-pt-reset`,
   `make b0-pt-reset-bad`). The design review of the change gave B0-11 to
-  B0-14 (`doc/design_review.rst`). B0 was laid out anew and signed off in
-  run signoff-s15 (`runs/b0-pt-reset.rst`).
+  B0-14 (`doc/design_review.rst`). Its layout is recorded in
+  `runs/b0-pt-reset.rst`.
 * B0's SRAM address and mask pins: the sign-off holds them to B0's
   design-wide 1.5 ns, since an SDC limit cannot name macro pins, and
   `make b0-macro-pin-slew` measures them against 0.75 ns on the
-  sign-off's extraction (0.427 ns at worst in run signoff-s15), with its
+  sign-off's extraction (0.427 ns at worst in run signoff-s16), with its
   failing copy `make b0-macro-pin-slew-bad`. B0's hand-off views are
   written from B0's own constraints and SRAM views.
 * The interface and the specification say what the block does in eleven
@@ -277,7 +289,7 @@ Open:
   (`runs/b0-pt-reset.rst`, section 2). The fall of `pt_out_valid` between
   dclk edges when `pt_rst_n` is asserted is left to the flash side
   (integration notes, section 3), and no check covers it.
-* B0's worst setup path is +0.099 ns, from `ftl3_req_data[39]` to tag
+* B0's worst setup path is +0.098 ns, from `ftl3_req_data[39]` to tag
   bank 3's address (`runs/b0-pt-reset.rst`, section 3), down from
   +0.665 ns on the layout of run signoff-s13.
 * The lock also holds the limits of a C0 speed grade (B0's function at
@@ -287,14 +299,14 @@ Open:
   directed test, the flush run catches the old FLUSH_BUSY rule at 8
   entries only, and its bound is loose (`runs/b0-repairs.rst`, section 2).
 * B0's clock targets of the specification, section 16.2, are missed but
-  for the hold buffers: insertion 3.62 to 4.39 ns against 2.5 ns, spread
-  0.772 ns against 0.25 ns, 2,191 tree and delay cells against 1,284, on
-  the sign-off's extraction in run signoff-s15 (0.597 ns in run
-  signoff-s13). On the flow's extraction the spread was
-  0.360 ns in layout b2-1 of the repaired RTL, and the leaves split to
-  100 fF for the clock-pin slew raised it to 0.569 ns without the shared
-  gate buffers (layout b2-4) and 0.577 ns with them (b2-3, the layout of
-  run signoff-s13). It was not worked down (`runs/b0-repairs.rst`).
+  for the hold buffers: insertion 3.74 to 4.29 ns against 2.5 ns, spread
+  0.551 ns against 0.25 ns, 2,191 tree and delay cells against 1,284, on
+  the sign-off's extraction in run signoff-s16. The spread is the best
+  that the clock finish reached (`runs/clock-4.rst`): the latest sinks,
+  MSHR 1's slot 2, sit 320 to 360 um from their gate's buffer, and the
+  larger buffer, gate or region driver that would bring them in finds no
+  free sites within 10 um; the earliest, two replay entries of port 0
+  under two gates, arrive together, so no single step delays both.
 * The pass-through's stage gate in B0 also clocks a lockup latch of the
   dclk chain 1.4 mm away, and that net's edge is 1.10 ns at the slow
   corner, inside the design-wide 1.5 ns but over the flow's 0.75 ns aim.
@@ -316,7 +328,7 @@ Open:
 * B0's scan chains are in a new order inside each segment, so the SoC's
   test patterns for B0 differ from A0's (`doc/integration.rst`,
   section 11).
-* 375 signal nets cross the entry row of A0 and A1 (420 in B0), against 300 (DR-10, its row in
+* 375 signal nets cross the entry row of A0 and A1 (392 in B0), against 300 (DR-10, its row in
   `signoff/pending`); about 260 are set by the RTL and the macro pin faces
   (`runs/crossings-1.rst`). The row routes without a violation.
 * Survivor 18 stays a survivor of the sign-off draw on both levels: no
@@ -407,7 +419,7 @@ four-state reset, spare map, kept nets, layout measurements, clock-tree
 figures, the victim loop, cell classes and row crossings on A0; scan
 shift, four-state reset, kept nets, the base-layer XOR, the ECO cell count,
 the victim loop and the gate-level bench on A1; and the hand-off views of
-both. It took 54 minutes on 15 cores in run signoff-s15. Other targets are `make bench`,
+both. It took 57 minutes on 15 cores in run signoff-s16. Other targets are `make bench`,
 `make a1-bench`, `make synth`, `make a1-synth`, `make place`, `make final`,
 `make a1-final`, `make equiv`, `make early`, `make handoff`,
 `make formal` and `make model`. `build/` may be a link to a folder elsewhere.
